@@ -1,0 +1,28 @@
+# Knotweed-VPU lane partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000
+
+[limits]
+ir_drop_pct = 1.5
+
+[timing]
+max_slew_ns = 1.2
+
+# Core clock, 133 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 7.518
+uncertainty_ns = [0.05, 0.23]
+
+# Scan shift, 20 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.23]
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
