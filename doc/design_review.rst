@@ -1,0 +1,191 @@
+Knotweed-VPU design review
+==========================
+
+The design was reviewed before any RTL was written, from the requirements and
+the specification alone. The review worked concrete cases through the design
+step by step, recomputed its budgets, and kept only faults that it could show
+with a failing case. Rows 1 to 12 are the findings of the first round, on
+ordinary operation, on limits, errors and mode changes, and on the budgets.
+Rows S1 to S5 are the cases of a second round, on forwarding, resets, the
+check and replay, that still held for the design after the first fixes. All
+fixes are now part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - ``vadd v3,v1,v2`` then ``vadd v5,v3,v4`` at ``vl`` = 48. The
+       consumer reads row 24 before the producer's quad 0 is written, and by
+       the consumer's EX1 the producer has already left the pipeline. The
+       stale word has a valid code and residue, so a wrong sum commits with
+       no error.
+     - serious
+     - A read takes a matching word from the write buffer, and the EX1 bypass
+       takes results from EX2 to CM.
+     - +test=chain, all distances from one to six frames at ``vl`` 4 to 128
+   * - 2
+     - ``vmulh`` with A = 0xFFFFFFFF and B = 2. Residues of the bit patterns
+       predict 0, the product checks as 2, and the element fails three times,
+       so a legal instruction ends in a hard fault. ``vsra`` has the same
+       flaw.
+     - serious
+     - Signed operands and products use the residue of their signed value,
+       the bit-pattern residue less bit 31.
+     - +test=corners, all operations on 0, 1, -1, 2^31 - 1, -2^31 and
+       2^32 - 1 with no replay allowed
+   * - 3
+     - ``vle32.v`` at 0x1004 with ``vl`` = 128 needs 33 beats, and lane 3's
+       element j arrives in beat j + 1. ``vse32.v`` at ``vl`` = 5 ends with a
+       beat of one element that is never complete, so the burst does not end
+       and later loads wait forever.
+     - serious
+     - Beats rotated by B[3:2], beat count ceil((B mod 16 + 4 vl) / 16), load
+       buffer addressed by each lane's element index, WSTRB from the active
+       elements.
+     - +test=memory and +test=order, base offsets 0, 4, 8 and 12 at ``vl`` 1,
+       5, 16, 127 and 128
+   * - 4
+     - Two ``vle32.v`` at ``vl`` = 128 with reads issued early. The second
+       load's 32 beats arrive while the first load's are read back, 64
+       accesses in 32 cycles on a single-port macro, so loads settle at two
+       results a cycle.
+     - serious
+     - An eight-beat flop FIFO feeds the lanes. The macros are written for
+       every beat and read only for replays and backlog.
+     - +test=memory, streamed loads from a memory that returns a beat a
+       cycle, four results a cycle measured
+   * - 5
+     - A one-cycle uncorrectable-error pulse on a ``clk`` edge that is not a
+       ``clk_cfg`` edge is not sampled, so ``irq`` stays low. Twelve
+       correctors can report several events in one cycle. A configuration
+       reset during a hard fault loses its log entry.
+     - serious
+     - Events are counted and held in the core domain until the
+       configuration side takes them. Counters add counts. Events wait
+       through a configuration reset.
+     - +test=ecc, events in both ``clk`` phases and in bursts, and a
+       configuration reset during a hard fault
+   * - 6
+     - ``vadd`` I0, then strided stores S1 of v1 and S2 of v2 to overlapping
+       addresses at ``vl`` = 4. Lane 0 fails I0 and replays, lane 1 goes on
+       committing, and S2's element reaches memory before the replayed S1's.
+       Memory ends with the older value.
+     - serious
+     - Store beats leave in program order, oldest first. The store buffer
+       covers the lanes' skew and stalls the frame beyond it.
+     - +test=faults and +test=order, that case with a mismatch injected in
+       lane 0, final memory against the model
+   * - 7
+     - A mismatch in bank 3 of a quad whose three older elements have
+       committed. The failing element reaches EX1 only after the three
+       skipped slots, over the limit of 10 cycles, and later still behind a
+       stolen scrub frame or an extra register.
+     - serious
+     - The lane reports its bank, the first reissued frame skips the banks
+       below it, the rewind goes ahead of a stolen frame without waiting for
+       the frame boundary, and the check register sits at the lane's port.
+       Worst case D+9.
+     - +test=faults, a mismatch at each bank of each lane under ``vadd`` and
+       ``vmacc`` streams with steals, and the latency assertion in the RTL
+   * - 8
+     - The poison bit lay outside the SEC-DED code. An upset that sets it
+       throws away a clean element, one that clears it passes a bad element
+       as good, and the scrubber cannot repair it.
+     - serious
+     - The code covers 35 bits (data, residue and poison) with the same seven
+       check bits.
+     - +test=ecc, single upsets of the poison bit corrected with no
+       interrupt, double upsets raising RF_UE
+   * - 9
+     - ``vl`` = 1 leaves lanes 1 to 3 with no element, so queue and
+       load-buffer entries wait for commits that never come. Sixteen such
+       instructions fill the queue and dispatch stops. ``vmv.x.s`` at ``vl``
+       = 0 does not return.
+     - serious
+     - Elements at or beyond ``vl`` commit at once. ``vmv.x.s`` reads element
+       0 whatever ``vl`` is.
+     - +test=order, more short-vector instructions than queue entries at
+       ``vl`` 0 to 15, and ``vmv.x.s`` at ``vl`` = 0
+   * - 10
+     - The top's eight chains hold at most 4,000 flops, but the estimate is
+       3,500 and a 24-entry queue adds at least 576.
+     - minor
+     - The top's chain count follows its synthesized flop count at 450 a
+       chain, ten chains and 42 for the unit.
+     - scan chain report of the scan shift simulation, each chain's length
+   * - 11
+     - A lane core of 770 x 1,260 um leaves 627,980 um2 for 340,000 um2 of
+       cells, which is 54%, not 52%.
+     - minor
+     - The lane is about 790 um wide and the die about 3,360 x 1,650 um
+       (2.04 to 1).
+     - floorplan check of the placed lane, in CI
+   * - 12
+     - The aged insertion delay was taken as 3.8 x 1.07 = 4.1 ns, but the
+       late derate on the clock is 1.1235, which gives 4.27 ns.
+     - minor
+     - The budget states 4.27 ns, which leaves 0.83 ns for the top's
+       balancing and the ``clk_cfg`` gate.
+     - flat insertion and skew measurement on the routed design at each
+       corner
+   * - S1
+     - ``vl`` = 32, ``vadd v1,v2,v3`` then ``vadd v4,v1,v5``. The consumer is
+       two frames behind and reads v1 before any producer word has
+       committed, and by its EX1 the producers have left CM. Neither the
+       write-buffer capture nor the bypass has them, so the old v1 is used.
+       The claim that the two paths cover all distances was wrong.
+     - serious
+     - A captured operand keeps comparing with commits until EX1. The
+       specification gives the corrected argument with a table of distances.
+     - +test=chain, that case and the distance sweep
+   * - S2
+     - An asynchronous reset of one domain corrupts the other.
+       ``cfg_rst_n`` clears the pace and injection registers while running
+       core flops sample them, and ``rst_n`` clears a pending event count in
+       the cycle that ``clk_cfg`` adds it.
+     - serious
+     - Both resets are synchronized on ``clk`` for assertion as well as
+       release. Flops read by the other domain have synchronous resets.
+     - +test=resets, each reset alone and both at 16 cycles, in each cycle
+       of a hand-off
+   * - S3
+     - An upset of an operand register after EC escapes the residue check
+       in ``vand`` (the prediction uses the same upset bits), in ``vmin`` and
+       ``vmax`` (the comparison flips with the selection) and in a shift
+       amount.
+     - serious
+     - EX2 recomputes each operand's residue as EX1 used it and compares it
+       with the carried residue. The min and max comparator is duplicated.
+     - +test=operand, upsets of operand A in EX1 for ``vmax``, ``vand`` and
+       a shift
+   * - S4
+     - ``vl`` = 16, ``vadd v1,v1,v2`` with a fault in lane 0. After the
+       rewind, healthy lanes that had already committed run the reissued
+       element again, read their new v1 and forward v1 + 2 v2.
+     - serious
+     - Lanes accept only the next expected element, so reissued work that
+       they already accepted does not enter the pipeline or the bypass.
+     - +test=faults, that case followed by a dependent ``vadd``
+   * - S5
+     - A hard fault during a ``vse32.v`` leaves a write burst whose address
+       was accepted without its remaining beats, which hangs the fabric.
+     - serious
+     - On a hard fault each accepted write burst is finished with WSTRB = 0
+       and a correct WLAST, all responses are taken, read data still owed is
+       taken and discarded, and no new address is sent.
+     - +test=hardfault, a ``vse32.v`` at ``vl`` = 128 in flight, then
+       CTRL.RESUME
+
+The budget part of the first round also recomputed these and found them
+sound: the outline ratio, the SRAM pins on their bottom edges with supply
+pins on Metal4, the load-buffer stacks (1,909 um with the window, 209 um tall
+in the spine), about 430 memory port pins on about 1,250 tracks in the 300 um
+window, 32 cycles for a 128-element ``vadd``, the 16,384-cycle sweep, eight
+lane chains of about 310 flops, the 1.5% plus 1.5% drop split and the SRAM
+read path at about 6.3 ns aged.
