@@ -315,9 +315,9 @@ resumes. A core reset also leaves it.
 A corrected register-file word is counted in CNT_RF_CE. An uncorrectable one is
 counted in CNT_RF_UE, logged (kind 1), raises RF_UE, and is used as a poisoned
 operand. A result computed from a poisoned operand is poisoned. The scrubber
-corrects single-bit errors in place; when a commit writes the same word after
-the scrubber read it, the scrubber's write-back is dropped and the commit's
-word stands.
+corrects single-bit errors in place; when the same word is written to its bank
+by a commit after the scrubber read it, the scrubber's write-back is dropped and
+the commit's word stands.
 
 Events of the core domain are counted there and handed to the configuration
 domain at its next edge, so no event is lost, several in one cycle all count,
@@ -481,10 +481,16 @@ in order, and a squashed element is removed from every bypass. ``cm_seq`` and
 they read (255, 3).
 
 On ``chk_fail`` the spine rewinds to the oldest failing element reported, if it
-is older than the next frame it would issue, and reissues from that frame to
-all four lanes, with ``cmd_first_bank`` set to the failing bank in the first
-reissued frame. Lanes that are ahead drop the reissued elements they already
-accepted.
+is older than the next frame it would issue and not carried by the frame in
+progress (the same frame, at or above its ``cmd_first_bank``), and reissues
+from that frame to all four lanes, with ``cmd_first_bank`` set to the failing
+bank in the first reissued frame. Lanes that are ahead drop the reissued
+elements they already accepted.
+
+A frame command that arrives before the slots of the previous frame have ended
+drops every element of that frame that has not yet entered EX1, so two quads
+never compete for one EX1 cycle. The lane then expects the first of the
+dropped elements again.
 
 Stores and ``vmv.x.s`` leave at commit on ``res_valid``, one element a cycle,
 in commit order for the lane.
