@@ -67,7 +67,19 @@ package vpu_pkg;
     return 2'(sum % 3);
   endfunction
 
-  // Hamming position of code-word data bit i: the i-th position that is not a power of two
+  // Check-bit masks of the Hamming code. Payload bit i sits at the i-th code
+  // position that is not a power of two (3, 5, 6, 7, 9, ...), and check bit k
+  // covers the payload bits whose position has bit k set.
+  localparam logic [34:0] CHECK_MASK [6] = '{
+    35'h556aaad5b,
+    35'h19b33366d,
+    35'h1e3c3c78e,
+    35'h603fc07f0,
+    35'h003fff800,
+    35'h7fc000000
+  };
+
+  // code position of payload bit i
   function automatic int data_position(input int index);
     if (index < 1) return 3;
     if (index < 4) return index + 4;
@@ -79,13 +91,8 @@ package vpu_pkg;
   // memory code: 7 check bits over 32 data bits
   function automatic logic [6:0] mem_check(input logic [31:0] data);
     logic [6:0] check;
-    check = '0;
-    for (int i = 0; i < 32; i++) begin
-      for (int k = 0; k < 6; k++) begin
-        if ((data_position(i) >> k) & 1) begin
-          check[k] = check[k] ^ data[i];
-        end
-      end
+    for (int k = 0; k < 6; k++) begin
+      check[k] = ^(data & CHECK_MASK[k][31:0]);
     end
     check[6] = ^data ^ ^check[5:0];
     return check;
@@ -94,13 +101,8 @@ package vpu_pkg;
   // register-file code: 7 check bits over {poison, residue, data}
   function automatic logic [6:0] rf_check(input logic [34:0] payload);
     logic [6:0] check;
-    check = '0;
-    for (int i = 0; i < 35; i++) begin
-      for (int k = 0; k < 6; k++) begin
-        if ((data_position(i) >> k) & 1) begin
-          check[k] = check[k] ^ payload[i];
-        end
-      end
+    for (int k = 0; k < 6; k++) begin
+      check[k] = ^(payload & CHECK_MASK[k]);
     end
     check[6] = ^payload ^ ^check[5:0];
     return check;
