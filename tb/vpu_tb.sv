@@ -1,0 +1,1953 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of the vector unit
+//
+// Each run starts from both resets, executes one test (+test=NAME) and
+// compares the unit with the reference model: scalar results as they
+// return, memory beats as they are accepted, and at the end every register
+// (stored to memory with vse32.v), the memory image and the counters. All
+// inputs change and all handshakes are judged at the falling edge of clk.
+module vpu_tb;
+
+  import vpu_pkg::*;
+  import vpu_ref_pkg::*;
+  import vpu_asm_pkg::*;
+
+  // register offsets
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_CTRL         = 12'h004;
+  localparam logic [11:0] REG_STATUS       = 12'h008;
+  localparam logic [11:0] REG_IRQ_STATUS   = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE   = 12'h010;
+  localparam logic [11:0] REG_SCRUB_PACE   = 12'h014;
+  localparam logic [11:0] REG_SCRUB_SWEEPS = 12'h018;
+  localparam logic [11:0] REG_SCRUB_LAST   = 12'h01C;
+  localparam logic [11:0] REG_CNT_RF_CE    = 12'h020;
+  localparam logic [11:0] REG_CNT_RF_UE    = 12'h024;
+  localparam logic [11:0] REG_CNT_REPLAY   = 12'h028;
+  localparam logic [11:0] REG_CNT_MEM_CE   = 12'h02C;
+  localparam logic [11:0] REG_CNT_MEM_UE   = 12'h030;
+  localparam logic [11:0] REG_CNT_ILLEGAL  = 12'h034;
+  localparam logic [11:0] REG_ERR_LOG0     = 12'h038;
+  localparam logic [11:0] REG_ERR_LOG1     = 12'h03C;
+  localparam logic [11:0] REG_INJECT       = 12'h040;
+  localparam logic [11:0] REG_PERF_COMMITS = 12'h044;
+  localparam logic [11:0] REG_PERF_FIRST   = 12'h048;
+  localparam logic [11:0] REG_PERF_LAST    = 12'h04C;
+  localparam logic [11:0] REG_CYCLE        = 12'h050;
+
+  // register fields
+  localparam logic [31:0] CTRL_SCRUB_EN    = 32'h1;
+  localparam logic [31:0] CTRL_RESUME      = 32'h2;
+  localparam logic [31:0] CTRL_PERF_CLEAR  = 32'h4;
+  localparam logic [31:0] IRQ_RF_UE        = 32'h1;
+  localparam logic [31:0] IRQ_MEM_ERR      = 32'h2;
+  localparam logic [31:0] IRQ_ILLEGAL      = 32'h4;
+  localparam logic [31:0] IRQ_HARD_FAULT   = 32'h8;
+  localparam logic [31:0] INJECT_TWO       = 32'h0000_4000;
+  localparam logic [31:0] INJECT_ECC_GO    = 32'h0010_0000;
+  localparam logic [31:0] INJECT_RES_GO    = 32'h0020_0000;
+  localparam logic [31:0] INJECT_OPD_GO    = 32'h0040_0000;
+  localparam logic [31:0] INJECT_STUCK     = 32'h0100_0000;
+
+  // memory map of the tests
+  localparam logic [31:0] SEED_BASE    = 32'h0002_0000;
+  localparam logic [31:0] DUMP_BASE    = 32'h0008_0000;
+  localparam logic [31:0] RANDOM_BASE  = 32'h0004_0000;
+  localparam logic [31:0] TRAFFIC_BASE = 32'h0006_0000;
+  localparam logic [31:0] RESULT_BASE  = 32'h0010_0000;
+
+  localparam int INIT_CYCLES = 256;
+  localparam int RESET_CYCLES = 16;
+
+  // ports
+  real          period_ns;
+  logic         clk;
+  logic         rst_n;
+  logic         cfg_rst_n;
+  logic         cfg_phase;
+  logic         cfg_edge_next;
+  logic         irq;
+  logic         scan_en;
+  logic         test_mode;
+  logic [41:0]  scan_in;
+  logic [41:0]  scan_out;
+
+  logic         disp_valid;
+  logic         disp_ready;
+  logic [31:0]  disp_instr;
+  logic [31:0]  disp_rs1;
+  logic [31:0]  disp_rs2;
+  logic         sres_valid;
+  logic         sres_ready;
+  logic [31:0]  sres_data;
+
+  logic         mem_awvalid;
+  logic         mem_awready;
+  logic [31:0]  mem_awaddr;
+  logic [7:0]   mem_awlen;
+  logic [2:0]   mem_awsize;
+  logic         mem_wvalid;
+  logic         mem_wready;
+  logic [127:0] mem_wdata;
+  logic [15:0]  mem_wstrb;
+  logic         mem_wlast;
+  logic [27:0]  mem_wuser;
+  logic         mem_bvalid;
+  logic         mem_bready;
+  logic [1:0]   mem_bresp;
+  logic         mem_arvalid;
+  logic         mem_arready;
+  logic [31:0]  mem_araddr;
+  logic [7:0]   mem_arlen;
+  logic [2:0]   mem_arsize;
+  logic         mem_rvalid;
+  logic         mem_rready;
+  logic [127:0] mem_rdata;
+  logic [1:0]   mem_rresp;
+  logic         mem_rlast;
+  logic [27:0]  mem_ruser;
+
+  logic         csr_awvalid;
+  logic         csr_awready;
+  logic [11:0]  csr_awaddr;
+  logic         csr_wvalid;
+  logic         csr_wready;
+  logic [31:0]  csr_wdata;
+  logic [3:0]   csr_wstrb;
+  logic         csr_bvalid;
+  logic         csr_bready;
+  logic [1:0]   csr_bresp;
+  logic         csr_arvalid;
+  logic         csr_arready;
+  logic [11:0]  csr_araddr;
+  logic         csr_rvalid;
+  logic         csr_rready;
+  logic [31:0]  csr_rdata;
+  logic [1:0]   csr_rresp;
+
+  vpu dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cfg_rst_n   (cfg_rst_n),
+    .cfg_phase   (cfg_phase),
+    .irq         (irq),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .disp_valid  (disp_valid),
+    .disp_ready  (disp_ready),
+    .disp_instr  (disp_instr),
+    .disp_rs1    (disp_rs1),
+    .disp_rs2    (disp_rs2),
+    .sres_valid  (sres_valid),
+    .sres_ready  (sres_ready),
+    .sres_data   (sres_data),
+    .mem_awvalid (mem_awvalid),
+    .mem_awready (mem_awready),
+    .mem_awaddr  (mem_awaddr),
+    .mem_awlen   (mem_awlen),
+    .mem_awsize  (mem_awsize),
+    .mem_wvalid  (mem_wvalid),
+    .mem_wready  (mem_wready),
+    .mem_wdata   (mem_wdata),
+    .mem_wstrb   (mem_wstrb),
+    .mem_wlast   (mem_wlast),
+    .mem_wuser   (mem_wuser),
+    .mem_bvalid  (mem_bvalid),
+    .mem_bready  (mem_bready),
+    .mem_bresp   (mem_bresp),
+    .mem_arvalid (mem_arvalid),
+    .mem_arready (mem_arready),
+    .mem_araddr  (mem_araddr),
+    .mem_arlen   (mem_arlen),
+    .mem_arsize  (mem_arsize),
+    .mem_rvalid  (mem_rvalid),
+    .mem_rready  (mem_rready),
+    .mem_rdata   (mem_rdata),
+    .mem_rresp   (mem_rresp),
+    .mem_rlast   (mem_rlast),
+    .mem_ruser   (mem_ruser),
+    .csr_awvalid (csr_awvalid),
+    .csr_awready (csr_awready),
+    .csr_awaddr  (csr_awaddr),
+    .csr_wvalid  (csr_wvalid),
+    .csr_wready  (csr_wready),
+    .csr_wdata   (csr_wdata),
+    .csr_wstrb   (csr_wstrb),
+    .csr_bvalid  (csr_bvalid),
+    .csr_bready  (csr_bready),
+    .csr_bresp   (csr_bresp),
+    .csr_arvalid (csr_arvalid),
+    .csr_arready (csr_arready),
+    .csr_araddr  (csr_araddr),
+    .csr_rvalid  (csr_rvalid),
+    .csr_rready  (csr_rready),
+    .csr_rdata   (csr_rdata),
+    .csr_rresp   (csr_rresp)
+  );
+
+  vpu_axi_memory u_memory (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awvalid (mem_awvalid),
+    .awready (mem_awready),
+    .awaddr  (mem_awaddr),
+    .awlen   (mem_awlen),
+    .awsize  (mem_awsize),
+    .wvalid  (mem_wvalid),
+    .wready  (mem_wready),
+    .wdata   (mem_wdata),
+    .wstrb   (mem_wstrb),
+    .wlast   (mem_wlast),
+    .wuser   (mem_wuser),
+    .bvalid  (mem_bvalid),
+    .bready  (mem_bready),
+    .bresp   (mem_bresp),
+    .arvalid (mem_arvalid),
+    .arready (mem_arready),
+    .araddr  (mem_araddr),
+    .arlen   (mem_arlen),
+    .arsize  (mem_arsize),
+    .rvalid  (mem_rvalid),
+    .rready  (mem_rready),
+    .rdata   (mem_rdata),
+    .rresp   (mem_rresp),
+    .rlast   (mem_rlast),
+    .ruser   (mem_ruser)
+  );
+
+  vpu_csr_driver u_csr (
+    .clk           (clk),
+    .cfg_phase     (cfg_phase),
+    .cfg_edge_next (cfg_edge_next),
+    .csr_awvalid   (csr_awvalid),
+    .csr_awready   (csr_awready),
+    .csr_awaddr    (csr_awaddr),
+    .csr_wvalid    (csr_wvalid),
+    .csr_wready    (csr_wready),
+    .csr_wdata     (csr_wdata),
+    .csr_wstrb     (csr_wstrb),
+    .csr_bvalid    (csr_bvalid),
+    .csr_bready    (csr_bready),
+    .csr_bresp     (csr_bresp),
+    .csr_arvalid   (csr_arvalid),
+    .csr_arready   (csr_arready),
+    .csr_araddr    (csr_araddr),
+    .csr_rvalid    (csr_rvalid),
+    .csr_rready    (csr_rready),
+    .csr_rdata     (csr_rdata),
+    .csr_rresp     (csr_rresp)
+  );
+
+  // ---------------------------------------------------------------------
+  // clock, cycle count and failures
+
+  vpu_ref_model model;
+  string        test_name;
+  int unsigned  seed;
+  longint       cycle;
+  longint       watchdog_cycles;
+  int unsigned  errors;
+  string        first_failure;
+
+  initial begin
+    clk = 1'b0;
+    period_ns = 7.518;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.518;
+    forever #(period_ns / 2.0) clk = !clk;
+  end
+
+  initial begin
+    cycle = 0;
+    forever begin
+      @(posedge clk);
+      cycle = cycle + 1;
+    end
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1) first_failure = $sformatf("cycle %0d: %s", cycle, message);
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (errors >= 40) begin
+      $display("BENCH FAIL too many failures, first at %s", first_failure);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  initial begin
+    watchdog_cycles = 150000;
+    wait (cycle > 0);
+    forever begin
+      @(negedge clk);
+      if (cycle > watchdog_cycles) begin
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    end
+  end
+
+  function automatic bit chance(int unsigned percent);
+    return ($urandom % 100) < percent;
+  endfunction
+
+  // reset state, kept here because every monitor reads it
+  int unsigned  core_low_edges;
+  int unsigned  cfg_low_edges;
+  bit           core_in_reset;
+  bit           outputs_checked;
+
+  // ---------------------------------------------------------------------
+  // dispatch driver: presents queued instructions, the model executes each
+  // one at the edge where the unit accepts it
+
+  typedef struct {
+    logic [31:0] instr;
+    logic [31:0] rs1;
+    logic [31:0] rs2;
+    bit          modeled;
+  } dispatch_t;
+
+  dispatch_t    dispatch_queue [$];
+  int unsigned  dispatch_gap_percent;
+  bit           dispatch_fired;
+  bit           dispatch_hold;
+  longint       first_dispatch_cycle;
+  int unsigned  dispatch_count;
+
+  initial begin
+    disp_valid = 1'b0;
+    disp_instr = '0;
+    disp_rs1 = '0;
+    disp_rs2 = '0;
+    dispatch_gap_percent = 0;
+    dispatch_fired = 1'b0;
+    dispatch_hold = 1'b0;
+    dispatch_count = 0;
+    first_dispatch_cycle = 0;
+  end
+
+  always @(negedge clk) begin
+    if (dispatch_fired) begin
+      void'(dispatch_queue.pop_front());
+      disp_valid = 1'b0;
+    end
+    dispatch_fired = 1'b0;
+    if (!disp_valid && !dispatch_hold && dispatch_queue.size() > 0 && !chance(dispatch_gap_percent)) begin
+      disp_valid = 1'b1;
+      disp_instr = dispatch_queue[0].instr;
+      disp_rs1 = dispatch_queue[0].rs1;
+      disp_rs2 = dispatch_queue[0].rs2;
+    end
+    if (disp_valid && disp_ready === 1'b1) begin
+      dispatch_fired = 1'b1;
+      if (dispatch_queue[0].modeled) void'(model.execute(disp_instr, disp_rs1, disp_rs2));
+      if (dispatch_count == 0) first_dispatch_cycle = cycle;
+      dispatch_count++;
+    end
+  end
+
+  function automatic void dispatch(logic [31:0] instr, logic [31:0] rs1 = 0, logic [31:0] rs2 = 0, bit modeled = 1);
+    dispatch_queue.push_back('{instr: instr, rs1: rs1, rs2: rs2, modeled: modeled});
+  endfunction
+
+  // drop everything not yet accepted, for resets
+  task automatic drop_dispatch();
+    @(negedge clk);
+    dispatch_queue.delete();
+    disp_valid = 1'b0;
+    dispatch_fired = 1'b0;
+  endtask
+
+  task automatic wait_dispatched(int unsigned limit = 20000);
+    int unsigned waited;
+    waited = 0;
+    while (dispatch_queue.size() > 0) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("dispatch stalled with %0d instructions waiting, head 0x%08x",
+                       dispatch_queue.size(), dispatch_queue[0].instr));
+        drop_dispatch();
+        return;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // scalar results
+
+  int unsigned  sres_ready_percent;
+  bit           sres_pending;
+  logic [31:0]  sres_held;
+  bit           sres_strict;
+  longint       last_sres_cycle;
+  int unsigned  sres_count;
+
+  initial begin
+    sres_ready = 1'b0;
+    sres_ready_percent = 100;
+    sres_pending = 1'b0;
+    sres_held = '0;
+    sres_strict = 1'b1;
+    last_sres_cycle = 0;
+    sres_count = 0;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1 || core_in_reset) begin
+      sres_ready = 1'b0;
+      sres_pending = 1'b0;
+    end else begin
+      if (sres_strict && sres_pending && (sres_valid !== 1'b1 || sres_data !== sres_held)) begin
+        fail("scalar result withdrawn or changed before sres_ready");
+      end
+      sres_ready = chance(sres_ready_percent);
+      if (sres_valid === 1'b1 && sres_ready) begin
+        scalar_t expected;
+        if (model.scalars.size() == 0) begin
+          fail($sformatf("scalar result 0x%08x that no instruction owes", sres_data));
+        end else begin
+          expected = model.scalars.pop_front();
+          if (!expected.poison && sres_data !== expected.data) begin
+            fail($sformatf("scalar result 0x%08x, expected 0x%08x", sres_data, expected.data));
+          end
+        end
+        sres_count++;
+        last_sres_cycle = cycle;
+      end
+      if ($isunknown(sres_valid)) fail("sres_valid unknown");
+      sres_pending = sres_valid === 1'b1 && !sres_ready;
+      sres_held = sres_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // resets and the port rules that hold during them
+
+  initial begin
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b1;
+    scan_in = '0;
+    core_low_edges = 0;
+    cfg_low_edges = 0;
+    core_in_reset = 1'b1;
+    outputs_checked = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    core_low_edges <= rst_n ? 0 : core_low_edges + 1;
+    cfg_low_edges <= cfg_rst_n ? 0 : cfg_low_edges + 1;
+  end
+
+  always @(negedge clk) begin
+    if (!rst_n && core_low_edges >= 3) begin
+      if (disp_ready !== 1'b0) fail("disp_ready not low in a core reset");
+      if (sres_valid !== 1'b0) fail("sres_valid not low in a core reset");
+      if (irq !== 1'b0) fail("irq not low in a core reset");
+      if ({mem_awvalid, mem_wvalid, mem_arvalid, mem_bready, mem_rready} !== 5'b0) begin
+        fail("memory valid or ready not low in a core reset");
+      end
+    end
+    if (!cfg_rst_n && cfg_low_edges >= 4) begin
+      if ({csr_awready, csr_wready, csr_bvalid, csr_arready, csr_rvalid} !== 5'b0) begin
+        fail("configuration ready or valid not low in a configuration reset");
+      end
+    end
+    if (outputs_checked && rst_n && cfg_rst_n) begin
+      if ($isunknown({disp_ready, sres_valid, irq, mem_awvalid, mem_wvalid, mem_arvalid, mem_bready, mem_rready,
+                      csr_awready, csr_wready, csr_bvalid, csr_arready, csr_rvalid})) begin
+        fail("control output unknown after reset");
+      end
+    end
+  end
+
+  // tests that raise no event keep irq low throughout
+  bit irq_quiet;
+
+  initial irq_quiet = 1'b0;
+
+  always @(negedge clk) begin
+    if (irq_quiet && rst_n && irq !== 1'b0) fail("irq raised in a test that raises no event");
+  end
+
+  task automatic assert_resets(bit core, bit configuration, int unsigned cycles = RESET_CYCLES);
+    @(negedge clk);
+    if (core) begin
+      rst_n = 1'b0;
+      core_in_reset = 1'b1;
+    end
+    if (configuration) cfg_rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    if (core) rst_n = 1'b1;
+    if (configuration) cfg_rst_n = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // configuration port helpers
+
+  task automatic csr_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    u_csr.write(address, data, strobe);
+  endtask
+
+  task automatic csr_read(logic [11:0] address, output logic [31:0] data);
+    u_csr.read(address, data);
+  endtask
+
+  task automatic expect_csr(logic [11:0] address, logic [31:0] expected, string what, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] value;
+    csr_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register 0x%03x reads 0x%08x, expected 0x%08x under mask 0x%08x",
+                     what, address, value, expected, mask));
+    end
+  endtask
+
+  task automatic clear_errors_and_counters();
+    for (logic [11:0] address = REG_CNT_RF_CE; address <= REG_CNT_ILLEGAL; address += 4) begin
+      csr_write(address, 0);
+    end
+    csr_write(REG_ERR_LOG0, 0);
+    csr_write(REG_IRQ_STATUS, 32'hF);
+    model.clear_events();
+  endtask
+
+  task automatic wait_core_ready(int unsigned limit = 2000);
+    int unsigned waited;
+    waited = 0;
+    while (disp_ready !== 1'b1) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        fail("disp_ready never rose after reset");
+        return;
+      end
+    end
+  endtask
+
+  // both resets from power-up, then the initialization
+  task automatic start_unit();
+    logic [31:0] value;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+
+    // Test mode bypasses the reset synchronizers for the first edges, so the
+    // four-state simulator sees the reset before the synchronizers have filled.
+    test_mode = 1'b1;
+    repeat (4) @(negedge clk);
+    test_mode = 1'b0;
+    repeat (RESET_CYCLES + 4) @(negedge clk);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    core_in_reset = 1'b0;
+    outputs_checked = 1'b1;
+    model.reset_core();
+    wait_core_ready();
+    expect_csr(REG_ID, 32'h4B57_0001, "identification");
+    expect_csr(REG_CTRL, 32'h1, "CTRL after reset");
+    expect_csr(REG_IRQ_ENABLE, 32'hF, "IRQ_ENABLE after reset");
+    expect_csr(REG_SCRUB_PACE, 32'h40, "SCRUB_PACE after reset");
+    expect_csr(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after reset");
+    csr_read(REG_STATUS, value);
+    if (value[16] !== 1'b1 || value[15:8] !== 8'd0 || value[0] !== 1'b0) begin
+      fail($sformatf("STATUS after reset 0x%08x, expected VILL set, VL 0, no hard fault", value));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // instruction helpers
+
+  function automatic void set_vl(int unsigned avl);
+    dispatch(vsetvli(1, 5), avl);
+  endfunction
+
+  function automatic void load(int vd, logic [31:0] base);
+    dispatch(vle32(vd), base);
+  endfunction
+
+  function automatic void store(int vs3, logic [31:0] base);
+    dispatch(vse32(vs3), base);
+  endfunction
+
+  function automatic void splat(int vd, logic [31:0] value);
+    dispatch(vmv_v_x(vd), value);
+  endfunction
+
+  function automatic void backdoor_word(logic [31:0] address, logic [31:0] data);
+    model.write_word(address, encode_memory(data));
+    u_memory.write_word(address, encode_memory(data));
+  endfunction
+
+  // fill registers from memory with the default pattern
+  function automatic void seed_registers(int first = 0, int last = 31);
+    set_vl(VLMAX);
+    for (int v = first; v <= last; v++) load(v, SEED_BASE + 512 * v);
+  endfunction
+
+  task automatic wait_idle(int unsigned limit = 40000);
+    logic [31:0] status;
+    int unsigned waited;
+    longint started;
+    started = cycle;
+    wait_dispatched(limit);
+    waited = 0;
+    forever begin
+      if (model.scalars.size() == 0 && u_memory.idle()) begin
+        csr_read(REG_STATUS, status);
+        if (status[1] === 1'b0) break;
+      end
+      repeat (4) @(negedge clk);
+      if (cycle - started > limit) begin
+        fail($sformatf("unit not idle after %0d cycles: %0d scalar results owed, memory idle %0d",
+                       limit, model.scalars.size(), u_memory.idle()));
+        break;
+      end
+    end
+    repeat (8) @(negedge clk);
+  endtask
+
+  // take what the unit left in memory into the model, once work was discarded
+  function automatic void adopt_memory();
+    int unsigned addresses [$];
+    int unsigned key;
+    if (model.memory.first(key)) begin
+      do addresses.push_back(key); while (model.memory.next(key));
+    end
+    u_memory.written_addresses(addresses);
+    foreach (addresses[i]) begin
+      logic [38:0] word;
+      logic [31:0] data;
+      word = u_memory.read_word(addresses[i] << 2);
+      model.write_word(addresses[i] << 2, word, decode_memory(word, data) == 2);
+    end
+  endfunction
+
+  task automatic compare_memory(string what);
+    int unsigned addresses [$];
+    int unsigned key;
+    int unsigned mismatches;
+    string reason;
+    mismatches = 0;
+    if (model.memory.first(key)) begin
+      do addresses.push_back(key); while (model.memory.next(key));
+    end
+    u_memory.written_addresses(addresses);
+    foreach (addresses[i]) begin
+      if (!model.word_matches(addresses[i], u_memory.read_word(addresses[i] << 2), reason)) begin
+        mismatches++;
+        if (mismatches <= 8) fail($sformatf("%s: %s", what, reason));
+      end
+    end
+    if (mismatches > 8) fail($sformatf("%s: %0d memory words differ", what, mismatches));
+    foreach (model.write_beats[i]) begin
+      if (!model.write_beats[i].optional) begin
+        fail($sformatf("%s: predicted write beat at 0x%08x never came", what, model.write_beats[i].address));
+        break;
+      end
+    end
+    foreach (model.read_beats[i]) begin
+      if (!model.read_beats[i].optional) begin
+        fail($sformatf("%s: predicted read beat at 0x%08x never came", what, model.read_beats[i].address));
+        break;
+      end
+    end
+    model.write_beats.delete();
+    model.read_beats.delete();
+  endtask
+
+  // store every register and compare the whole memory image
+  task automatic dump_and_compare(string what);
+    set_vl(VLMAX);
+    for (int v = 0; v < 32; v++) store(v, DUMP_BASE + 512 * v);
+    wait_idle();
+    compare_memory(what);
+  endtask
+
+  task automatic read_counter(logic [11:0] address, output logic [31:0] value);
+    csr_read(address, value);
+  endtask
+
+  task automatic check_event_counters(string what, bit memory_exact = 1);
+    expect_csr(REG_CNT_ILLEGAL, model.illegal_count, {what, ": CNT_ILLEGAL"});
+    if (memory_exact) begin
+      expect_csr(REG_CNT_MEM_CE, model.memory_ce_count, {what, ": CNT_MEM_CE"});
+      expect_csr(REG_CNT_MEM_UE, model.memory_ue_count, {what, ": CNT_MEM_UE"});
+    end
+  endtask
+
+  // irq must follow IRQ_STATUS and IRQ_ENABLE
+  task automatic check_irq(string what);
+    logic [31:0] status;
+    logic [31:0] enable;
+    csr_read(REG_IRQ_STATUS, status);
+    csr_read(REG_IRQ_ENABLE, enable);
+    repeat (4) @(negedge clk);
+    if (irq !== |(status[3:0] & enable[3:0])) begin
+      fail($sformatf("%s: irq %b with IRQ_STATUS 0x%x and IRQ_ENABLE 0x%x", what, irq, status, enable));
+    end
+  endtask
+
+  // expected interrupt bits from the model's own events
+  function automatic logic [31:0] model_irq_bits();
+    return (model.illegal_seen ? IRQ_ILLEGAL : 0) | (model.memory_error_seen ? IRQ_MEM_ERR : 0);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // random instruction stream
+
+  logic [31:0] corner_values [6] = '{32'h0, 32'h1, 32'hFFFF_FFFF, 32'h7FFF_FFFF, 32'h8000_0000, 32'hFFFF_FFFF};
+
+  function automatic logic [31:0] random_scalar();
+    case ($urandom % 4)
+      0: return corner_values[$urandom % 6];
+      1: return $urandom % 64;
+      default: return $urandom;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] random_stride();
+    int choice;
+    choice = $urandom % 8;
+    case (choice)
+      0: return 0;
+      1: return 32'hFFFF_FFFC;
+      2: return 32'(($urandom % 64) * 4) | ($urandom % 4);
+      3: return -32'(($urandom % 64) * 4);
+      4: return 32'd4096 + 32'd4;
+      default: return 32'(($urandom % 16) * 4);
+    endcase
+  endfunction
+
+  // one random legal instruction; every base lies inside region
+  function automatic void random_instruction(logic [31:0] region, int unsigned region_bytes, bit allow_vill = 1);
+    int kind;
+    kind = $urandom % 100;
+    if (kind < 8) begin
+      int variant;
+      logic [31:0] avl;
+      int rd;
+      int rs1;
+      variant = $urandom % 3;
+      case ($urandom % 6)
+        0: avl = 0;
+        1: avl = 128 + $urandom % 200;
+        2: avl = $urandom;
+        3: avl = $urandom % 16;
+        default: avl = $urandom % 129;
+      endcase
+      rd = ($urandom % 4 == 0) ? 0 : 1 + $urandom % 31;
+      rs1 = ($urandom % 5 == 0) ? 0 : 1 + $urandom % 31;
+      if (variant == 0) begin
+        logic [10:0] vtype;
+        vtype = {3'b000, 2'($urandom), 6'b010000};
+        if (allow_vill && $urandom % 30 == 0) vtype = 11'h011;
+        dispatch(vsetvli(rd, rs1, vtype), avl);
+      end else if (variant == 1) begin
+        dispatch(vsetivli(rd, $urandom % 32, {2'b00, 2'($urandom), 6'b010000}), avl);
+      end else begin
+        logic [31:0] vtype;
+        vtype = {24'd0, 2'($urandom), 6'b010000};
+        if (allow_vill && $urandom % 30 == 0) vtype = 32'h18;
+        dispatch(vsetvl(rd, rs1, 7), avl, vtype);
+      end
+    end else if (kind < 20) begin
+      logic [31:0] base;
+      base = region + 32'(($urandom % (region_bytes / 4)) * 4) + ($urandom % 4);
+      if ($urandom % 2) dispatch(vle32($urandom % 32), base);
+      else dispatch(vlse32($urandom % 32), base, random_stride());
+    end else if (kind < 32) begin
+      logic [31:0] base;
+      base = region + 32'(($urandom % (region_bytes / 4)) * 4) + ($urandom % 4);
+      if ($urandom % 2) dispatch(vse32($urandom % 32), base);
+      else dispatch(vsse32($urandom % 32), base, random_stride());
+    end else if (kind < 36) begin
+      dispatch(vmv_x_s(1 + $urandom % 31, $urandom % 32));
+    end else if (kind < 40) begin
+      dispatch(vmv_s_x($urandom % 32), random_scalar());
+    end else begin
+      mnemonic_e mnemonic;
+      form_e form;
+      int operand;
+      do begin
+        mnemonic = mnemonic_e'($urandom % MNEMONIC_COUNT);
+        form = form_e'($urandom % 3);
+      end while (!has_form(mnemonic, form));
+      operand = $urandom % 32;
+      dispatch(encode_op(mnemonic, form, $urandom % 32, $urandom % 32, operand), random_scalar());
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // tests
+
+  // chained vadd.vv at vl = 128 with the scrubber at its default pace
+  task automatic test_workload();
+    logic [31:0] sweeps;
+    logic [31:0] commits;
+    logic [31:0] first;
+    logic [31:0] last;
+    logic [31:0] sweep_cycles;
+    longint stream_start;
+    int unsigned instructions;
+    int unsigned model_commits;
+    bit stop;
+    real rate;
+    real rate_by_time;
+
+    set_vl(VLMAX);
+    load(0, SEED_BASE);
+    load(30, SEED_BASE + 512);
+    wait_idle();
+    csr_write(REG_CTRL, CTRL_SCRUB_EN | CTRL_PERF_CLEAR);
+    model_commits = model.commits;
+    stream_start = cycle;
+    dispatch_count = 0;
+    instructions = 0;
+    stop = 1'b0;
+
+    // each vadd consumes the previous result; keep the queue fed until a sweep ends
+    fork
+      begin
+        while (!stop) begin
+          while (dispatch_queue.size() < 8) begin
+            int target;
+            int source;
+            target = 1 + (instructions % 16);
+            source = (instructions == 0) ? 0 : 1 + ((instructions - 1) % 16);
+            dispatch(vadd_vv(target, source, 30));
+            instructions++;
+          end
+          @(negedge clk);
+        end
+      end
+      begin
+        do begin
+          repeat (256) @(negedge clk);
+          csr_read(REG_SCRUB_SWEEPS, sweeps);
+        end while (sweeps == 0 && cycle - stream_start < 60000);
+        stop = 1'b1;
+      end
+    join
+    wait_dispatched();
+    dispatch(vmv_x_s(3, 1 + ((instructions - 1) % 16)));
+    wait_idle();
+
+    csr_read(REG_PERF_COMMITS, commits);
+    csr_read(REG_PERF_FIRST, first);
+    csr_read(REG_PERF_LAST, last);
+    csr_read(REG_SCRUB_LAST, sweep_cycles);
+    if (sweeps == 0) fail("no scrub sweep completed under the workload");
+    // the closing vmv.x.s may or may not count as a commit
+    if (commits != model.commits - model_commits && commits != model.commits - model_commits - 1) begin
+      fail($sformatf("PERF_COMMITS %0d, expected %0d", commits, model.commits - model_commits));
+    end
+    // the closing vmv.x.s commits one element right after the stream's last quad, so we take it off both counts
+    if (commits == model.commits - model_commits) begin
+      rate = real'(commits - 1) / real'(last - first);
+    end else begin
+      rate = real'(commits) / real'(last - first + 1);
+    end
+    rate_by_time = real'(commits) / real'(last_sres_cycle - first_dispatch_cycle);
+    note($sformatf("%0d vadd.vv, %0d commits from cycle %0d to %0d, last scalar result %0d cycles after first dispatch",
+                   instructions, commits, first, last, last_sres_cycle - first_dispatch_cycle));
+    $display("FIGURE results_per_cycle %0.3f", rate);
+    $display("FIGURE scrub_sweep_cycles %0d", sweep_cycles);
+    $display("FIGURE cycles %0d", cycle - stream_start);
+    if (rate < 4.0) fail($sformatf("results per cycle %0.3f below 4.0", rate));
+    if (rate_by_time > rate * 1.01 || rate_by_time < rate * 0.9) begin
+      fail($sformatf("results per cycle %0.3f from the counters against %0.3f from dispatch to the last scalar result",
+                     rate, rate_by_time));
+    end
+    if (sweep_cycles > 20000 || sweep_cycles == 0) fail($sformatf("scrub sweep of %0d cycles", sweep_cycles));
+    dump_and_compare("workload");
+    check_event_counters("workload");
+    expect_csr(REG_CNT_REPLAY, 0, "workload: CNT_REPLAY");
+    expect_csr(REG_IRQ_STATUS, 0, "workload: IRQ_STATUS");
+  endtask
+
+  task automatic test_random();
+    seed_registers();
+    u_memory.address_ready_percent = 70;
+    u_memory.write_ready_percent = 60;
+    u_memory.read_valid_percent = 70;
+    u_memory.response_valid_percent = 60;
+    u_memory.read_latency_min = 1;
+    u_memory.read_latency_max = 24;
+    u_memory.write_latency_min = 1;
+    u_memory.write_latency_max = 16;
+    sres_ready_percent = 60;
+    dispatch_gap_percent = 20;
+    for (int i = 0; i < 400; i++) begin
+      random_instruction(RANDOM_BASE, 32768);
+      if (i % 50 == 49) begin
+        wait_dispatched();
+        // back to a legal vtype now and then so vector work keeps going
+        set_vl($urandom % 140);
+      end
+    end
+    wait_idle();
+    check_event_counters("random");
+    expect_csr(REG_IRQ_STATUS, model_irq_bits(), "random: IRQ_STATUS");
+    if (model.illegal_seen) expect_csr(REG_ERR_LOG1, model.first_illegal_word, "random: ERR_LOG1");
+    if (model.illegal_seen) expect_csr(REG_ERR_LOG0, 32'h8400_0000, "random: ERR_LOG0", 32'h8F00_0000);
+    expect_csr(REG_CNT_REPLAY, 0, "random: CNT_REPLAY");
+    check_irq("random");
+    dispatch_gap_percent = 0;
+    dump_and_compare("random");
+  endtask
+
+  task automatic test_memory();
+    logic [31:0] offsets [4] = '{0, 4, 8, 12};
+    int unsigned lengths [5] = '{1, 5, 16, 127, 128};
+    logic [31:0] strides [4] = '{32'd12, 32'hFFFF_FFF8, 32'd0, 32'd36};
+    logic [31:0] region;
+    logic [31:0] commits;
+    logic [31:0] first;
+    logic [31:0] last;
+    logic [31:0] value;
+    real rate;
+
+    seed_registers(0, 7);
+    u_memory.address_ready_percent = 60;
+    u_memory.write_ready_percent = 50;
+    u_memory.read_valid_percent = 60;
+    u_memory.read_latency_min = 1;
+    u_memory.read_latency_max = 12;
+    u_memory.write_latency_max = 8;
+
+    // unit stride and strided at every base offset and length
+    region = 32'h0003_0000;
+    foreach (offsets[o]) begin
+      foreach (lengths[l]) begin
+        logic [31:0] base;
+        base = region + 32'h400 * (5 * o + l) + offsets[o];
+        set_vl(lengths[l]);
+        dispatch(vle32(8 + l), base);
+        dispatch(vse32(1 + o), base + 32'h8000);
+        dispatch(vlse32(13 + l), base + 32'h10000, strides[(o + l) % 4]);
+        dispatch(vsse32(2 + l, base + 32'h18000, strides[(o + l + 1) % 4]));
+      end
+    end
+
+    // bursts across 4 KB, and a negative stride across it
+    set_vl(VLMAX);
+    dispatch(vle32(20), 32'h0005_0F84);
+    dispatch(vse32(20), 32'h0005_1FF4);
+    dispatch(vlse32(21), 32'h0005_3010, 32'hFFFF_FFE0);
+    dispatch(vsse32(21), 32'h0005_4800, 32'hFFFF_FFF0);
+    wait_idle();
+    check_event_counters("memory access");
+
+    // memory code errors on a load, then the poisoned store and its read-back
+    clear_errors_and_counters();
+    u_memory.address_ready_percent = 100;
+    u_memory.write_ready_percent = 100;
+    region = 32'h0005_8000;
+    for (int i = 0; i < 16; i++) backdoor_word(region + 4 * i, 32'h1000 + i);
+    begin
+      logic [38:0] word;
+      word = u_memory.read_word(region + 4);
+      word[5] = ~word[5];
+      u_memory.write_word(region + 4, word);
+      model.write_word(region + 4, word);
+      word = u_memory.read_word(region + 16);
+      word[34] = ~word[34];
+      u_memory.write_word(region + 16, word);
+      model.write_word(region + 16, word);
+      word = u_memory.read_word(region + 28);
+      word[38] = ~word[38];
+      u_memory.write_word(region + 28, word);
+      model.write_word(region + 28, word);
+      word = u_memory.read_word(region + 36);
+      word = word ^ 39'h0000_0000_11;
+      u_memory.write_word(region + 36, word);
+      model.write_word(region + 36, word);
+      word = u_memory.read_word(region + 48);
+      word = word ^ 39'h41_0000_0000;
+      u_memory.write_word(region + 48, word);
+      model.write_word(region + 48, word);
+    end
+    set_vl(16);
+    load(22, region);
+    store(22, region + 32'h100);
+    load(23, region + 32'h100);
+    wait_idle();
+    check_event_counters("memory code errors");
+    expect_csr(REG_IRQ_STATUS, IRQ_MEM_ERR, "memory code errors: IRQ_STATUS");
+    expect_csr(REG_ERR_LOG0, 32'h8200_0000, "memory code errors: ERR_LOG0 kind 2", 32'h8F00_0000);
+    expect_csr(REG_ERR_LOG1, region + 36, "memory code errors: ERR_LOG1 address");
+    check_irq("memory code errors");
+
+    // read error response
+    clear_errors_and_counters();
+    u_memory.read_error_lines[(region + 32'h200) >> 4] = 1'b1;
+    model.read_error_lines[(region + 32'h200) >> 4] = 1'b1;
+    set_vl(8);
+    load(24, region + 32'h1F0);
+    wait_idle();
+    u_memory.read_error_lines.delete();
+    model.read_error_lines.delete();
+    csr_read(REG_CNT_MEM_UE, value);
+    if (value < 1 || value > 4) fail($sformatf("read error response counted %0d times in CNT_MEM_UE", value));
+    expect_csr(REG_IRQ_STATUS, IRQ_MEM_ERR, "read error response: IRQ_STATUS");
+    expect_csr(REG_ERR_LOG0, 32'h8300_0000, "read error response: ERR_LOG0 kind 3", 32'h8F00_0000);
+    expect_csr(REG_ERR_LOG1, region + 32'h200, "read error response: ERR_LOG1 beat address");
+
+    // write error response
+    clear_errors_and_counters();
+    u_memory.write_error_lines[(region + 32'h300) >> 4] = 1'b1;
+    model.write_error_lines[(region + 32'h300) >> 4] = 1'b1;
+    set_vl(4);
+    store(1, region + 32'h300);
+    wait_idle();
+    u_memory.write_error_lines.delete();
+    model.write_error_lines.delete();
+    expect_csr(REG_CNT_MEM_UE, 1, "write error response: CNT_MEM_UE");
+    expect_csr(REG_IRQ_STATUS, IRQ_MEM_ERR, "write error response: IRQ_STATUS");
+    expect_csr(REG_ERR_LOG0, 32'h8600_0000, "write error response: ERR_LOG0 kind 6", 32'h8F00_0000);
+    expect_csr(REG_ERR_LOG1, region + 32'h300, "write error response: ERR_LOG1 burst address");
+    clear_errors_and_counters();
+
+    // back-to-back loads from a memory that returns a beat every cycle
+    u_memory.address_ready_percent = 100;
+    u_memory.read_valid_percent = 100;
+    u_memory.read_latency_min = 4;
+    u_memory.read_latency_max = 4;
+    set_vl(VLMAX);
+    wait_idle();
+    csr_write(REG_CTRL, CTRL_SCRUB_EN | CTRL_PERF_CLEAR);
+    u_memory.read_beat_times.delete();
+    u_memory.read_held_cycles = 0;
+    u_memory.read_empty_cycles = 0;
+    u_memory.trace_reads = 1'b1;
+    for (int i = 0; i < 8; i++) load(8 + i, 32'h0007_0000 + 512 * i);
+    wait_idle();
+    u_memory.trace_reads = 1'b0;
+    if (u_memory.read_beat_times.size() == 256) begin
+      longint longest;
+      longest = 0;
+      for (int i = 1; i < 256; i++) begin
+        if (u_memory.read_beat_times[i] - u_memory.read_beat_times[i - 1] > 1) begin
+          note($sformatf("streamed loads: gap of %0d cycles before beat %0d",
+                         u_memory.read_beat_times[i] - u_memory.read_beat_times[i - 1], i));
+        end
+        if (u_memory.read_beat_times[i] - u_memory.read_beat_times[i - 1] > longest) begin
+          longest = u_memory.read_beat_times[i] - u_memory.read_beat_times[i - 1];
+        end
+      end
+      note($sformatf("streamed loads: 256 beats taken in %0d cycles, longest gap %0d cycles, %0d cycles held by RREADY, %0d with no beat due",
+                     u_memory.read_beat_times[255] - u_memory.read_beat_times[0] + 1, longest,
+                     u_memory.read_held_cycles, u_memory.read_empty_cycles));
+    end else begin
+      fail($sformatf("streamed loads took %0d read beats, expected 256", u_memory.read_beat_times.size()));
+    end
+    csr_read(REG_PERF_COMMITS, commits);
+    csr_read(REG_PERF_FIRST, first);
+    csr_read(REG_PERF_LAST, last);
+    rate = real'(commits) / real'(last - first + 1);
+    note($sformatf("streamed loads: %0.3f results per cycle from the first commit to the last", rate));
+    if (commits != 1024) fail($sformatf("PERF_COMMITS %0d after eight loads of 128", commits));
+
+    // steady state: every beat carries four results, and the first load's start-up is left out
+    if (u_memory.read_beat_times.size() == 256) begin
+      rate = 4.0 * 224.0 / real'(u_memory.read_beat_times[255] - u_memory.read_beat_times[32] + 1);
+      $display("FIGURE load_results_per_cycle %0.3f", rate);
+      if (rate < 3.95) fail($sformatf("streamed loads take %0.3f results per cycle in steady state", rate));
+    end
+
+    dump_and_compare("memory");
+  endtask
+
+  // producer and consumer at every distance
+  task automatic test_chain();
+    int unsigned lengths [5] = '{4, 12, 32, 48, 128};
+    int case_index;
+    seed_registers(0, 12);
+    wait_idle();
+    case_index = 0;
+    foreach (lengths[l]) begin
+      set_vl(lengths[l]);
+      for (int gap = 0; gap <= 24; gap++) begin
+        int producer;
+        int consumer;
+        producer = 13 + case_index % 8;
+        consumer = 21 + case_index % 8;
+        wait_idle();
+        dispatch(vadd_vv(producer, case_index % 13, (case_index + 5) % 13));
+        wait_dispatched();
+        repeat (gap) @(negedge clk);
+        case (gap % 3)
+          0: dispatch(vadd_vv(consumer, producer, (case_index + 7) % 13));
+          1: begin
+            dispatch(encode_op(MN_MACC, FORM_VV, producer, (case_index + 2) % 13, (case_index + 3) % 13));
+          end
+          default: store(producer, RESULT_BASE + 512 * case_index);
+        endcase
+        if (gap % 3 != 2) store(gap % 3 == 0 ? consumer : producer, RESULT_BASE + 512 * case_index);
+        case_index++;
+      end
+      wait_idle();
+    end
+
+    // second review: consumer two frames behind at vl = 32
+    set_vl(32);
+    dispatch(vadd_vv(1, 2, 3));
+    dispatch(vadd_vv(4, 1, 5));
+    store(4, RESULT_BASE + 512 * case_index);
+    wait_idle();
+    dump_and_compare("chain");
+    expect_csr(REG_CNT_REPLAY, 0, "chain: CNT_REPLAY");
+  endtask
+
+  // every operation over corner operands; nothing may replay
+  task automatic test_corners();
+    mnemonic_e mnemonic;
+    int case_index;
+    logic [31:0] immediates [5] = '{0, 1, 31, 15, 16};
+    for (int e = 0; e < VLMAX; e++) begin
+      logic [31:0] a;
+      logic [31:0] b;
+      logic [31:0] c;
+      if (e < 36) begin
+        a = corner_values[e % 6];
+        b = corner_values[(e / 6) % 6];
+        c = corner_values[(e + 3) % 6];
+      end else begin
+        a = $urandom;
+        b = ($urandom % 2) ? $urandom : -($urandom % 1000);
+        c = $urandom;
+        if (e % 5 == 0) b = b % 40;
+      end
+      if (e >= 36 && e < 42) b = 32'd32 + e;
+      backdoor_word(32'h0003_0000 + 4 * e, a);
+      backdoor_word(32'h0003_0200 + 4 * e, b);
+      backdoor_word(32'h0003_0400 + 4 * e, c);
+    end
+    set_vl(VLMAX);
+    load(1, 32'h0003_0000);
+    load(2, 32'h0003_0200);
+    load(3, 32'h0003_0400);
+    wait_idle();
+    clear_errors_and_counters();
+
+    case_index = 0;
+    for (int m = 0; m < MNEMONIC_COUNT; m++) begin
+      mnemonic = mnemonic_e'(m);
+      for (int f = 0; f < 3; f++) begin
+        form_e form;
+        int variants;
+        form = form_e'(f);
+        if (!has_form(mnemonic, form)) continue;
+        variants = (form == FORM_VV) ? 2 : 3;
+        for (int variant = 0; variant < variants; variant++) begin
+          int target;
+          logic [31:0] scalar;
+          target = 8 + case_index % 24;
+          if (mnemonic inside {MN_MACC, MN_NMSAC, MN_MADD, MN_NMSUB}) begin
+            dispatch(encode_op(MN_MV, FORM_VV, target, 0, 3));
+          end
+          scalar = corner_values[(case_index + variant) % 6];
+          if (form == FORM_VV) begin
+            if (variant == 0) dispatch(encode_op(mnemonic, form, target, 1, 2));
+            else dispatch(encode_op(mnemonic, form, target, 2, 1));
+          end else if (form == FORM_VX) begin
+            dispatch(encode_op(mnemonic, form, target, variant == 2 ? 2 : 1, 5), scalar);
+          end else begin
+            dispatch(encode_op(mnemonic, form, target, variant == 2 ? 2 : 1, immediates[(case_index + variant) % 5]));
+          end
+          store(target, RESULT_BASE + 512 * case_index);
+          case_index++;
+        end
+      end
+    end
+    wait_idle();
+    compare_memory("corners");
+    expect_csr(REG_CNT_REPLAY, 0, "corners: CNT_REPLAY");
+    expect_csr(REG_CNT_RF_CE, 0, "corners: CNT_RF_CE");
+    expect_csr(REG_CNT_RF_UE, 0, "corners: CNT_RF_UE");
+    expect_csr(REG_IRQ_STATUS, 0, "corners: IRQ_STATUS");
+    dump_and_compare("corners");
+  endtask
+
+  // residue mismatches at each bank position of each lane
+  task automatic test_faults();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int trial;
+    seed_registers(0, 12);
+    wait_idle();
+    trial = 0;
+    for (int stream = 0; stream < 2; stream++) begin
+      // a multiply-add stream leaves no free slot, so a fast pace makes the scrubber steal frames
+      csr_write(REG_SCRUB_PACE, stream == 0 ? 32'h40 : 32'h4);
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        for (int offset = 0; offset < 4; offset++) begin
+          read_counter(REG_CNT_REPLAY, count_before);
+          if (offset % 2) @(negedge clk);
+          if (stream == 0) begin
+            dispatch(vadd_vv(13, 1, 2));
+            dispatch(vadd_vv(14, 13, 3));
+            dispatch(vadd_vv(15, 14, 4));
+          end else begin
+            dispatch(encode_op(MN_MACC, FORM_VV, 13, 1, 2));
+            dispatch(encode_op(MN_MACC, FORM_VV, 14, 13, 3));
+            dispatch(encode_op(MN_MACC, FORM_VV, 15, 14, 13));
+          end
+          store(15, RESULT_BASE + 512 * trial);
+          repeat (4 + 2 * (offset / 2) + 8 * lane) @(negedge clk);
+          csr_write(REG_INJECT, INJECT_RES_GO | (lane << 16));
+          wait_idle();
+          read_counter(REG_CNT_REPLAY, count_after);
+          if (count_after - count_before != 1) begin
+            fail($sformatf("faults: stream %0d lane %0d offset %0d counted %0d replays, expected 1",
+                           stream, lane, offset, count_after - count_before));
+          end
+          trial++;
+        end
+      end
+    end
+    csr_write(REG_SCRUB_PACE, 32'h40);
+    compare_memory("faults: streams");
+
+    // store order with a mismatch in lane 0 (review row 6)
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [31:0] stride;
+      stride = variant ? 32'd0 : 32'd4;
+      set_vl(4);
+      wait_idle();
+      read_counter(REG_CNT_REPLAY, count_before);
+      csr_write(REG_INJECT, INJECT_RES_GO);
+      dispatch(vadd_vv(1, 2, 3));
+      dispatch(vsse32(1), RESULT_BASE + 32'h8000 + 64 * variant, stride);
+      dispatch(vsse32(2), RESULT_BASE + 32'h8000 + 64 * variant, stride);
+      wait_idle();
+      read_counter(REG_CNT_REPLAY, count_after);
+      if (count_after - count_before != 1) fail($sformatf("faults: store order case counted %0d replays", count_after - count_before));
+    end
+    compare_memory("faults: store order");
+
+    // second review case 4: fault on element 0, dependent dispatched late
+    set_vl(16);
+    for (int delay = 0; delay <= 16; delay += 2) begin
+      wait_idle();
+      read_counter(REG_CNT_REPLAY, count_before);
+      csr_write(REG_INJECT, INJECT_RES_GO);
+      dispatch(vadd_vv(1, 1, 2));
+      wait_dispatched();
+      repeat (delay) @(negedge clk);
+      dispatch(vadd_vv(3, 1, 4));
+      store(3, RESULT_BASE + 32'h9000 + 64 * delay);
+      wait_idle();
+      read_counter(REG_CNT_REPLAY, count_after);
+      if (count_after - count_before != 1) fail($sformatf("faults: late dependent at delay %0d counted %0d replays", delay, count_after - count_before));
+    end
+    dump_and_compare("faults");
+    expect_csr(REG_IRQ_STATUS, 0, "faults: IRQ_STATUS");
+  endtask
+
+  // plant a code error in element lane of vd through the next commit of that lane
+  task automatic plant_rf_error(int vd, int lane, logic [31:0] value, logic [31:0] bits);
+    set_vl(VLMAX);
+    splat(vd, 32'h600D_0000 + vd);
+    set_vl(lane + 1);
+    wait_idle();
+    csr_write(REG_INJECT, INJECT_ECC_GO | (lane << 16) | bits);
+    splat(vd, value);
+    wait_idle();
+  endtask
+
+  task automatic test_ecc();
+    int positions [8] = '{0, 17, 31, 32, 33, 34, 35, 41};
+    logic [31:0] value;
+    logic [31:0] count_before;
+    logic [31:0] sweeps;
+    logic [31:0] log0;
+
+    seed_registers(0, 4);
+    wait_idle();
+    csr_write(REG_CTRL, 0);
+    clear_errors_and_counters();
+
+    // single-bit upsets in data, residue, poison and check bits
+    foreach (positions[p]) begin
+      int lane;
+      lane = p % NUM_LANES;
+      plant_rf_error(20, lane, 32'h0A5A_0000 + p, 32'(positions[p]));
+      csr_write(REG_CNT_RF_CE, 0);
+      set_vl(VLMAX);
+      dispatch(vadd_vv(21, 20, 2));
+      store(21, RESULT_BASE + 512 * p);
+      wait_idle();
+      expect_csr(REG_CNT_RF_CE, 1, $sformatf("ecc: bit %0d in lane %0d, CNT_RF_CE", positions[p], lane));
+      expect_csr(REG_CNT_RF_UE, 0, $sformatf("ecc: bit %0d, CNT_RF_UE", positions[p]));
+      expect_csr(REG_IRQ_STATUS, 0, $sformatf("ecc: bit %0d, IRQ_STATUS", positions[p]));
+      if (irq !== 1'b0) fail($sformatf("ecc: irq raised by a corrected word (bit %0d)", positions[p]));
+    end
+    set_vl(VLMAX);
+    splat(20, 32'h2020);
+
+    // double-bit upset in lane 2: uncorrectable, poisoned on to memory
+    plant_rf_error(23, 2, 32'h0000_BEEF, INJECT_TWO | (40 << 8) | 3);
+    clear_errors_and_counters();
+    model.poisoned[23][2] = 1'b1;
+    set_vl(3);
+    dispatch(vadd_vv(24, 23, 2));
+    store(24, RESULT_BASE + 32'h4000);
+    wait_idle();
+    expect_csr(REG_CNT_RF_UE, 1, "ecc: double-bit, CNT_RF_UE");
+    expect_csr(REG_IRQ_STATUS, IRQ_RF_UE, "ecc: double-bit, IRQ_STATUS");
+    expect_csr(REG_ERR_LOG0, 32'h8120_0000 | (32'(8 * 23) << 8), "ecc: double-bit, ERR_LOG0", 32'h8F33_FF00);
+    check_irq("ecc: double-bit");
+    store(23, RESULT_BASE + 32'h4200);
+    set_vl(VLMAX);
+    splat(23, 32'h1234);
+    wait_idle();
+    compare_memory("ecc: poisoned stores");
+
+    // scrub correction of a register that nothing reads
+    clear_errors_and_counters();
+    plant_rf_error(25, 1, 32'h00C0_FFEE, 32'd9);
+    csr_write(REG_SCRUB_PACE, 4);
+    csr_write(REG_CTRL, CTRL_SCRUB_EN);
+    csr_read(REG_SCRUB_SWEEPS, count_before);
+    do begin
+      repeat (200) @(negedge clk);
+      csr_read(REG_SCRUB_SWEEPS, sweeps);
+    end while (sweeps < count_before + 2 && cycle < watchdog_cycles - 1000);
+    expect_csr(REG_CNT_RF_CE, 1, "ecc: scrubbed word, CNT_RF_CE after two sweeps");
+    do begin
+      repeat (200) @(negedge clk);
+      csr_read(REG_SCRUB_SWEEPS, sweeps);
+    end while (sweeps < count_before + 3 && cycle < watchdog_cycles - 1000);
+    expect_csr(REG_CNT_RF_CE, 1, "ecc: scrubbed word stays corrected");
+    csr_read(REG_SCRUB_LAST, value);
+    if (value < 1024 || value > 1100) fail($sformatf("ecc: sweep at pace 4 took %0d cycles", value));
+    csr_write(REG_SCRUB_PACE, 1);
+    csr_read(REG_SCRUB_SWEEPS, count_before);
+    do begin
+      repeat (200) @(negedge clk);
+      csr_read(REG_SCRUB_SWEEPS, sweeps);
+    end while (sweeps < count_before + 2 && cycle < watchdog_cycles - 1000);
+    csr_read(REG_SCRUB_LAST, value);
+    if (value < 1024 || value > 1100) fail($sformatf("ecc: sweep at pace 1 took %0d cycles, pace 4 expected", value));
+    expect_csr(REG_IRQ_STATUS, 0, "ecc: scrubbed word, IRQ_STATUS");
+    csr_write(REG_CTRL, 0);
+    csr_write(REG_SCRUB_PACE, 32'h40);
+
+    // bursts of four events in one cycle, in both clk phases
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int two = 0; two < 2; two++) begin
+        set_vl(4);
+        wait_idle();
+        for (int lane = 0; lane < NUM_LANES; lane++) begin
+          csr_write(REG_INJECT, INJECT_ECC_GO | (lane << 16) | (two ? (INJECT_TWO | (36 << 8) | 6) : 32'd6));
+        end
+        splat(26, 32'h0F0F_0000 + 2 * phase + two);
+        wait_idle();
+        clear_errors_and_counters();
+        if (two) begin
+          for (int lane = 0; lane < NUM_LANES; lane++) model.poisoned[26][lane] = 1'b1;
+        end
+        while (cfg_edge_next !== 1'(phase)) @(negedge clk);
+        dispatch(vadd_vv(27, 26, 2));
+        wait_idle();
+        if (two) begin
+          expect_csr(REG_CNT_RF_UE, 4, $sformatf("ecc: burst of four uncorrectable words, phase %0d", phase));
+          expect_csr(REG_IRQ_STATUS, IRQ_RF_UE, "ecc: burst, IRQ_STATUS");
+          expect_csr(REG_ERR_LOG0, 32'h8100_0000, "ecc: burst, ERR_LOG0 kind 1", 32'h8F00_0000);
+        end else begin
+          expect_csr(REG_CNT_RF_CE, 4, $sformatf("ecc: burst of four corrected words, phase %0d", phase));
+          expect_csr(REG_IRQ_STATUS, 0, "ecc: burst of corrected words, IRQ_STATUS");
+        end
+        set_vl(VLMAX);
+        splat(26, 32'h77);
+      end
+    end
+    wait_idle();
+
+    // configuration reset in the hard-fault state
+    clear_errors_and_counters();
+    plant_rf_error(28, 0, 32'h5555_0000, INJECT_TWO | (20 << 8) | 21);
+    set_vl(8);
+    wait_idle();
+    csr_write(REG_ERR_LOG0, 0);
+    csr_write(REG_INJECT, INJECT_STUCK | (1 << 16));
+    dispatch(vadd_vv(29, 1, 2), 0, 0, 0);
+    wait_dispatched();
+    for (int waited = 0; waited < 400 && irq !== 1'b1; waited++) @(negedge clk);
+    expect_csr(REG_STATUS, 32'h1, "ecc: hard fault, STATUS.HARD_FAULT", 32'h1);
+    expect_csr(REG_ERR_LOG0, 32'h8510_0000, "ecc: hard fault, ERR_LOG0 kind 5 lane 1 bank 0", 32'h8F33_0000);
+    assert_resets(0, 1);
+    repeat (4) @(negedge clk);
+    expect_csr(REG_IRQ_STATUS, 0, "ecc: after configuration reset in hard fault, IRQ_STATUS");
+    expect_csr(REG_ERR_LOG0, 0, "ecc: after configuration reset, ERR_LOG0");
+    expect_csr(REG_INJECT, 0, "ecc: after configuration reset, INJECT");
+    expect_csr(REG_STATUS, 32'h1, "ecc: hard fault kept through a configuration reset", 32'h1);
+    while (!u_memory.idle()) @(negedge clk);
+    csr_write(REG_CTRL, CTRL_RESUME);
+    expect_csr(REG_STATUS, 32'h0, "ecc: resumed", 32'h1);
+    set_vl(VLMAX);
+    splat(29, 32'h2929);
+    csr_write(REG_CTRL, 0);
+    wait_idle();
+
+    // events raised during a configuration reset arrive count_after it
+    model.clear_events();
+    fork
+      assert_resets(0, 1, 40);
+      begin
+        repeat (8) @(negedge clk);
+        set_vl(1);
+        dispatch(vadd_vv(30, 28, 2));
+        dispatch(32'hFFFF_FFFF);
+      end
+    join
+    model.poisoned[30][0] = 1'b1;
+    repeat (6) @(negedge clk);
+    csr_write(REG_CTRL, 0);
+    wait_idle();
+    expect_csr(REG_CNT_RF_UE, 1, "ecc: event in configuration reset, CNT_RF_UE");
+    expect_csr(REG_CNT_ILLEGAL, 1, "ecc: event in configuration reset, CNT_ILLEGAL");
+    expect_csr(REG_IRQ_STATUS, IRQ_RF_UE | IRQ_ILLEGAL, "ecc: events in configuration reset, IRQ_STATUS");
+    csr_read(REG_ERR_LOG0, log0);
+    if (!log0[31] || !(log0[27:24] inside {4'd1, 4'd4})) fail($sformatf("ecc: ERR_LOG0 0x%08x after events in reset", log0));
+    check_irq("ecc: events in configuration reset");
+    set_vl(VLMAX);
+    splat(28, 32'h2828);
+    dump_and_compare("ecc");
+  endtask
+
+  // one hard fault under work the model does not follow, then RESUME
+  task automatic hard_fault_episode(bit store_in_flight);
+    logic [31:0] status;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    longint fault_seen;
+    int unsigned bursts;
+    int unsigned waited;
+
+    wait_idle();
+    read_counter(REG_CNT_REPLAY, count_before);
+    csr_write(REG_ERR_LOG0, 0);
+    csr_write(REG_IRQ_STATUS, 32'hF);
+    u_memory.check_beats = 1'b0;
+    sres_strict = 1'b0;
+    if (store_in_flight) begin
+      // the store's burst is accepted, then its beats trickle out while lane 3 fails
+      u_memory.write_ready_percent = 5;
+      bursts = u_memory.write_bursts_taken;
+      dispatch(vse32(4), TRAFFIC_BASE + 32'h1000, 0, 0);
+      waited = 0;
+      while (u_memory.write_bursts_taken == bursts && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (u_memory.write_bursts_taken == bursts) fail("hardfault: the store's burst address was never sent");
+      csr_write(REG_INJECT, INJECT_STUCK | (3 << 16));
+      dispatch(vadd_vv(9, 1, 2), 0, 0, 0);
+    end else begin
+      // a load behind the failing vadd, with its read data still owed
+      u_memory.read_latency_min = 80;
+      u_memory.read_latency_max = 80;
+      csr_write(REG_INJECT, INJECT_STUCK | (3 << 16));
+      dispatch(vadd_vv(9, 1, 2), 0, 0, 0);
+      dispatch(vle32(10), TRAFFIC_BASE, 0, 0);
+      dispatch(vadd_vv(11, 9, 3), 0, 0, 0);
+    end
+
+    fault_seen = 0;
+    for (int count = 0; count < 2000; count++) begin
+      @(negedge clk);
+      if (irq === 1'b1) begin
+        fault_seen = cycle;
+        break;
+      end
+    end
+    if (fault_seen == 0) fail("hardfault: irq never rose under a stuck lane");
+    u_memory.forbid_addresses = 1'b1;
+    u_memory.allow_empty_strobes = 1'b1;
+    note($sformatf("hard fault seen with %0d write bursts and %0d read beats owed",
+                   u_memory.write_bursts.size(), u_memory.read_queue.size()));
+
+    csr_read(REG_STATUS, status);
+    if (status[0] !== 1'b1) fail($sformatf("hardfault: STATUS 0x%08x without HARD_FAULT", status));
+    expect_csr(REG_IRQ_STATUS, IRQ_HARD_FAULT, "hardfault: IRQ_STATUS", IRQ_HARD_FAULT);
+    expect_csr(REG_ERR_LOG0, 32'h8530_0000, "hardfault: ERR_LOG0 kind 5 lane 3", 32'h8F30_0000);
+    read_counter(REG_CNT_REPLAY, count_after);
+    if (count_after - count_before < 3) fail($sformatf("hardfault: %0d replays before the hard fault", count_after - count_before));
+
+    // dispatch held off while the memory port drains
+    dispatch(vmv_v_x(12), 32'h1212_0000);
+    u_memory.write_ready_percent = 50;
+    for (int count = 0; count < 4000 && !u_memory.idle(); count++) @(negedge clk);
+    if (!u_memory.idle()) fail("hardfault: memory port never drained");
+    repeat (100) @(negedge clk);
+    if (dispatch_queue.size() == 0) fail("hardfault: an instruction was accepted in the hard-fault state");
+    if (disp_ready !== 1'b0) fail("hardfault: disp_ready high in the hard-fault state");
+
+    // resume
+    csr_write(REG_INJECT, 0);
+    u_memory.forbid_addresses = 1'b0;
+    csr_write(REG_CTRL, CTRL_SCRUB_EN | CTRL_RESUME);
+    wait_dispatched();
+    repeat (20) @(negedge clk);
+    expect_csr(REG_STATUS, 32'h0, "hardfault: STATUS after RESUME", 32'h1);
+    u_memory.allow_empty_strobes = 1'b0;
+    u_memory.write_ready_percent = 80;
+    u_memory.read_latency_min = 2;
+    u_memory.read_latency_max = 10;
+    sres_strict = 1'b1;
+    while (!u_memory.idle()) @(negedge clk);
+    model.read_beats.delete();
+    model.write_beats.delete();
+    u_memory.check_beats = 1'b1;
+
+    // the discarded work may have left anything in its destinations
+    adopt_memory();
+    splat(9, 32'h0909);
+    splat(10, 32'h1010);
+    splat(11, 32'h1111);
+    wait_idle();
+  endtask
+
+  task automatic test_hardfault();
+    seed_registers(0, 12);
+    hard_fault_episode(1);
+    hard_fault_episode(0);
+    for (int i = 0; i < 60; i++) random_instruction(RANDOM_BASE, 8192, 0);
+    wait_idle();
+    expect_csr(REG_STATUS, 32'h0, "hardfault: normal operation after RESUME", 32'h1);
+    dump_and_compare("hardfault");
+  endtask
+
+  // background traffic for the reset tests, based in TRAFFIC_BASE
+  bit traffic_stop;
+
+  task automatic traffic(int unsigned count);
+    for (int i = 0; i < int'(count) && !traffic_stop; i++) begin
+      while (dispatch_queue.size() > 4 && !traffic_stop) @(negedge clk);
+      if (!traffic_stop) random_instruction(TRAFFIC_BASE, 16384, 0);
+    end
+  endtask
+
+  // core reset of minimum length while traffic runs
+  task automatic core_reset_in_traffic(bit config_too);
+    logic [31:0] status;
+    longint released;
+    longint ready_at;
+    traffic_stop = 1'b0;
+    fork
+      traffic(400);
+      begin
+        repeat (150) @(negedge clk);
+        traffic_stop = 1'b1;
+        assert_resets(1, config_too);
+      end
+    join
+    // access on each port in the first cycle count_after release
+    released = cycle;
+    drop_dispatch();
+    model.reset_core();
+    if (config_too) model.clear_events();
+    u_memory.check_beats = 1'b1;
+    core_in_reset = 1'b0;
+    ready_at = 0;
+    set_vl(VLMAX);
+    fork
+      begin
+        csr_read(REG_STATUS, status);
+        if (status[16] !== 1'b1 || status[15:8] !== 0) fail($sformatf("resets: STATUS 0x%08x, VILL and VL 0 expected", status));
+        repeat (16) @(negedge clk);
+        csr_read(REG_STATUS, status);
+        if (status[2] !== 1'b1) fail($sformatf("resets: STATUS 0x%08x during the initialization, INIT expected", status));
+      end
+      begin
+        while (!dispatch_fired) @(negedge clk);
+        ready_at = cycle;
+      end
+    join
+    if (ready_at - released < INIT_CYCLES - 4) begin
+      fail($sformatf("resets: dispatch accepted %0d cycles after a core reset, before the initialization", ready_at - released));
+    end
+    wait_idle();
+    expect_csr(REG_STATUS, 32'h0000_8000, "resets: STATUS after initialization", 32'h0001_FF07);
+    adopt_memory();
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] cycle_before;
+    logic [31:0] count;
+    logic [31:0] status;
+    logic [31:0] log0;
+
+    seed_registers(0, 31);
+    wait_idle();
+    u_memory.read_latency_max = 20;
+    u_memory.write_ready_percent = 70;
+
+    // configuration that a core reset must keep
+    csr_write(REG_IRQ_ENABLE, 32'h5);
+    csr_write(REG_SCRUB_PACE, 32'h100);
+    dispatch(32'h0000_0000);
+    dispatch(32'hFFFF_FFFF);
+    wait_idle();
+
+    // core reset alone in mid-traffic
+    core_reset_in_traffic(0);
+    expect_csr(REG_IRQ_ENABLE, 32'h5, "resets: IRQ_ENABLE kept through a core reset");
+    expect_csr(REG_SCRUB_PACE, 32'h100, "resets: SCRUB_PACE kept through a core reset");
+    expect_csr(REG_CNT_ILLEGAL, 2, "resets: CNT_ILLEGAL kept through a core reset");
+    expect_csr(REG_IRQ_STATUS, IRQ_ILLEGAL, "resets: IRQ_STATUS kept through a core reset", IRQ_ILLEGAL);
+    expect_csr(REG_ERR_LOG0, 32'h8400_0000, "resets: ERR_LOG0 kept through a core reset", 32'h8F00_0000);
+    expect_csr(REG_SCRUB_SWEEPS, 0, "resets: SCRUB_SWEEPS reset by a core reset");
+    csr_read(REG_CYCLE, value);
+    if (value > 2000) fail($sformatf("resets: CYCLE %0d after a core reset", value));
+    dump_and_compare("resets: register file zero after a core reset");
+    model.clear_events();
+
+    // configuration reset alone in mid-traffic, with an event inside it
+    seed_registers(0, 31);
+    csr_read(REG_CYCLE, cycle_before);
+    traffic_stop = 1'b0;
+    fork
+      traffic(120);
+      begin
+        repeat (100) @(negedge clk);
+        fork
+          assert_resets(0, 1);
+          begin
+            repeat (6) @(negedge clk);
+            dispatch(32'h0000_0000);
+            expect_csr(REG_IRQ_ENABLE, 32'hF, "resets: IRQ_ENABLE read across the end of a configuration reset");
+          end
+        join
+      end
+    join
+    traffic_stop = 1'b1;
+    wait_idle();
+    expect_csr(REG_CTRL, 32'h1, "resets: CTRL after a configuration reset");
+    expect_csr(REG_SCRUB_PACE, 32'h40, "resets: SCRUB_PACE after a configuration reset");
+    expect_csr(REG_CNT_ILLEGAL, 1, "resets: illegal instruction inside a configuration reset counted after it");
+    expect_csr(REG_IRQ_STATUS, IRQ_ILLEGAL, "resets: IRQ_STATUS after a configuration reset");
+    expect_csr(REG_ERR_LOG0, 32'h8400_0000, "resets: ERR_LOG0 after a configuration reset", 32'h8F00_0000);
+    expect_csr(REG_ERR_LOG1, 32'h0000_0000, "resets: ERR_LOG1 holds the word of the illegal instruction");
+    csr_read(REG_CYCLE, value);
+    if (value <= cycle_before) fail("resets: CYCLE restarted by a configuration reset");
+    dump_and_compare("resets: configuration reset in traffic");
+    clear_errors_and_counters();
+
+    // both resets together at minimum length
+    csr_write(REG_IRQ_ENABLE, 32'h3);
+    core_reset_in_traffic(1);
+    expect_csr(REG_IRQ_ENABLE, 32'hF, "resets: IRQ_ENABLE after both resets");
+    expect_csr(REG_CTRL, 32'h1, "resets: CTRL after both resets");
+    expect_csr(REG_CNT_ILLEGAL, 0, "resets: CNT_ILLEGAL after both resets");
+    expect_csr(REG_ERR_LOG0, 0, "resets: ERR_LOG0 after both resets");
+    dump_and_compare("resets: both resets");
+
+    // a reset in each cycle of a configuration write that controls the core
+    for (int which = 0; which < 3; which++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        fork
+          csr_write(REG_CTRL, 0);
+          begin
+            repeat (offset) @(negedge clk);
+            u_csr.abort = (which != 0);
+            assert_resets(which != 1, which != 0);
+            u_csr.abort = 1'b0;
+          end
+        join
+        if (which != 1) begin
+          drop_dispatch();
+          model.reset_core();
+          core_in_reset = 1'b0;
+        end
+        if (which != 0) model.clear_events();
+        repeat (4) @(negedge clk);
+        csr_read(REG_CTRL, value);
+        if (which == 0 && value !== 0) fail($sformatf("resets: CTRL 0x%08x after a core reset during its write", value));
+        if (which != 0 && value !== 1) fail($sformatf("resets: CTRL 0x%08x after a configuration reset during its write", value));
+        wait_core_ready();
+        set_vl(3 + offset);
+        wait_idle();
+      end
+    end
+
+    // a reset in each cycle of an event hand-off
+    for (int which = 0; which < 3; which++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        clear_errors_and_counters();
+        wait_core_ready();
+        dispatch(32'h0000_0000);
+        wait_dispatched();
+        repeat (offset) @(negedge clk);
+        assert_resets(which != 1, which != 0);
+        if (which != 1) begin
+          drop_dispatch();
+          model.reset_core();
+          core_in_reset = 1'b0;
+        end
+        repeat (8) @(negedge clk);
+        csr_read(REG_CNT_ILLEGAL, count);
+        csr_read(REG_IRQ_STATUS, status);
+        csr_read(REG_ERR_LOG0, log0);
+        if (count > 1) fail($sformatf("resets: one illegal instruction counted %0d times", count));
+        if ((count == 1) !== (status[2] === 1'b1) || (count == 1) !== (log0[31] === 1'b1)) begin
+          fail($sformatf("resets: reset %0d at offset %0d left CNT_ILLEGAL %0d, IRQ_STATUS 0x%x, ERR_LOG0 0x%08x",
+                         which, offset, count, status, log0));
+        end
+        model.clear_events();
+      end
+    end
+
+    wait_core_ready();
+    clear_errors_and_counters();
+    seed_registers(0, 3);
+    for (int i = 0; i < 40; i++) random_instruction(TRAFFIC_BASE, 16384, 0);
+    wait_idle();
+    check_event_counters("resets: final");
+    dump_and_compare("resets");
+  endtask
+
+  // byte strobes, unmapped addresses, write-one bits and a read meeting a write
+  task automatic check_config_port();
+    logic [31:0] value;
+    csr_write(REG_SCRUB_PACE, 32'h0000_1234, 4'b0001);
+    expect_csr(REG_SCRUB_PACE, 32'h0000_0034, "config port: SCRUB_PACE after a low-byte write");
+    csr_write(REG_SCRUB_PACE, 32'h0000_AB00, 4'b0010);
+    expect_csr(REG_SCRUB_PACE, 32'h0000_AB34, "config port: SCRUB_PACE after a second-byte write");
+    csr_write(12'h0FC, 32'hFFFF_FFFF);
+    expect_csr(12'h0FC, 32'h0, "config port: unmapped address");
+    expect_csr(REG_IRQ_ENABLE + 12'h3, 32'hF, "config port: address bits 1:0 ignored");
+    csr_write(REG_INJECT, 32'h0002_4905);
+    expect_csr(REG_INJECT, 32'h0002_4905, "config port: INJECT fields read back");
+    csr_write(REG_INJECT, 0);
+    csr_write(REG_CTRL, CTRL_SCRUB_EN | CTRL_PERF_CLEAR);
+    expect_csr(REG_CTRL, CTRL_SCRUB_EN, "config port: CTRL write-one bits read as zero");
+
+    // STATUS follows vl and vtype
+    set_vl(77);
+    wait_idle();
+    expect_csr(REG_STATUS, 32'h0000_4D00, "config port: STATUS with vl 77", 32'h0001_FF07);
+    dispatch(vsetvli(1, 5, 11'h018), 9);
+    wait_idle();
+    expect_csr(REG_STATUS, 32'h0001_0000, "config port: STATUS with vill", 32'h0001_FF07);
+    set_vl(VLMAX);
+
+    // BUSY while a store waits on a slow memory
+    u_memory.write_ready_percent = 5;
+    store(1, 32'h0003_8000);
+    repeat (20) @(negedge clk);
+    expect_csr(REG_STATUS, 32'h2, "config port: STATUS.BUSY with a store outstanding", 32'h2);
+    wait_idle();
+    u_memory.write_ready_percent = 100;
+
+    // CYCLE counts clk cycles
+    begin
+      logic [31:0] first_cycle;
+      longint bench_first;
+      csr_read(REG_CYCLE, first_cycle);
+      bench_first = cycle;
+      repeat (100) @(negedge clk);
+      csr_read(REG_CYCLE, value);
+      if (value - first_cycle < 95 || value - first_cycle > 125) begin
+        fail($sformatf("config port: CYCLE advanced %0d in %0d clk cycles", value - first_cycle, cycle - bench_first));
+      end
+    end
+
+    // enable masks the interrupt line
+    dispatch(32'h0000_0000);
+    wait_idle();
+    check_irq("config port: illegal instruction");
+    csr_write(REG_IRQ_ENABLE, 32'hB);
+    check_irq("config port: ILLEGAL masked");
+    if (irq !== 1'b0) fail("config port: irq high with its only status bit masked");
+    csr_write(REG_IRQ_ENABLE, 32'hF);
+    check_irq("config port: ILLEGAL unmasked");
+    if (irq !== 1'b1) fail("config port: irq low with ILLEGAL set and enabled");
+    csr_write(REG_IRQ_STATUS, 32'hF, 4'b0000);
+    expect_csr(REG_IRQ_STATUS, IRQ_ILLEGAL, "config port: W1C without byte enables", IRQ_ILLEGAL);
+    csr_write(REG_IRQ_STATUS, 32'hF, 4'b0001);
+    expect_csr(REG_IRQ_STATUS, 0, "config port: W1C with its byte enabled", IRQ_ILLEGAL);
+    csr_write(REG_CNT_ILLEGAL, 0);
+    model.clear_events();
+
+    // a read and a write offered in the same cycle
+    u_csr.random_order = 1'b0;
+    fork
+      csr_write(REG_SCRUB_PACE, 32'h0000_0040);
+      csr_read(REG_SCRUB_PACE, value);
+    join
+    u_csr.random_order = 1'b1;
+    if (u_csr.read_taken_cycle <= u_csr.write_taken_cycle) begin
+      if (value !== 32'h0000_AB34) fail($sformatf("config port: read taken with a write returned 0x%08x, not the old value", value));
+    end else if (value !== 32'h0000_0040) begin
+      fail($sformatf("config port: read after a write returned 0x%08x", value));
+    end
+    expect_csr(REG_SCRUB_PACE, 32'h0000_0040, "config port: SCRUB_PACE restored");
+  endtask
+
+  task automatic test_order();
+    logic [31:0] base;
+    check_config_port();
+    seed_registers(0, 15);
+    u_memory.write_latency_min = 20;
+    u_memory.write_latency_max = 40;
+    u_memory.read_latency_max = 10;
+    sres_ready_percent = 30;
+
+    // rotated beats, short last beats and strobes (review row 3)
+    set_vl(VLMAX);
+    load(16, 32'h0003_1004);
+    store(16, 32'h0003_2008);
+    set_vl(5);
+    store(1, 32'h0003_3004);
+    store(2, 32'h0003_3030);
+    load(17, 32'h0003_300C);
+
+    // stores in program order to overlapping addresses (review row 6)
+    set_vl(9);
+    base = 32'h0003_4000;
+    store(3, base);
+    dispatch(vsse32(4), base + 8, 32'd4);
+    dispatch(vsse32(5), base + 4, 32'd0);
+    store(6, base + 12);
+    dispatch(vsse32(7), base + 32, 32'hFFFF_FFFC);
+
+    // loads behind older stores to the same place
+    store(8, base + 32'h100);
+    load(18, base + 32'h100);
+    dispatch(vlse32(19), base, 32'd8);
+
+    // more short vectors than the queue has entries (review row 9)
+    for (int i = 0; i < 48; i++) begin
+      set_vl(i % 16);
+      case (i % 6)
+        0: dispatch(vadd_vv(20 + i % 4, 1 + i % 8, 2 + i % 8));
+        1: load(24 + i % 4, 32'h0003_5000 + 64 * i);
+        2: store(1 + i % 8, 32'h0003_6000 + 64 * i);
+        3: dispatch(vmv_x_s(5, 1 + i % 8));
+        4: dispatch(vlse32(28), 32'h0003_7000 + 4 * i, 32'd12);
+        default: dispatch(encode_op(MN_MACC, FORM_VX, 29, 3, 7), i);
+      endcase
+    end
+
+    // vmv.x.s at vl = 0 and scalar results in dispatch order
+    set_vl(0);
+    dispatch(vmv_x_s(5, 16));
+    dispatch(vmv_s_x(17), 32'h1717);
+    dispatch(vmv_x_s(5, 17));
+    for (int i = 0; i < 20; i++) begin
+      if (i % 2) dispatch(vmv_x_s(6, i));
+      else dispatch(vsetvl(7, 5, 8), i * 7, 32'h10 | (32'(i % 4) << 6));
+    end
+    wait_idle();
+    check_event_counters("order");
+    dump_and_compare("order");
+  endtask
+
+  // operand upsets that a result residue alone would miss
+  task automatic test_operand();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    set_vl(VLMAX);
+    splat(1, 32'h0010_0005);
+    splat(2, 32'd9);
+    splat(3, 32'd1);
+    splat(4, 32'h3);
+    splat(5, 32'd5);
+    splat(6, 32'h100);
+    splat(7, 32'd4);
+    wait_idle();
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      for (int item = 0; item < 4; item++) begin
+        logic [31:0] instr;
+        int bit_index;
+        case (item)
+          0: begin instr = encode_op(MN_MAX, FORM_VV, 10, 1, 2); bit_index = 20; end
+          1: begin instr = encode_op(MN_AND, FORM_VV, 11, 3, 3); bit_index = 0; end
+          2: begin instr = encode_op(MN_SLL, FORM_VV, 12, 4, 5); bit_index = 1; end
+          default: begin instr = encode_op(MN_SRL, FORM_VV, 13, 6, 7); bit_index = 8; end
+        endcase
+        read_counter(REG_CNT_REPLAY, count_before);
+        csr_write(REG_INJECT, INJECT_OPD_GO | (lane << 16) | bit_index);
+        dispatch(instr);
+        store(10 + item, RESULT_BASE + 32'h1000 * lane + 512 * item);
+        wait_idle();
+        read_counter(REG_CNT_REPLAY, count_after);
+        if (count_after - count_before != 1) begin
+          fail($sformatf("operand: case %0d in lane %0d counted %0d replays, expected 1", item, lane, count_after - count_before));
+        end
+      end
+    end
+    compare_memory("operand");
+    expect_csr(REG_IRQ_STATUS, 0, "operand: IRQ_STATUS");
+    dump_and_compare("operand");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // run
+
+  initial begin
+    int self_test_failures;
+    errors = 0;
+    first_failure = "";
+    test_name = "workload";
+    seed = 1;
+    traffic_stop = 1'b0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model = new();
+    u_memory.model = model;
+
+    self_test_failures = model.self_test();
+    if (self_test_failures != 0) fail($sformatf("reference model self-test: %0d failures", self_test_failures));
+
+    case (test_name)
+      "workload":  watchdog_cycles = 80000;
+      "ecc":       watchdog_cycles = 60000;
+      "resets":    watchdog_cycles = 60000;
+      default:     watchdog_cycles = 50000;
+    endcase
+
+    start_unit();
+    case (test_name)
+      "workload":  begin irq_quiet = 1'b1; test_workload(); end
+      "random":    test_random();
+      "memory":    test_memory();
+      "chain":     begin irq_quiet = 1'b1; test_chain(); end
+      "corners":   begin irq_quiet = 1'b1; test_corners(); end
+      "faults":    begin irq_quiet = 1'b1; test_faults(); end
+      "ecc":       test_ecc();
+      "hardfault": test_hardfault();
+      "resets":    test_resets();
+      "order":     test_order();
+      "operand":   begin irq_quiet = 1'b1; test_operand(); end
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    errors += u_memory.errors + u_csr.errors;
+    if (model.scalars.size() != 0) fail($sformatf("%0d scalar results never returned", model.scalars.size()));
+    $display("%s: %0d instructions dispatched, %0d scalar results, %0d cycles",
+             test_name, dispatch_count, sres_count, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("first failure at %s", first_failure);
+      $display("BENCH FAIL %0d failures", errors);
+    end
+    $finish;
+  end
+
+endmodule
