@@ -27,8 +27,8 @@ cfg_phase       in    1       configuration clock phase, sampled on clk
 irq             out   1       interrupt, level, registered on clk
 scan_en         in    1       scan shift enable
 test_mode       in    1       test mode: clock gates open, reset synchronizers bypassed
-scan_in         in    42      scan chain inputs, one bit a chain
-scan_out        out   42      scan chain outputs, one bit a chain
+scan_in         in    49      scan chain inputs, one bit a chain
+scan_out        out   49      scan chain outputs, one bit a chain
 =============== ===== ======= =========================================================
 
 The configuration clock ``clk_cfg`` is made inside the unit by a clock gate on
@@ -346,8 +346,10 @@ Reset                       Effect
 both                        Everything returns to reset.
 =========================== ====================================================================
 
-A reset takes effect on the third ``clk`` edge that samples it low. Handshakes
-that complete on the two edges before that are discarded with the work behind
+A core reset takes effect on the third ``clk`` edge that samples ``rst_n`` low,
+and a configuration reset on the first ``clk_cfg`` edge at or after the third
+``clk`` edge that samples ``cfg_rst_n`` low. Handshakes that complete on that
+edge or on the two ``clk`` edges before it are discarded with the work behind
 them. From then until release, no port of the domain in reset accepts a
 transfer: ``disp_ready``, ``sres_valid``, every memory valid and ready and
 ``irq`` are low in a core reset, and every configuration ready and valid is low

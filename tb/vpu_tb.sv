@@ -70,8 +70,8 @@ module vpu_tb;
   logic         irq;
   logic         scan_en;
   logic         test_mode;
-  logic [41:0]  scan_in;
-  logic [41:0]  scan_out;
+  logic [48:0]  scan_in;
+  logic [48:0]  scan_out;
 
   logic         disp_valid;
   logic         disp_ready;
@@ -435,7 +435,7 @@ module vpu_tb;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     scan_en = 1'b0;
-    test_mode = 1'b1;
+    test_mode = 1'b0;
     scan_in = '0;
     core_low_edges = 0;
     cfg_low_edges = 0;
@@ -539,12 +539,8 @@ module vpu_tb;
     cfg_rst_n = 1'b0;
     core_in_reset = 1'b1;
 
-    // Test mode bypasses the reset synchronizers for the first edges, so the
-    // four-state simulator sees the reset before the synchronizers have filled.
-    test_mode = 1'b1;
-    repeat (4) @(negedge clk);
     test_mode = 1'b0;
-    repeat (RESET_CYCLES + 4) @(negedge clk);
+    repeat (RESET_CYCLES + 8) @(negedge clk);
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     repeat (4) @(negedge clk);
@@ -1017,6 +1013,24 @@ module vpu_tb;
     expect_csr(REG_ERR_LOG1, region + 32'h300, "write error response: ERR_LOG1 burst address");
     clear_errors_and_counters();
 
+    // Loads queued behind a multiply-add chain: their data arrives long before
+    // their frames, so only the buffer's reservation keeps a third load out.
+    u_memory.address_ready_percent = 100;
+    u_memory.read_valid_percent = 100;
+    u_memory.read_latency_min = 2;
+    u_memory.read_latency_max = 6;
+    set_vl(VLMAX);
+    for (int i = 0; i < 6; i++) dispatch(encode_op(MN_MACC, FORM_VV, 25, 1 + i % 4, 2 + i % 4));
+    for (int i = 0; i < 5; i++) load(26 + i, 32'h0004_8000 + 32'h400 * i + 4 * (i % 4));
+    for (int i = 0; i < 5; i++) store(26 + i, 32'h0004_C000 + 32'h400 * i);
+    wait_idle();
+    set_vl(40);
+    for (int i = 0; i < 4; i++) dispatch(encode_op(MN_MACC, FORM_VV, 25, 3 + i, 4));
+    for (int i = 0; i < 6; i++) load(26 + i % 5, 32'h0004_9000 + 32'h200 * i + 4 * i);
+    store(26, 32'h0004_D000);
+    wait_idle();
+    compare_memory("loads held behind a chain");
+
     // back-to-back loads from a memory that returns a beat every cycle
     u_memory.address_ready_percent = 100;
     u_memory.read_valid_percent = 100;
@@ -1103,6 +1117,32 @@ module vpu_tb;
     dispatch(vadd_vv(1, 2, 3));
     dispatch(vadd_vv(4, 1, 5));
     store(4, RESULT_BASE + 512 * case_index);
+    case_index++;
+
+    // the dependent operand in B (vs1), and in C of a multiply-add, one to three frames behind
+    foreach (lengths[l]) begin
+      if (lengths[l] > 32) continue;
+      set_vl(lengths[l]);
+      for (int frames = 1; frames <= 3; frames++) begin
+        int quads;
+        int fillers;
+        quads = (lengths[l] + 15) / 16;
+        fillers = (frames - 1) / quads;
+        if (frames < quads) continue;
+        for (int operand = 0; operand < 3; operand++) begin
+          wait_idle();
+          dispatch(vadd_vv(13 + operand, (case_index + 1) % 13, (case_index + 4) % 13));
+          for (int f = 0; f < fillers; f++) dispatch(vadd_vv(24 + f, (case_index + f) % 13, 5));
+          case (operand)
+            0: dispatch(vadd_vv(21, 6, 13));
+            1: dispatch(encode_op(MN_SUB, FORM_VV, 22, 7, 14));
+            default: dispatch(encode_op(MN_MACC, FORM_VV, 15, 8, 9));
+          endcase
+          store(operand == 2 ? 15 : 21 + operand, RESULT_BASE + 512 * case_index);
+          case_index++;
+        end
+      end
+    end
     wait_idle();
     dump_and_compare("chain");
     expect_csr(REG_CNT_REPLAY, 0, "chain: CNT_REPLAY");
@@ -1423,7 +1463,62 @@ module vpu_tb;
     check_irq("ecc: events in configuration reset");
     set_vl(VLMAX);
     splat(28, 32'h2828);
+    wait_idle();
+    scrub_every_bank();
     dump_and_compare("ecc");
+    expect_csr(REG_CNT_RF_CE, 16, "ecc: scrubbed words read back without a correction");
+  endtask
+
+  // Arm an injection while a vl = 128 splat of vd runs, so that it lands in
+  // the bank that the delay selects rather than in element 0.
+  task automatic plant_in_stream(int vd, int lane, logic [31:0] value, logic [31:0] bits, int delay);
+    set_vl(VLMAX);
+    wait_idle();
+    while (cfg_edge_next !== 1'(delay % 2)) @(negedge clk);
+    splat(vd, value);
+    wait_dispatched();
+    repeat (8 + delay / 2) @(negedge clk);
+    u_csr.random_order = 1'b0;
+    csr_write(REG_INJECT, INJECT_ECC_GO | (lane << 16) | bits);
+    u_csr.random_order = 1'b1;
+    wait_idle();
+  endtask
+
+  // one single-bit error in each bank of each lane, left to the scrubber
+  task automatic scrub_every_bank();
+    logic [31:0] sweeps_before;
+    logic [31:0] sweeps;
+    logic [31:0] count;
+    csr_write(REG_CTRL, 0);
+    csr_write(REG_SCRUB_PACE, 4);
+    clear_errors_and_counters();
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      for (int trial = 0; trial < 4; trial++) begin
+        logic [31:0] value;
+        // many ones, with bit 29 both set and clear
+        value = (trial % 2) ? 32'hDFFF_7FFB : 32'hE5A5_FFFF;
+        plant_in_stream(8 + 4 * lane + trial, lane, value ^ lane, 32'(29 - 6 * trial + lane), trial);
+      end
+    end
+    expect_csr(REG_CNT_RF_CE, 0, "ecc: planted words not yet read");
+
+    // the first sweep may start part-way, so two are waited for
+    csr_write(REG_CTRL, CTRL_SCRUB_EN);
+    csr_read(REG_SCRUB_SWEEPS, sweeps_before);
+    do begin
+      repeat (200) @(negedge clk);
+      csr_read(REG_SCRUB_SWEEPS, sweeps);
+    end while (sweeps < sweeps_before + 2 && cycle < watchdog_cycles - 3000);
+    read_counter(REG_CNT_RF_CE, count);
+    if (count != 16) fail($sformatf("ecc: %0d corrections in a sweep over 16 planted words", count));
+    do begin
+      repeat (200) @(negedge clk);
+      csr_read(REG_SCRUB_SWEEPS, sweeps);
+    end while (sweeps < sweeps_before + 3 && cycle < watchdog_cycles - 2000);
+    expect_csr(REG_CNT_RF_CE, 16, "ecc: every scrubbed word written back");
+    expect_csr(REG_CNT_RF_UE, 0, "ecc: scrubbed words, CNT_RF_UE");
+    csr_write(REG_CTRL, 0);
+    csr_write(REG_SCRUB_PACE, 32'h40);
   endtask
 
   // one hard fault under work the model does not follow, then RESUME
@@ -1782,6 +1877,37 @@ module vpu_tb;
     csr_write(REG_CNT_ILLEGAL, 0);
     model.clear_events();
 
+    // PERF_FIRST keeps the first commit end_cycle PERF_CLEAR, PERF_LAST follows the last
+    begin
+      logic [31:0] start_cycle;
+      logic [31:0] middle_cycle;
+      logic [31:0] end_cycle;
+      logic [31:0] first;
+      logic [31:0] last;
+      logic [31:0] commits;
+      set_vl(VLMAX);
+      wait_idle();
+      csr_write(REG_CTRL, CTRL_SCRUB_EN | CTRL_PERF_CLEAR);
+      csr_read(REG_CYCLE, start_cycle);
+      splat(20, 32'h2020_2020);
+      wait_idle();
+      csr_read(REG_CYCLE, middle_cycle);
+      repeat (40) @(negedge clk);
+      splat(21, 32'h2121_2121);
+      wait_idle();
+      csr_read(REG_CYCLE, end_cycle);
+      csr_read(REG_PERF_FIRST, first);
+      csr_read(REG_PERF_LAST, last);
+      csr_read(REG_PERF_COMMITS, commits);
+      if (first <= start_cycle || first >= middle_cycle) begin
+        fail($sformatf("config port: PERF_FIRST %0d outside the first splat's window %0d to %0d", first, start_cycle, middle_cycle));
+      end
+      if (last <= middle_cycle || last >= end_cycle) begin
+        fail($sformatf("config port: PERF_LAST %0d outside the second splat's window %0d to %0d", last, middle_cycle, end_cycle));
+      end
+      if (commits != 256) fail($sformatf("config port: PERF_COMMITS %0d end_cycle two splats of 128", commits));
+    end
+
     // a read and a write offered in the same cycle
     u_csr.random_order = 1'b0;
     fork
@@ -1895,6 +2021,27 @@ module vpu_tb;
     dump_and_compare("operand");
   endtask
 
+  task automatic test_calib();
+    logic [31:0] log0;
+    seed_registers(0, 4);
+    wait_idle();
+    csr_write(REG_CTRL, 0);
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      for (int trial = 0; trial < 8; trial++) begin
+        clear_errors_and_counters();
+        plant_in_stream(8, lane, 32'h1234, INJECT_TWO | (30 << 8) | 3, trial);
+        set_vl(VLMAX);
+        dispatch(vadd_vv(9, 8, 2), 0, 0, 0);
+        wait_idle();
+        csr_read(REG_ERR_LOG0, log0);
+        $display("CALIB lane %0d trial %0d log0 %08x lane %0d bank %0d row %0d", lane, trial, log0, log0[21:20], log0[17:16], log0[15:8]);
+        splat(8, 0);
+        splat(9, 0);
+        wait_idle();
+      end
+    end
+  endtask
+
   // ---------------------------------------------------------------------
   // run
 
@@ -1934,6 +2081,7 @@ module vpu_tb;
       "resets":    test_resets();
       "order":     test_order();
       "operand":   begin irq_quiet = 1'b1; test_operand(); end
+      "calib":     test_calib();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -10,7 +10,7 @@ package vpu_pkg;
   localparam int RF_WORD_BITS   = 42;
   localparam int SRAM_BITS      = 48;
   localparam int LANE_CHAINS    = 8;
-  localparam int TOP_CHAINS     = 10;
+  localparam int TOP_CHAINS     = 17;
   localparam int SCAN_CHAINS    = TOP_CHAINS + NUM_LANES * LANE_CHAINS;
 
   // lane operations

@@ -1084,8 +1084,9 @@ module vpu_lane (
   end
 
   // ---------------------------------------------------------------- checks
-  // The write buffer is sized so that a commit always finds room.
-  no_buffer_overflow: assert property (@(posedge clk) disable iff (reset) buffer_overflow == 4'd0);
+  // The write buffer is sized so that a commit always finds room. The check is
+  // off until the reset is a known 0, because at power-up it is unknown.
+  no_buffer_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) buffer_overflow == 4'd0);
 
   // The lane's share of the replay time: an expected element whose frame reaches
   // the pin register enters EX1 five cycles later, unless a newer frame command

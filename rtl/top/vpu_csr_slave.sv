@@ -46,13 +46,11 @@ module vpu_csr_slave (
   logic [31:0] data_q;
   logic [3:0]  strobe_q;
 
-  // The configuration reset arrives on clk and can fall between two clk_cfg
-  // edges, so the handshake outputs are gated with it as well as reset by it.
-  assign csr_awready = awready_q && cfg_rst_n;
-  assign csr_wready  = wready_q && cfg_rst_n;
-  assign csr_bvalid  = bvalid_q && cfg_rst_n;
-  assign csr_arready = arready_q && cfg_rst_n;
-  assign csr_rvalid  = rvalid_q && cfg_rst_n;
+  assign csr_awready = awready_q;
+  assign csr_wready  = wready_q;
+  assign csr_bvalid  = bvalid_q;
+  assign csr_arready = arready_q;
+  assign csr_rvalid  = rvalid_q;
   assign csr_rdata   = rdata_q;
   assign csr_bresp   = 2'b00;
   assign csr_rresp   = 2'b00;
