@@ -1,0 +1,183 @@
+# Knotweed-VPU build: synthesis, layout stages and checks for the lane and the top
+#
+# Every stage writes build/LEVEL/STAGE.odb, .def and .v. A stage runs again only when
+# the content of its inputs changes: its .sig file holds their hashes and is rewritten
+# only when they differ.
+
+SHELL := /bin/bash
+THREADS ?= 6
+FLOW_CORNER ?= slow
+BUILD := build
+
+# kit
+# Sign-off reads the IHP SG13G2 views of the installed flow's platform, which differ from
+# the kit's own in a few technology rules and via names, so the flow reads the same files.
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CORNER_slow := slow_1p08V_125C
+CORNER_fast := fast_1p32V_m40C
+MACRO_CORNER_fast := fast_1p32V_m55C
+CORNER_typical := typ_1p20V_25C
+cell_lib = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_$(1)).lib
+macro_lib = $(foreach macro,$(2),$(PLATFORM_DIR)/lib/$(macro)_$(or $(MACRO_CORNER_$(1)),$(CORNER_$(1))).lib)
+macro_lef = $(foreach macro,$(1),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+MIN_ROUTING_LAYER := Metal2
+MAX_ROUTING_LAYER := Metal5
+
+# The kit's plain clock gate, signal holder and double-drive flop stay out; the scan-ready
+# clock gate is used throughout.
+DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+
+# sources, as the design files list them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+design_bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/$(1).json)
+RTL_vpu_lane_listed := $(call design_files,vpu_lane)
+RTL_vpu_listed := $(call design_files,vpu)
+
+# levels
+RTL_vpu_lane ?= $(RTL_vpu_lane_listed)
+MACROS_vpu_lane := RM_IHPSG13_1P_256x48_c2_bm_bist
+BLACKBOX_vpu_lane :=
+STAGES_vpu_lane := 1_floorplan:flow/vpu_lane/floorplan.tcl 2_grid:flow/vpu_lane/grid.tcl \
+  3_scan:flow/common/scan_swap.tcl 4_place:flow/vpu_lane/place.tcl \
+  5_stitch:flow/common/scan_stitch.tcl 6_detail:flow/vpu_lane/detail.tcl
+
+RTL_vpu ?= $(RTL_vpu_listed)
+MACROS_vpu := RM_IHPSG13_1P_64x64_c2_bm_bist
+BLACKBOX_vpu := vpu_lane
+STAGES_vpu :=
+
+# The top places the lanes as hardened blocks, from the views that the lane's flow writes.
+ADDITIONAL_LEFS_vpu := $(BUILD)/vpu_lane/views/vpu_lane.lef
+ADDITIONAL_LIBS_vpu = $(BUILD)/vpu_lane/views/vpu_lane_$(FLOW_CORNER).lib
+
+# the top's own stages, views and reports
+include flow/vpu/vpu.mk
+include model/model.mk
+
+LEVELS := vpu_lane vpu
+COMMON_TCL := flow/common/open.tcl flow/common/save.tcl flow/common/long_life.tcl
+
+.PHONY: all lane top synth sim ci ci-all ci-lane early-vpu_lane early-vpu check-bad-case clean FORCE
+all: lane
+
+include tools/flow.mk
+
+# content signature of files and settings
+# $(1) files, $(2) settings
+define write_signature
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis of each level
+define synthesis
+$(BUILD)/$(1)/synth.sig: FORCE
+	$$(call write_signature,$$(RTL_$(1)) constraints/$(1).func.sdc $(SYNTH_SCRIPT) flow/common/long_life.tcl,$$(RTL_$(1)) $(MACROS_$(1)) $(BLACKBOX_$(1)) $(PLATFORM_DIR) $(FLOW_CORNER) $$(THREADS) $(DONT_USE_CELLS))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sig
+	$$(call run_synthesis,$(1))
+
+synth-$(1): $(BUILD)/$(1)/synth.v
+.PHONY: synth-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
+
+# layout stages of each level, in order
+# $(1) level, $(2) stage, $(3) script, $(4) input database or netlist
+define layout_stage
+$(BUILD)/$(1)/$(2).sig: FORCE | $(4)
+	$$(call write_signature,$(3) $(COMMON_TCL) constraints/$(1).func.sdc $(basename $(4)).$(if $(filter %.odb,$(4)),def,v) \
+	  $$(wildcard $$(ADDITIONAL_LEFS_$(1)) $$(ADDITIONAL_LIBS_$(1))),$(MACROS_$(1)) $(PLATFORM_DIR) $(FLOW_CORNER) $$(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(GLOBAL_PLACEMENT_ARGS))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sig
+	$$(call run_layout,$(1),$(2),$(3),$(4))
+
+$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+.PHONY: $(1)-$(2)
+endef
+stage_name = $(word 1,$(subst :, ,$(1)))
+stage_script = $(word 2,$(subst :, ,$(1)))
+define layout_level
+$(eval previous := $(BUILD)/$(1)/synth.v)
+$(foreach stage,$(STAGES_$(1)),
+$(eval $(call layout_stage,$(1),$(call stage_name,$(stage)),$(call stage_script,$(stage)),$(previous)))
+$(eval previous := $(BUILD)/$(1)/$(call stage_name,$(stage)).odb))
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
+
+synth: synth-vpu_lane synth-vpu
+
+# top through its last stage so far
+top: $(if $(STAGES_vpu),$(BUILD)/vpu/$(call stage_name,$(lastword $(STAGES_vpu))).odb,synth-vpu)
+
+# lane through detailed placement, with its reports
+lane: $(BUILD)/vpu_lane/reports/placed.txt
+
+$(BUILD)/vpu_lane/reports/placed.txt: $(BUILD)/vpu_lane/6_detail.odb flow/vpu_lane/report.tcl
+	$(call run_layout,vpu_lane,report,flow/vpu_lane/report.tcl,$<)
+
+# checks for CI on the lane: the flow through global placement and scan stitching, its
+# constraint and supply checks, the floorplan and scan targets (and that they still refuse
+# a bad floorplan), equivalence with the RTL, and the early sign-off of both levels
+CI_LANE := $(BUILD)/vpu_lane/5_stitch.odb
+
+ci: ci-lane early-vpu
+
+ci-lane: $(BUILD)/vpu_lane/ci/placed_checks.txt $(BUILD)/vpu_lane/ci/targets.txt check-bad-case \
+  $(BUILD)/vpu_lane/ci/equivalence.txt early-vpu_lane
+
+$(BUILD)/vpu_lane/ci/placed_checks.txt: $(CI_LANE) flow/checks/placed.tcl
+	$(call run_layout,vpu_lane,ci/placed_checks,flow/checks/placed.tcl,$<)
+	@cat $@
+
+$(BUILD)/vpu_lane/ci/targets.txt: $(CI_LANE) flow/checks/targets.tcl
+	$(call run_layout,vpu_lane,ci/targets,flow/checks/targets.tcl,$<)
+	@cat $@
+
+$(BUILD)/vpu_lane/ci/equivalence.txt: $(CI_LANE)
+	$(call run_equivalence,vpu_lane,$(basename $<).v)
+
+early-vpu_lane: $(CI_LANE)
+	signoff run -j $(THREADS) signoff/vpu_lane.toml --early $(basename $<).def --out $(BUILD)/signoff/vpu_lane.early
+
+early-vpu: $(BUILD)/vpu/synth.v
+	signoff run -j $(THREADS) signoff/vpu.toml --early $< --out $(BUILD)/signoff/vpu.early
+
+# The targets check must refuse this case: bank 2 turned by 90 degrees and a port moved
+# to the north edge.
+check-bad-case: $(CI_LANE)
+	-$(call run_layout,vpu_lane,ci/bad_case,tests/cases/lane_bad_floorplan.tcl,$<)
+	@if grep -q '^TARGETS FAIL' $(BUILD)/vpu_lane/ci/bad_case.txt; then \
+	  echo "check-bad-case: the targets check refused the bad floorplan"; \
+	else \
+	  echo "check-bad-case: the targets check passed the bad floorplan"; exit 1; \
+	fi
+
+# The whole CI set: the sign-off command's source checks on both levels, then the lane's
+# flow through placement with its checks, equivalence and the early sign-off. Every step
+# runs, and the last line counts them.
+CI_JOBS ?= 12
+CI_STEPS := bench-vpu bench-vpu_lane ci
+
+ci-all:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+bench-%:
+	signoff run -j $(CI_JOBS) signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.source
+
+clean:
+	rm -rf $(BUILD)/vpu_lane $(BUILD)/vpu
+
+FORCE:
