@@ -76,7 +76,8 @@
   "spec": "doc/specification.rst",
   "model": "model/vpu_ref_pkg.sv",
   "macros": [
-    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
