@@ -31,3 +31,15 @@ $(BUILD)/vpu/reports/placed.txt: $(BUILD)/vpu/6_detail.odb flow/vpu/report.tcl
 
 top-placed: $(BUILD)/vpu/reports/placed.txt
 .PHONY: top-placed
+
+# The README's picture of the top, drawn from the last stage that exists
+PICTURE_STAGE_vpu ?= 6_detail
+doc/images/vpu.png: $(BUILD)/vpu/$(PICTURE_STAGE_vpu).def flow/common/picture.tcl
+	@mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
+	  MACRO_LEFS="$(call macro_lef,$(MACROS_vpu)) $(ADDITIONAL_LEFS_vpu)" \
+	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=3 \
+	  openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/vpu/logs/picture.log 2>&1
+
+picture: doc/images/vpu.png
+.PHONY: picture

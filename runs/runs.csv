@@ -1,0 +1,7 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+001,vpu,floorplan,,,,,,,spine 499 um from 28795 cells
+002,vpu,detail,0.241,0,,,,,load-buffer capture strips
+003,vpu,stitch,,,,,,,stopped: 7640 flops in 10 chains
+004,vpu,detail,0.241,0,,,,,988 antenna diodes beside lane pins
+005,vpu_lane,detail,0.138,0,,,,368670,density 0.55 and virtual clock tree in global placement
+006,vpu,detail,0.083,0,,,,792544,integrated RTL and 17 chains
