@@ -38,7 +38,7 @@ doc/images/vpu.png: $(BUILD)/vpu/$(PICTURE_STAGE_vpu).def flow/common/picture.tc
 	@mkdir -p $(@D)
 	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
 	  MACRO_LEFS="$(call macro_lef,$(MACROS_vpu)) $(ADDITIONAL_LEFS_vpu)" \
-	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=3 \
+	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=5 \
 	  openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/vpu/logs/picture.log 2>&1
 
 picture: doc/images/vpu.png
