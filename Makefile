@@ -57,6 +57,7 @@ ADDITIONAL_LIBS_vpu = $(BUILD)/vpu_lane/views/vpu_lane_$(FLOW_CORNER).lib
 
 # the top's own stages, views and reports
 include flow/vpu/vpu.mk
+include flow/checks/checks.mk
 include model/model.mk
 
 LEVELS := vpu_lane vpu
@@ -175,7 +176,7 @@ ci-all:
 	test $$failed -eq 0
 
 bench-%:
-	signoff run -j $(CI_JOBS) signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.source
+	signoff run -j $(CI_JOBS) signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.source
 
 clean:
 	rm -rf $(BUILD)/vpu_lane $(BUILD)/vpu
