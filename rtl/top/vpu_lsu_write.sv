@@ -260,10 +260,12 @@ module vpu_lsu_write #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_wvalid  <= 1'b0;
+      mem_wlast   <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
       if (output_move) begin
         mem_wvalid  <= spare_valid || produce;
+        mem_wlast   <= spare_valid ? spare_last : produce && beat_last;
         spare_valid <= spare_valid && produce;
       end else begin
         spare_valid <= spare_valid || produce;
@@ -276,12 +278,10 @@ module vpu_lsu_write #(
       if (spare_valid) begin
         mem_wdata <= spare_data;
         mem_wstrb <= flush ? '0 : spare_strobe;
-        mem_wlast <= spare_last;
         mem_wuser <= spare_user;
       end else begin
         mem_wdata <= beat_data;
         mem_wstrb <= beat_strobe;
-        mem_wlast <= beat_last;
         mem_wuser <= beat_user;
       end
     end
