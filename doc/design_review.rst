@@ -7,8 +7,10 @@ step by step, recomputed its budgets, and kept only faults that it could show
 with a failing case. Rows 1 to 12 are the findings of the first round, on
 ordinary operation, on limits, errors and mode changes, and on the budgets.
 Rows S1 to S5 are the cases of a second round, on forwarding, resets, the
-check and replay, that still held for the design after the first fixes. All
-fixes are now part of the specification.
+check and replay, that still held for the design after the first fixes.
+Rows B1 to B7 cover the changes that the build made to the architecture,
+each worked through against the requirements in the same way. All fixes are
+now part of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,7 @@ fixes are now part of the specification.
        no error.
      - serious
      - A read takes a matching word from the write buffer, and the EX1 bypass
-       takes results from EX2 to CM.
+       takes results from EX2 to CM (narrowed by S1 and B4).
      - +test=chain, all distances from one to six frames at ``vl`` 4 to 128
    * - 2
      - ``vmulh`` with A = 0xFFFFFFFF and B = 2. Residues of the bit patterns
@@ -117,7 +119,7 @@ fixes are now part of the specification.
        3,500 and a 24-entry queue adds at least 576.
      - minor
      - The top's chain count follows its synthesized flop count at 450 a
-       chain, ten chains and 42 for the unit.
+       chain, ten chains and 42 for the unit (17 and 49 as built, see B5).
      - scan chain report of the scan shift simulation, each chain's length
    * - 11
      - A lane core of 770 x 1,260 um leaves 627,980 um2 for 340,000 um2 of
@@ -181,6 +183,87 @@ fixes are now part of the specification.
        taken and discarded, and no new address is sent.
      - +test=hardfault, a ``vse32.v`` at ``vl`` = 128 in flight, then
        CTRL.RESUME
+   * - B1
+     - Synthesis gave the top 28,820 cells and 7,641 flops against
+       a plan of 14,000 and 3,500, and the lane 19,350 and 2,727 against
+       17,000 and 2,500. At 52% the top's 713,380 um2 of cells need a spine
+       of 495 um, not the planned 310 um.
+     - serious
+     - The queue has 8 entries, the smallest depth allowed. The spine takes
+       the height that its cells need (497 um placed) rather than losing
+       logic. Eight entries hold enough work for a frame every four cycles,
+       in a chained ``vl`` = 128 stream and in a stream of one-frame
+       instructions alike.
+     - +test=workload at 4.0 results a cycle, +test=order with more short
+       vectors than queue entries, runs 001 and 006
+   * - B2
+     - The plan's chaining scoreboard kept, per register, the producing entry
+       and its quads issued and committed. With in-order issue of one quad a
+       frame, a consumer's quad always goes out at least one frame after its
+       producer's, so the scoreboard could never stall anything, and it cost
+       flops in a top already twice its size.
+     - minor
+     - No scoreboard. Dependent elements are at least four cycles apart in
+       EX1, which the lane's forwarding serves at every distance. The replay
+       window keeps each frame's entry, quad and kind, and the lanes' commit
+       points free queue and load-buffer entries through it.
+     - +test=chain, distances of one to six frames in operands A, B and C,
+       +test=random seeds 1 and 2, +test=faults
+   * - B3
+     - A replay window of 64 frames holds 15 bits a frame, 960 flops, and
+       widens the look-up that maps a report to its entry and quad in the
+       rewind cycle, which lies on the replay latency path. A frame retires
+       about 16 cycles after its command, so a stream has about four frames
+       in flight.
+     - minor
+     - 16 frames (``WINDOW_FRAMES``), 240 flops. Issue waits while the oldest
+       unretired frame is 16 behind, which a stream does not reach.
+       Eight-bit sequence numbers stay unambiguous.
+     - +test=workload with no window stall at 4.0, +test=faults, the
+       scheduler's rewind assertion
+   * - B4
+     - A bypass from EX2, EX3, CK and CM puts a five-way mux in front of the
+       32-bit ALU in the one-cycle EX1, yet only its CM source can ever hit,
+       because dependent elements are at least four cycles apart. Distances of
+       5 to 7 after a rewind with ``cmd_first_bank`` above 0 still need a
+       path.
+     - minor
+     - The bypass takes CM only. A commit in the consumer's EC cycle replaces
+       the operand (distance 5), the staged operands take every commit until
+       EC, and the write buffer is merged as a read lands. A frame cut short
+       before its slot 3 has none of its elements accepted, so no distance
+       falls below four.
+     - +test=chain at every distance, +test=faults with short chains through
+       B and C and a mismatch swept over the banks, commit model with
+       ``SNOOP_UNTIL_EX1``
+   * - B5
+     - With ``TOP_CHAINS`` = 10 the top's 7,640 flops need 764 a chain, over
+       the limit of 500, and the stitch stage stops.
+     - serious
+     - 17 top chains of at most 450 flops (16 of 450 and one of 441), so the
+       unit has 49 scan ports, and lane chain k of lane l is unit chain
+       17 + 8 l + k.
+     - runs 003 and 006, scan shift simulation through every chain
+   * - B6
+     - The configuration port's readies and valids were ANDed with the
+       synchronized configuration reset, a ``clk`` signal. A reset falling on
+       a ``clk`` edge between two ``clk_cfg`` edges withdrew ``csr_bvalid``
+       or ``csr_rvalid`` in mid-cycle without a handshake, and the gate put a
+       high-fanout reset ahead of a port, 2.1 ns short at the slow corner.
+     - serious
+     - The handshakes come straight from registers that the configuration
+       reset clears. The reset takes effect on the first ``clk_cfg`` edge at
+       or after the third ``clk`` edge that samples it low.
+     - +test=resets, a configuration reset in mid-traffic and in each cycle
+       of a configuration write, run 006
+   * - B7
+     - With the spine at 497 um the core is 3,325 x 1,807 um, 1.84 to 1
+       against the requirement's outline of about 2 to 1.
+     - minor
+     - None. The width is set by the four lanes and their channels, and the
+       spine's height by its cells at 52%. A wider die would only widen the
+       channels between the lanes, which must stay under 40 um.
+     - runs 001 and 006, floorplan check of the placed top
 
 The budget part of the first round also recomputed these and found them
 sound: the outline ratio, the SRAM pins on their bottom edges with supply

@@ -1,8 +1,8 @@
 Knotweed-VPU integration
 ========================
 
-The unit is delivered as one hard block, ``vpu``, with its four lanes placed
-inside. The payload chip has one, fed by the RV32 control core over the
+The unit is delivered as one hard block, ``vpu``, of 3,334.56 x 1,814.40 um,
+with its four lanes placed inside. The payload chip has one, fed by the RV32 control core over the
 dispatch and configuration ports and by the sample memory over the AXI4
 port. The ports and registers are given in *Knotweed-VPU interface*, and the
 design behind them in *Knotweed-VPU specification*.
@@ -63,6 +63,15 @@ be held low for at least 16 ``clk`` cycles with ``clk`` running, and either
 may be asserted alone. ``rst_n`` is also the fabric's ARESETn, so the memory
 port and the fabric always leave reset together.
 
+A core reset takes effect on the third ``clk`` edge that samples ``rst_n``
+low, and a configuration reset on the first ``clk_cfg`` edge at or after the
+third ``clk`` edge that samples ``cfg_rst_n`` low. A transfer whose handshake
+completes on that edge or on the two ``clk`` edges before it is discarded with
+the work behind it, so software should not count on a configuration write
+made just before a configuration reset. The configuration port's readies and
+valids come from registers, so they never change between two ``clk_cfg``
+edges.
+
 After ``rst_n`` is released the unit initializes its register file in 256
 cycles, about 265 from the release in all, with ``disp_ready`` low. The
 control core only needs to wait for ``disp_ready``. While a domain is in reset its
@@ -118,9 +127,10 @@ timing session, where it takes the corner from the session.
 Scan
 ----
 
-The unit has 42 muxed-D scan chains on ``scan_in[41:0]`` and
-``scan_out[41:0]``. Chains 0 to 9 are in the top, and chain 10 + 8 l + k is
-chain k of lane l. The longest chain holds at most 500 flops. To shift, set
+The unit has 49 muxed-D scan chains on ``scan_in[48:0]`` and
+``scan_out[48:0]``. Chains 0 to 16 are in the top, and chain 17 + 8 l + k is
+chain k of lane l. The longest chain holds 450 flops, so one load takes 450
+cycles, 22.5 us at 20 MHz. To shift, set
 ``test_mode`` and ``scan_en`` to 1 and run ``clk`` at 20 MHz. Test mode opens
 all clock gates, makes ``clk_cfg`` equal to ``clk`` and bypasses the reset
 synchronizers. ``scan_en`` is buffered inside the unit. The SRAM macros are

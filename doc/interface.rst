@@ -248,7 +248,8 @@ Offset  Name          Access Reset       Fields
 0x050   CYCLE         RO     core        free-running count of clk cycles
 ======= ============= ====== =========== =================================================
 
-Counters saturate at 0xFFFFFFFF, and any write to a counter sets it to zero.
+Counters saturate at 0xFFFFFFFF (CYCLE wraps), and a write to a counter sets
+the bytes that its strobes enable to zero.
 The registers marked core are reset by a core reset and not by a configuration
 reset.
 
@@ -431,8 +432,8 @@ res_seq         8     its frame
 res_bank        2     its bank
 res_data        32    its data
 res_poison      1     its poison bit
-ecc_ce          2     corrected words found in this cycle (operand correctors and scrub), saturating at 3
-ecc_ue          1     an uncorrectable word was found in this cycle
+ecc_ce          2     corrected words found (operand correctors and scrub), saturating at 3, one or two cycles later
+ecc_ue          1     an uncorrectable word was found, one or two cycles later
 ecc_ue_bank     2     bank of that word
 ecc_ue_row      8     row of that word
 =============== ===== ============================================================================

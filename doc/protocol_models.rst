@@ -282,6 +282,35 @@ enough in the model.
 Testbench case: the scrub case above followed by a mismatch injected within
 two frames of the stolen frame, with the results checked.
 
+Where the RTL differs from the commit model
+-------------------------------------------
+
+The RTL keeps the rules that the model checks, but in a narrower or earlier
+form in four places:
+
+* The EX1 bypass has only the CM source. In the model the EX2, EX3 and CK
+  sources never hit either, since dependent elements are at least four cycles
+  apart. A commit in the consumer's EC cycle replaces the operand there,
+  which serves the distance of five that the model covers with its snoop.
+* A bank writes from its write buffer in any cycle in which its port is free,
+  not only in slot 3. A row read in the previous cycle is not written until
+  its word has landed, and the read takes a waiting entry of its row as it
+  lands, so an early write never hides a word from a read.
+* The scrubber's corrected word goes into the write buffer as the read
+  lands, not into a register of its own. It is taken only if no commit to its
+  row is waiting or arriving and an entry stays free for the next commit, and
+  a later commit to the row replaces it in place. As with
+  ``DROP_ON_BANK_WRITE``, a commit always stands over a scrub write-back.
+* A lane starts a frame's elements one a cycle into EC only after the
+  frame's slot 3. A frame cut short before then has none of its elements
+  accepted, and the frame before it has already started, so only the cut
+  frame's elements are dropped, where ``FLUSH_ON_EARLY_FRAME`` drops every
+  element still waiting for EX1. Both keep two quads out of one EX1 cycle.
+
+The replay model uses plain frame numbers. In the RTL they are eight-bit
+sequence numbers that wrap, and the replay window of 16 frames keeps every
+comparison between frames in flight unambiguous.
+
 What the models leave out
 -------------------------
 

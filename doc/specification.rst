@@ -69,15 +69,13 @@ Units
        ``vtype`` state, scalar result FIFO in dispatch order
    * -
      - issue and replay queue
-     - 16 entries (8 to 24 allowed, set from the first synthesis). An entry is
-       freed once all four lanes have committed its last element.
-   * -
-     - chaining scoreboard
-     - per register, the producing entry and its quads issued and committed
+     - 8 entries (``QUEUE_DEPTH``), issued in order one quad a frame. An entry
+       is freed once all four lanes have committed its last element.
    * -
      - frame scheduler
      - one frame command every four cycles to all four lanes, sequence
-       numbers, the replay window of up to 64 frames, rewind
+       numbers, the replay window of 16 frames (``WINDOW_FRAMES``), rewind,
+       hard-fault drain
    * -
      - load/store unit
      - AXI4 master, address generation, memory SEC-DED check and generation,
@@ -103,8 +101,9 @@ Units
        one decoder for scrub reads
    * -
      - crossbar and bypass
-     - routes each bank word to operand A, B or C, forwarding from the write
-       buffer, commits and later stages
+     - routes each bank word to operand A, B or C, merges the write buffer as
+       a read lands, takes commits into the staged operands until EX1, and
+       bypasses from CM
    * -
      - ALU
      - 32-bit add, logic, shift and compare with residue prediction
@@ -114,8 +113,8 @@ Units
        residue prediction
    * -
      - checker and commit
-     - residue compare, operand recheck, in-order commit, write buffer,
-       acceptance of the next expected element
+     - residue compare, operand recheck, in-order commit, write buffer of
+       three words a bank, acceptance of the next expected element
 
 SRAMs, clock gates and reset synchronizers are reached only through wrappers.
 The BIST ports are tied off in the SRAM wrappers, ``A_DLY`` is tied to 1 as
@@ -167,6 +166,53 @@ element results a cycle for the unit. A chained 128-element ``vadd`` takes
 eight frames a lane, 32 cycles, plus the ten cycles from its first frame
 command to its first commit.
 
+Issue
+-----
+
+Dispatch decodes one instruction a cycle into the issue queue, which has
+eight entries. The frame scheduler walks the queue in order and sends one quad
+of one instruction in each frame, from quad 0 to the last quad that holds an
+active element. The ``vsetvl*`` instructions, and any instruction with no
+active element (``vl`` = 0, except ``vmv.x.s``), never enter the queue.
+
+Every operation is element-wise and the queue issues in order, so a
+consumer's quad q always goes out in a later frame than its producer's quad q,
+and in each lane the two elements meet in the same bank and row. Dependent
+elements therefore enter EX1 at least four cycles apart, and the lane's
+forwarding serves every distance from four cycles up (see Forwarding). No
+element ever waits for a producer, so the unit has no per-register
+scoreboard. Nothing else needs blocking either. An older instruction's reads
+of a register come in its own earlier frame, before any younger write to it
+can commit, and writes to one word commit in order. A replay reissues every
+frame from the failing one on, which brings back the consumers of a failed
+element as well, and a lane that had gone ahead drops the copies of work it
+has already accepted. Each queued instruction carries the ``vl`` and scalar
+operand it was dispatched with, so a ``vsetvl*`` takes effect at dispatch and
+waits for nothing. Memory order is kept by the load/store unit, and scalar
+results return in dispatch order.
+
+What a scoreboard would otherwise track is kept per frame in the replay
+window. Each frame sent takes the next sequence number, and for each of the
+last 16 frames the window holds its queue entry and quad, whether it is the
+instruction's last quad, whether it is a load, a store or ``vmv.x.s``, and its
+number of active elements. A frame retires when the commit points of all four
+lanes have passed its bank 3, about 16 cycles after its command. Retiring an
+instruction's last quad frees its queue entry, and retiring a load frame
+frees its quad of the load buffer. The scheduler sends no new
+frame while the oldest unretired frame is 16 behind, which a stream never
+reaches, since it keeps about four frames in flight. In the rewind cycle the
+spine reads the window to map a failing (seq, bank) back to its entry and quad.
+Sequence numbers are eight bits wide and wrap, and with at most 16 frames in
+flight the sign of a difference orders any two of them.
+
+Eight entries keep the lanes busy. A ``vl`` = 128 instruction holds its entry
+for its eight frames and about 16 cycles more, so a chained stream uses two or
+three entries. A one-frame instruction holds its entry for about four frames
+after it issues, which still leaves three or more entries waiting to issue.
+The queue depth was set to 8, the smallest that the requirement allows, after
+the first synthesis of the top came out at about twice its planned size (see
+Sizes), and the workload run still measures 4.0 results a cycle with it.
+
 Lane pipeline
 -------------
 
@@ -177,16 +223,16 @@ IS             pin command register, drives the bank address pins directly
 RD             SRAM access, read data captured in registers in the bank's pin
                channel with no logic in between
 EC             SEC-DED correction of the element's three operands, crossbar,
-               choice between bank, write buffer and snooped commit
-EX1            bypass mux, 32-bit ALU and predicted residue of its result (one
-               cycle, never split), operand residue trees, MAC stage 1
-EX2, EX3       MAC stages 2 and 3, operand residue recheck in EX2, ALU results
-               ride along
+               an operand replaced by a commit in this cycle
+EX1            bypass mux (CM only), 32-bit ALU and predicted residue of its
+               result (one cycle, never split), MAC stage 1
+EX2, EX3       MAC stages 2 and 3, operand residue recheck and second min and
+               max comparator in EX2, ALU results ride along
 CK             residue of the result from its bits against the prediction,
                SEC-DED encode
 CM             in-order commit into the write buffer, store data and scalar
                results leave on ``res_*``
-WB             bank write in the next free write slot
+WB             bank write in the next cycle in which the bank's port is free
 ============== ==============================================================
 
 Each accepted element enters EX1 at the same offset from its frame, whatever
@@ -276,18 +322,20 @@ A prediction made from the operands cannot see an upset that hits an operand
 register after EC, in cases where the same wrong bits feed the result and the
 prediction. This happens for ``vand`` (both use the upset operand), for
 min and max (the comparison flips along with the selection) and for a shift
-amount. We close it in two ways. In EX1 a residue tree reads each operand
-as the ALU and multiplier see it, after the bypass mux, and EX2
-compares those residues with the ones carried with the operands. The min and
-max comparator is also duplicated, the two must agree, and the second one
-steers the predicted residue. A mismatch in either check fails the element at
-CK like a result mismatch.
+amount. We close it in two ways. EX1 registers each operand as the ALU and
+multiplier used it, after the bypass mux, and in EX2 a residue tree on each of
+those registers is compared with the residue carried with the operand. For
+min and max a second comparator in EX2 repeats the comparison on the same
+registers and must agree with the one that made the selection in EX1. A
+mismatch in either check fails the element at CK like a result mismatch.
 
-A result computed from a poisoned operand is poisoned. The residue carried
-with a poisoned operand cannot be trusted, so both checks are skipped for a
-poisoned element. It commits without replay and keeps its poison in the
-register file and on ``res_poison``. Without this, one uncorrectable word
-would fail three times and end in a hard fault.
+A corrector that finds an uncorrectable word passes a poisoned zero instead
+(data 0, residue 0, poison set), so the data and residue that reach EX1 always
+agree and the residue checks stay on for poisoned work. A result computed
+from a poisoned operand is poisoned. It is checked like any other, commits
+with its poison in the register file and leaves with it on ``res_poison``. A
+poisoned word read back later, or loaded from memory, carries a valid code
+and a matching residue, so it never fails a check by itself.
 
 Commit
 ------
@@ -300,79 +348,84 @@ on. A failed check squashes the failing element and all younger uncommitted
 elements of that lane, and removes them from the bypass. The other lanes go
 on committing.
 
-A committed word goes into the write buffer and reaches its bank in the next
-free write slot. Commits arrive at one word a frame for each bank, so each
-slot 3 that a bank loses, to a rewind that abandons it or to a scrub
-write-back, leaves one more word waiting. The buffer holds three words a bank,
-which covers both losses close together. Each lane reports its commit point
-on ``cm_seq`` and ``cm_bank`` each cycle, and the spine frees queue entries,
-load-buffer entries and store beats from the four commit points.
+A committed word goes into its bank's write buffer and reaches the bank in
+the next cycle in which the bank's port is free, which is slot 3 or a read
+slot that the frame leaves unused. The buffer keeps one entry a row, so a
+commit to a row that is still waiting replaces the word in place. A row that
+was read in the previous cycle is not written until its word has landed, so
+the landing merge below still sees it. Commits arrive at one word a frame for
+each bank, so each slot 3 that a bank loses, to a rewind that abandons it or
+to a scrub write-back, can leave one more word waiting. The buffer holds three
+words a bank, which covers both losses close together, and an assertion in
+the lane checks that a commit always finds room. Each lane reports its commit
+point on ``cm_seq`` and ``cm_bank`` each cycle, and the spine retires frames
+from the four commit points.
 
 Forwarding
 ----------
 
 A result reaches its bank some cycles after its commit, and a consumer can
-read its operand before the producer has even been checked. Three paths
-cover the gap:
+read its operand before the producer has even been checked. The lane covers
+the gap at four points on the operand's way from the bank to EX1. For a read
+at the bank's pins in cycle R:
 
-* A read takes a matching word that is still in the write buffer, the newest
-  if there are several, in place of the bank's. The match is made beside the
-  SRAM data path and the choice in EC, so read data still goes straight into
-  its capture registers.
-* From its RD cycle to its EC cycle, a captured operand compares its bank
-  and row with each commit and takes the committed word. When several match,
-  the newest wins, which is the last one because commits are in order.
-* In EX1 the bypass mux takes the result of an older element of the same
-  bank and row that is in EX2, EX3, CK or CM, the nearest first.
+* In R+2 the word lands. A waiting write-buffer entry of the same row, or a
+  commit to that row in the same cycle, replaces the word from the capture
+  register, which itself has no logic ahead of it.
+* From then until EC the staged operand takes any commit to its bank and row.
+  Commits are in order, so the last one is the newest.
+* In EC a commit in the same cycle replaces the operand on its way to EX1.
+* In EX1 the bypass mux takes the result in CM. The match is made a cycle
+  earlier, between the element in EC and the one in CK.
 
-Together these serve any distance. Let a producer enter EX1 d cycles before
-its consumer (d is at least 1). If d is 4 or less, the producer is in stage
-EX1 + d during the consumer's EX1, which is EX2, EX3, CK or CM, so the bypass
-has it. If d is 5 or more, the producer committed (CM is EX1 + 4) by the
-consumer's EC cycle at the latest. It committed either before the consumer's
-read, and then it is in the bank or the write buffer, or after it, and then
-the snoop takes it. Because dependent elements are at least a frame apart, d
-is at least four in practice, and the bypass uses only its CM source. After a
-rewind frame with ``cmd_first_bank`` above 0, d can be 5 to 7 for the next
-frame, since the reissued elements enter EX1 early in their frame, and the
-snoop covers those. The EX2, EX3 and CK sources keep the rule true for any
-spacing.
+Dependent elements are a whole number of frames apart, and a frame lasts at
+least four cycles, since a frame that a rewind cuts short before its slot 3
+has none of its elements accepted (see Replay). Let a producer enter EX1 d
+cycles before its consumer, so d is at least 4. At d = 4 the producer is in
+CM during the consumer's EX1 and the bypass takes it. At d = 5 it is in CM
+during the consumer's EC and replaces the operand there. At d = 6 or more it
+committed before the consumer's EC, either after the landing, and then the
+staged operand took it, or at or before the landing, and then the merge took
+it from the commit or the write buffer, or the bank already held it. The
+bypass therefore needs no EX2, EX3 or CK source, which keeps a single
+two-input mux in front of the ALU in EX1. After a rewind frame with
+``cmd_first_bank`` above 0, d is 5 to 7 for the next frame, since the
+reissued elements enter EX1 early in their frame.
 
 Example. Take ``vsetvli`` with ``vl`` = 32, then ``vadd.vv v1, v2, v3`` and
 ``vadd.vv v4, v1, v5``. Each instruction has two quads a lane, so the frames
 are issued at cycles 0 and 4 for the first instruction and 8 and 12 for the
 second. The consumer's quad 0 is two frames behind the producer's quad 0. It
-reads v1 as operand A in slot 0 at cycle 9, with RD at 10. The producer's
-bank b commits at 10 + b and, with writes in slot 3 only, is written at 12
-(banks 0 and 1) or 16 (banks 2 and 3). The consumer's bank b is in EC at
+reads v1 as operand A in slot 0 at cycle 9, and the word lands at 11. The
+producer's bank b commits at 10 + b, and the consumer's bank b is in EC at
 13 + b and EX1 at 14 + b.
 
-==== =============== ============= ============ =================================
-Bank Producer CM     Consumer RD   Consumer EC  Path
-==== =============== ============= ============ =================================
-0    10              10            13           snoop
-1    11              10            14           snoop
-2    12              10            15           snoop
-3    13              10            16           snoop
-==== =============== ============= ============ =================================
+==== =============== ============== ============ ================================
+Bank Producer CM     Consumer lands Consumer EC  Path
+==== =============== ============== ============ ================================
+0    10              11             13           write buffer, at the landing
+1    11              11             14           commit, at the landing
+2    12              11             15           staged operand takes the commit
+3    13              11             16           staged operand takes the commit
+==== =============== ============== ============ ================================
 
-None of these words was in the bank or the write buffer at the read, and by
-the consumer's EX1 each producer has left CM. Without the snoop the consumer
-would add the old v1, with a valid code and residue, and commit a wrong sum
+None of these words was in the bank at the read, and by the consumer's EX1
+each producer has left CM. Without the merge and the snoop the consumer would
+add the old v1, with a valid code and residue, and commit a wrong sum
 silently. Other distances, for operand A in the same kind of stream:
 
 ============== ================ ================ ================ ================
 Distance       Bank 0           Bank 1           Bank 2           Bank 3
 ============== ================ ================ ================ ================
 1 frame        bypass from CM   bypass from CM   bypass from CM   bypass from CM
-2 frames       snoop            snoop            snoop            snoop
+2 frames       write buffer     commit           snoop            snoop
 3 frames       bank             bank             write buffer     write buffer
 4 or more      bank             bank             bank             bank
 ============== ================ ================ ================ ================
 
 Operands B and C are read one and two cycles later than A, so some of these
-cases move from the snoop to the write buffer, and a write made early in a
-free read slot moves a case from the write buffer to the bank. All are
+cases move from the snoop to the landing, and a write made early in a free
+read slot moves a case from the write buffer to the bank. All are
 still served by the argument above. The commit pipeline, with these paths
 and the scrub write-back, is model-checked cycle by cycle, as described in
 *Protocol models*.
@@ -429,25 +482,54 @@ waiting for a bank 1 that never comes. The spine therefore skips a report of
 an element in the frame in progress at or above that frame's
 ``cmd_first_bank``. Of the reports that remain, it rewinds to the oldest.
 
-A rewind frame can reach a lane while the elements of the frame before it are
-still waiting for EX1, and the reissued elements would then meet them in the
-same EX1 cycle. A lane therefore drops every element that has not yet entered
-EX1 when a frame command arrives before the previous frame's four slots have
-ended. All of them are younger than the failing element, so the reissue
-brings them again. This adds a case to the acceptance rule of the interface,
-which refuses only elements whose reads were abandoned.
+A rewind frame can reach a lane before the frame in progress has had its
+slot 3. A lane starts the element sequence of a frame, one element a cycle
+into EC, only in the cycle after its slot 3, so a frame cut short before
+then has none of its elements accepted and the reissue brings them again.
+The elements of the frame before it started earlier and enter EX1 before the
+rewind frame's first, so two elements never meet in one EX1 cycle. All the
+dropped elements are younger than the failing one. This is the case of the
+acceptance rule of the interface in which a frame command arrives before
+the slots of the previous frame have ended.
 
-When the same (seq, bank) fails for the third time with no other rewind in
-between, the spine does not rewind. It enters the hard-fault state, logs kind
-5 and raises HARD_FAULT. It stops issuing, discards the queue and holds
-``disp_ready`` low. The lanes are brought back to one common point by
-reissuing the frames in flight with ``cmd_vl`` = 0 and a plain ``vadd``, so
-all their elements are inactive and commit at once without a check. The
-memory port is drained. Each write burst whose address was accepted gets its
-remaining beats with WSTRB = 0 and a correct WLAST, all write responses are
-taken, the read data still owed is taken and discarded, and no new address is
-sent. A burst left open would hang the fabric. CTRL.RESUME is accepted once
-the port is idle.
+Hard fault
+----------
+
+The spine counts rewinds to the same lane's (seq, bank). The count restarts
+when a rewind goes to another element or when the element's frame retires.
+On the third rewind in a row to one element the spine enters the hard-fault
+state instead, logs kind 5 and raises HARD_FAULT. The frame that it sends in
+that cycle, for the failing element, is already a drain frame: a ``vadd.vx``
+of v0 with a zero scalar and ``cmd_vl`` = 0, so that every element in it is
+inactive. One cycle later the queue, the load/store unit and the dispatch skid
+buffer are flushed, and ``disp_ready`` stays low.
+
+The lanes are then brought back into step. The scheduler resends every frame
+that had been sent after the failing one, up to the newest sequence number it
+had used, as drain frames in sequence order, one every four cycles and with
+``cmd_first_bank`` = 0. Inactive elements commit at once without a check, and
+each lane still accepts only the element it expects next. The failing lane
+steps through the drain elements from its failing element on, while a lane
+that had gone ahead drops the ones it has already passed. Elements that a lane
+accepted before the drain frames reached it still commit, so the destination
+registers of the discarded work can hold partial results. A mismatch reported
+meanwhile gets a drain frame of its own in the same way. Once every drain
+frame has been sent and the commit points of all four lanes have passed the
+last one, every frame has retired and the lanes stand at the same point, the
+next sequence number. The scrubber goes on reading in slot 2 of the drain
+frames and in stolen frames.
+
+Meanwhile the memory port is drained. Each write burst whose address was
+accepted gets its remaining beats with WSTRB = 0 and a correct WLAST, all
+write responses are taken, the read data still owed is taken and discarded,
+and no new address is sent. A burst left open would hang the fabric.
+
+CTRL.RESUME reaches the core as a one-cycle pulse, and it leaves the state
+only when every drain frame has been sent, every frame has retired and the
+load/store unit is idle, which is when STATUS.BUSY reads 0. A RESUME written
+earlier has no effect. Issue then goes on from the next sequence number with
+an empty queue, and the register file, ``vl`` and ``vtype`` keep their
+values.
 
 Load/store unit
 ---------------
@@ -463,36 +545,56 @@ j. A ``vse32.v`` at ``vl`` = 5 has a last beat with one element and WSTRB =
 0x000F. A strided access is one single-beat transfer of size 2 for each
 element.
 
+Requests. Dispatch hands each load and store with an active element to the
+load/store unit in program order, and the unit makes its addresses from the
+oldest request on. A unit-stride request goes out as bursts, a strided one as
+one transfer for each element. An address register must empty before the
+next address is made, so a new address goes out at most every second cycle.
+Each direction keeps at most four bursts outstanding, which for a strided
+access means four transfers. A strided access therefore moves at most one
+element every two cycles, an eighth of the frame rate, and fewer when the
+memory takes more than eight cycles to answer.
+
 Loads. Each R beat is registered at the pin, and each of its four words is
 checked and corrected with its memory check bits (*Knotweed-VPU interface*,
 section Memory access). The word then gets its residue and register-file code
-and becomes a 42-bit ``ld_word`` for its lane. A flop FIFO of eight beats
-behind the read register feeds the lanes at one beat a cycle, which is one
-element a lane a cycle and so keeps up with the frame. Each beat is also
-written into the load buffer, where each lane's macro is addressed by the
-lane's element index. An entry holds element j of one load in all four lanes,
-so the 64 entries hold two loads of 128 elements whatever their alignment.
+and becomes a 42-bit ``ld_word`` for its lane. Every beat is written into the
+load buffer, where each lane's macro is addressed by the lane's element index.
+A row holds element j of one load in all four lanes, so the 64 rows hold two
+loads of 128 elements whatever their alignment. The buffer is reserved in
+whole quads of four rows. A load takes ceil(vl / 16) quads of the 16 when it
+is handed over, its first read address waits until all of them are free, and
+each quad is freed when its frame retires.
 
-The buffer is read only for a replay, which needs the ``ld_word`` of a
-reissued frame again, and for a backlog that overflowed the FIFO. RREADY is
-held low while a backlog drains. In a streamed load each single-port macro
-then sees one write a cycle and no read, so back-to-back loads run at four
-results a cycle. A read is issued
-only once its buffer entries are reserved, and an entry is freed when all
-four lanes have committed its element.
+A beat whose row lies within eight rows of the read head is also written into
+an eight-row flop FIFO. Before each new load frame the scheduler asks whether
+the quad's active elements have all arrived, and it issues the frame only
+once they have, so a frame never waits for memory in the lanes. The frame is
+then served from the FIFO when all its rows were caught there, and from the
+macros otherwise. A macro read holds the beat pipe for that cycle. A skid
+register behind the pin takes the beat already on its way, and RREADY drops
+until the skid is empty. A reissued frame always reads the macros. In a
+streamed unit-stride load the beats stay ahead of the frames, every frame is
+served from the FIFO, and each single-port macro sees one write a cycle and
+no read, so back-to-back loads run at four results a cycle in steady state.
 
 Stores. Store elements leave the lanes at commit on ``res_*``, each lane in
-its commit order. The store buffer assembles beats, and a beat goes out
-when it is the oldest owed and all its active elements have arrived, with
-WSTRB set for those elements only. During a replay the healthy lanes keep
-committing younger stores. The buffer holds those until the replayed element
-arrives, which keeps memory in program order. It covers about eight elements
-a lane of skew, and asks the frame scheduler to stall beyond that.
+its commit order, and wait in a queue of eight elements for each lane. Before
+each new store frame the scheduler asks for room, and the frame is issued
+only once every lane's queue can take its active elements of the quad, which
+are then reserved. A reissued frame was granted when it was first sent and is
+not asked again. The W beats of a burst are built only after its AW
+handshake. A beat goes out when it is the oldest owed and all its active
+elements have arrived, with WSTRB set for those elements only, and it takes
+the head of each lane's queue that owns one of its words. During a replay the
+healthy lanes keep committing younger stores, which wait in their queues
+until the replayed element arrives, so memory sees the stores in program
+order.
 
-Ordering. A load is not sent while an older store still owes a write
-response. A store after a load needs no wait. In each lane its elements commit
-after all elements of the load, so the load's data has returned before the
-store's first beat is complete.
+Ordering. A load's first address is not sent while any older store still
+owes a write response. A store after a load needs no wait. In each lane its
+elements commit after all elements of the load, so the load's data has
+returned before the store's first beat is complete.
 
 Errors. An uncorrectable memory word or an R beat with an error response
 poisons its elements. A poisoned element is stored with check bits 0 and 1 of
@@ -515,14 +617,25 @@ multiply-add stream leaves no slot 2 free. When the scrubber is three rows
 behind, it steals a whole frame with no instruction and reads three rows in
 slots 0 to 2. At the default pace that is one frame in 48 (three rows every
 192 cycles), so a multiply-add stream runs at about 98% of its full rate. A
-rewind always goes ahead of a stolen frame.
+rewind always goes ahead of a stolen frame. Rows count as read only once the
+frame's slot 2 has passed, because a rewind in the two cycles before abandons
+them and the next frame then reads them again.
 
-A word with a single error is counted and written back corrected in a free
-write slot. The write-back is dropped when any write from the write buffer
-reaches the same word after the scrub read. Note that this includes a commit
-made before the read but still waiting in the buffer, which the bank did not
-yet hold when the scrubber read it. A scrub therefore cannot overwrite newer
-data with older. A word with a double error is reported on ``ecc_ue`` (kind 1
+The workload run of the testbench measures 16,650 cycles for the first sweep
+under a ``vadd.vv`` stream. That sweep is timed from the release of the core
+reset, so the figure includes the initialization and the first pace interval
+on top of the 16,384 cycles of the sweep itself.
+
+A word with a single error is counted, and its corrected word goes into the
+bank's write buffer as the read lands. It is taken only if no commit to that
+row is waiting in the buffer or arriving in that cycle, and only if the
+buffer keeps a free entry for the next commit. Otherwise the write-back is
+dropped, and a later sweep finds the word again if it is still wrong. Once
+the write-back waits in the buffer, a later commit to its row replaces it in
+place. Note that a commit made before the scrub read but still waiting in the
+buffer also stops the write-back, because the bank did not yet hold it when
+the scrubber read the row. A scrub therefore cannot overwrite newer data with
+older. A word with a double error is reported on ``ecc_ue`` (kind 1
 in the log) and left as it is. The next instruction that reads it gets a
 poisoned operand.
 
@@ -541,6 +654,14 @@ outcome of each collision between a write and an event are given in
 *Knotweed-VPU interface*, section Registers. The configuration block is the
 only logic on ``clk_cfg``. The registers marked core there live on ``clk`` and
 are read by the configuration side.
+
+The slave registers every ready and valid of the port, and the configuration
+reset clears those registers, so no handshake passes through logic on its way
+to a pin. A write to an error counter zeroes the bytes that its strobes
+enable and leaves the others, and the events handed over on the same edge are
+added after the clear. The error counters and PERF_COMMITS saturate, while
+CYCLE wraps at 2^32 like any free-running cycle count. The first sweep in
+SCRUB_LAST is timed from the last cycle of the core reset.
 
 Clocks
 ------
@@ -568,11 +689,23 @@ one ``clk`` period, with no synchronizer and no timing exception.
 
 The only care needed is with events. An error can be raised on a ``clk`` edge
 that is not a ``clk_cfg`` edge, and twelve correctors can report in the same
-cycle. The core side adds each cycle's events into a pending count for each
-counter and holds it. The configuration side takes the pending count at its
-next edge and adds it, and the core side subtracts what was taken, so no event
-is lost or counted twice. Write-one actions go the other way as pulses of one
-``clk`` cycle.
+cycle. The core side therefore adds each cycle's events into a 32-bit pending
+count for each counter, saturating, and holds it. Both sides need to agree on
+which ``clk`` edges are also ``clk_cfg`` edges. A toggle on ``clk_cfg`` flips
+at every one of its edges and a copy on ``clk`` follows it, so the two agree
+only in the ``clk`` cycle before a ``clk_cfg`` edge. Once the toggle has been
+seen to move, their agreement marks exactly the shared edges (the take
+edges), as long as both domains are out of reset. On a take edge the
+configuration side adds the pending counts, and the core side restarts each
+count from the events of that cycle, so no event is lost or counted twice.
+The first event that wants the error log is held on the core side in the
+same way. During a configuration reset there are no take edges, so the
+counts wait and are handed over after its release.
+
+Write-one actions go the other way. The write flips a toggle on ``clk_cfg``,
+and its copy on ``clk`` turns each flip into a pulse of one ``clk`` cycle.
+Both flops are reset by the core reset only, so a configuration reset can
+neither raise a pulse nor cut one short.
 
 Clock gating is used throughout. Synthesis infers the gates from register
 enables, and all gates are held open in test mode. A synchronous reset is
@@ -584,9 +717,15 @@ Resets
 
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
 Each is sampled on ``clk`` through a two-stage synchronizer for assertion as
-well as release, and the logic behind it is reset synchronously. A reset
-therefore takes effect on the third ``clk`` edge that samples it low, and the
-lanes, which register their reset once more, on the fourth. A flop that is
+well as release, and the logic behind it is reset synchronously. A core
+reset therefore takes effect on the third ``clk`` edge that samples it low,
+and in the lanes, which register their reset once more, on the fourth. The
+configuration registers see their reset only on a ``clk_cfg`` edge, so a
+configuration reset takes effect on the first ``clk_cfg`` edge at or after the
+third ``clk`` edge that samples ``cfg_rst_n`` low. The handshakes of the
+configuration port come straight from registers that this edge clears, so
+they go low there and stay low until the first ``clk_cfg`` edge after release,
+and never change between two ``clk_cfg`` edges. A flop that is
 read by the other domain has a synchronous reset, so a reset of one domain
 cannot change a value that the other domain is sampling in the middle of a
 cycle.
@@ -594,7 +733,7 @@ cycle.
 ================ ===============================================================
 Reset            What it does inside
 ================ ===============================================================
-``rst_n`` alone  Clears the queue, scoreboard, frame scheduler, lanes,
+``rst_n`` alone  Clears the queue, frame scheduler, replay window, lanes,
                  load/store unit and scrubber, the core-side pending events and
                  the registers marked core. The memory port returns to idle
                  together with the fabric, which takes ``rst_n`` as ARESETn.
@@ -649,16 +788,17 @@ placement. No chain ends on the first stage of a synchronizer.
 Level              Chains Flops            Flops a      Port bits
                                            chain
 ================== ====== ================ ============ ========================
-vpu_lane, each     8      about 2,500      about 310    lane ``scan_in[7:0]``
-vpu, own flops     10     3,500 to 4,100   at most 450  ``scan_in[9:0]``
-unit               42     about 14,000                  ``scan_in[41:0]``
+vpu_lane, each     8      2,727            340 or 341   lane ``scan_in[7:0]``
+vpu, own flops     17     7,641            at most 450  ``scan_in[16:0]``
+unit               49     18,549                        ``scan_in[48:0]``
 ================== ====== ================ ============ ========================
 
-Chain 10 + 8 l + k of the unit is chain k of lane l. The top's chain count
+Chain 17 + 8 l + k of the unit is chain k of lane l. The top's chain count
 follows its flop count at 450 a chain, which leaves 10% below the limit for
-flops added in layout. 3,500 flops need eight chains, and a 24-entry queue
-adds about 580 flops, which makes ten. One scan load of the longest chain
-takes 450 cycles, 22.5 us at 20 MHz.
+flops added in layout. The synthesized top has 7,641 flops, so
+the top has 17 chains (``TOP_CHAINS``), sixteen of 450 flops and one of 441.
+A lane has seven chains of 341 and one of 340. One scan load of the longest
+chain takes 450 cycles, 22.5 us at 20 MHz.
 
 Floorplan
 ---------
@@ -668,13 +808,13 @@ Floorplan
    +------------------------------------------------------------------------+
    | lane 0          | lane 1          | lane 2          | lane 3           |
    | banks           | banks           | banks           | banks            |
-   | datapath        | datapath        | datapath        | datapath         |  1,260 um
+   | datapath        | datapath        | datapath        | datapath         |  1,289 um
    | ports, south    | ports, south    | ports, south    | ports, south     |
    |                                                                        |
-   | csr       issue, scoreboard, frame scheduler, scrubber            scan |
-   | dispatch     [LB0 LB1]            LSU            [LB2 LB3]              |  310 um
+   | csr       issue queue, frame scheduler, scrubber                  scan |
+   | dispatch     [LB0 LB1]            LSU            [LB2 LB3]              |  497 um
    +---------------------------- mem port, clk -----------------------------+
-                           about 3,360 x 1,650 um
+                           core 3,325 x 1,807 um
 
 The outline follows the data flow. Everything that a lane exchanges with the
 spine leaves through the lane's south edge, straight down into the spine
@@ -683,51 +823,69 @@ south edge, between the two load-buffer stacks. Dispatch, the configuration
 port and the interrupt are on the west edge, next to the configuration block
 and the dispatch skid buffer, and the scan ports are on the east edge.
 
-The sizes are derived from the lane:
+The sizes are derived from the synthesized netlists by the floorplan
+scripts. Utilization is taken at 52%, as cell area over the core less the
+macros and their 10 um halos, with every flop counted at the area of its scan
+twin. Widths are rounded up to the 0.48 um site and heights to the 3.78 um
+row:
 
-==================================== =================================== ============
-Item                                 Derivation                          Size
-==================================== =================================== ============
-bank macro                           kit LEF, 596.48 x 118.78 um         70,850 um2
-bank with 10 um halo                 616.48 x 138.78 um                  85,555 um2
-lane core area                       340,000 / 0.52 + 4 x 85,555         996,066 um2
-lane width                           bank with halo, 170 um side channel 790 um
-lane height                          996,066 / 790                       1,260 um
-die width                            40 + 4 x 790 + 3 x 40 + 40          3,360 um
-die height                           40 + 1,260 + 40 + 310               1,650 um
-aspect                               3,360 / 1,650                       2.04 to 1
-==================================== =================================== ============
+==================================== ============================================ ============
+Item                                 Derivation                                   Size
+==================================== ============================================ ============
+bank macro                           kit LEF, 596.48 x 118.78 um                  70,850 um2
+bank with 10 um halo                 616.48 x 138.78 um                           85,555 um2
+lane cells                           synthesis                                    344,956 um2
+lane core area                       344,956 / 0.52 + 4 x 85,555                  1,005,597 um2
+lane core width                      616.48 + 170 um side channel                 786.72 um
+lane core height                     1,005,597 / 786.72                           1,281.42 um
+lane block                           core and a margin of 4.8 x 3.78 um           796.32 x 1,288.98 um
+load-buffer macro with halo          784.48 x 64.36 um, with halo 804.48 x 84.36     67,866 um2
+top cells                            synthesis                                    713,380 um2
+top core width                       4 x 796.32 + 3 x 39.84 + 2 x 10.08           3,324.96 um
+spine height                         (713,380 / 0.52 + 4 x 67,866) / 3,324.96     495.18 um
+top core height                      495.18 + 20 + 1,288.98                       1,806.84 um
+die                                  core and a margin of 4.8 x 3.78 um           3,334.56 x 1,814.40 um
+aspect                               3,324.96 / 1,806.84                          1.84 to 1
+==================================== ============================================ ============
+
+The plan put the top at 300,000 um2 of cells in a spine of about 310 um and
+the outline at 2.04 to 1. The synthesized top is more than twice that, and
+the spine takes the height that its cells need, since the width is fixed by
+the four lanes. The outline is therefore 1.84 to 1. The lanes' channels are
+39.84 um (83 sites), and the placed spine measures 497 um from the core's
+south edge to the lanes' halos.
 
 Inside a lane the four banks are stacked in the north part, all R0, so their
 pins face south. Each has a pin channel of about 35 um under its pin edge for
 the read capture and write registers, which keeps the SRAM read path free of
-wire. The stack takes 4 x (118.78 + 35) = 615 um. A side channel of about
-170 um carries the bank buses down to the datapath, which fills the lower
-645 um next to the ports. The lane's 256 ports sit on its south edge, with
+wire. The stack takes 10 + 4 x (118.78 + 35) = 625 um. A side channel of
+about 170 um carries the bank buses down to the datapath, which fills the
+lower 656 um next to the ports. The lane's 256 ports sit on its south edge, with
 ``clk`` in the middle.
 
 The spine runs along the south edge. The four load-buffer macros (784.48 x
-64.36 um each) form two stacks of two, one on each side of the 300 um memory
-port window. Both macros of a stack are mirrored (MX) so that their pins face
-north, the lower one's into a 60 um channel between the two and the upper
-one's into the spine logic. A stack is 2 x 64.36 + 60 + 20 = 209 um tall in
-the 310 um spine, and the two stacks with the window span 2 x 804.48 + 300 =
-1,909 um. Issue, scoreboard, frame scheduler and scrubber sit in the middle,
-under the lanes' ports. Banks and load-buffer macros are not rotated by 90
-degrees.
+64.36 um each) form two stacks of two, one on each side of the memory port
+window, which is 307.7 um wide. Both macros of a stack are mirrored (MX) so
+that their pins face north, the lower one's into a 60 um channel between the
+two and the upper one's into the spine logic. The 42 registers that capture
+each macro's read data are held in a strip of four rows along its pin edge,
+so that the macro's read path stays short. A stack is 2 x 64.36 + 60 + 20 =
+209 um tall in the 497 um spine. The issue queue, frame scheduler and
+scrubber sit in the middle, under the lanes' ports. Banks and load-buffer
+macros are not rotated by 90 degrees.
 
 ========== ===================================================== ========
 Edge       Ports                                                 Pins
 ========== ===================================================== ========
-south      ``mem_*``, ``clk``, ``rst_n`` in a 300 um window       430
+south      ``mem_*``, ``clk``, ``rst_n`` in a 308 um window       430
 west       ``disp_*``, ``sres_*``, ``csr_*``, ``cfg_rst_n``,      241
            ``cfg_phase``, ``irq``
-east       ``scan_*``, ``test_mode``                             86
+east       ``scan_*``, ``test_mode``                             100
 ========== ===================================================== ========
 
 The 430 south pins fit on about 1,250 vertical tracks of Metal2 and Metal4
 (0.48 um pitch) in the window. Signals route on Metal1 to Metal5 at both
-levels, and the channels between lanes are plain 40 um channels.
+levels, and the channels between lanes are plain channels of 39.84 um.
 
 Clock tree
 ----------
@@ -773,6 +931,12 @@ add, so the limit is split into 1.5% inside a lane, from its TopMetal1 pins,
 and 1.5% in the top, from the unit's TopMetal2 pins to the lanes' pins and
 the spine's cells.
 
+As built, the lane's TopMetal1 straps are at a 25.2 um pitch and its Metal5
+straps are 1.4 um wide. The top's TopMetal2 straps are 10 um wide at a 40 um
+pitch, 10 um apart. The drops estimated at placement, with the timer's default
+activity and no clock tree, are 0.30% (VDD) and 0.41% (VSS) in the lane and
+0.46% and 0.86% in the top. These are estimates, not the sign-off figures.
+
 Timing budget
 -------------
 
@@ -807,7 +971,14 @@ uncertainty a path has 7.518 - 0.23 = 7.29 ns.
      - about 2 ns
      - registers at both ends
 
-All figures but the SRAM's are estimates until the first synthesis.
+The EX1, EC, MAC and crossing figures are estimates. After detailed
+placement, at the slow corner with the long-life derates and an ideal clock,
+the lane has a worst setup slack of +0.138 ns, on bank 1's SRAM read into its
+capture register, which is the path that the table gives as binding. The top
+has +0.083 ns. The load-buffer macro takes 5.85 ns from clock to data under
+the derate, and its capture registers are held beside its pins for that
+reason. Hold and the clock tree are not yet in these figures.
+
 Each input and output port of both levels is registered next to its pin, so
 a port budget leaves the inside of the unit a whole register-to-pin path. The
 budgets count from the mean clock arrival at the registers:
@@ -825,22 +996,30 @@ Port                            Clock      Budget     Left inside
 Sizes
 -----
 
-============= ========= ======== ============ ========================================
-Level         Cells     Flops    Cell area    Macros
-============= ========= ======== ============ ========================================
-vpu_lane      17,000    2,500    340,000 um2  4 banks of 70,850 um2
-vpu (own)     14,000    3,500    300,000 um2  4 load-buffer macros of 50,490 um2
-unit          82,000    13,500                20 macros
-============= ========= ======== ============ ========================================
+The plan's sizes, the first synthesis and the placed levels compare as
+follows. Placed cells include the buffers added in placement and, in the
+top, 988 antenna diodes beside the lanes' pins.
+
+============= ================== ================== ================== ============
+Level         Planned            Synthesized        Placed             Utilization
+============= ================== ================== ================== ============
+vpu_lane      17,000 cells,      19,350 cells,      23,610 cells,      56.5%
+              2,500 flops        2,727 flops        376,486 um2
+vpu (own)     14,000 cells,      28,820 cells,      38,646 cells,      57.5%
+              3,500 flops        7,641 flops        792,544 um2        (spine)
+unit          82,000 cells       106,220 cells      133,086 cells
+============= ================== ================== ================== ============
 
 Utilization is the cell area over the core less the macros and their 10 um
-halos. For the lane that is 340,000 / (995,400 - 342,220) = 52%, with
-995,400 um2 = 790 x 1,260 um. The spine's strip of 3,360 x 310 um less its
-four macros with halos leaves 770,000 um2 for 300,000 um2 of cells, about
-39%, which gives the wide spine room for its buffers. All these figures are
-estimates. They are set again from the first synthesis. If a level's cell
-count is off its estimate, the queue depth moves within 8 to 24, and the
-planned size is then corrected rather than padded or cut.
+halos, so the lane's is 376,486 / 665,898 um2 and the spine's 792,544 /
+1,379,445 um2. Both were floorplanned at 52%, and placement added the rest.
+The unit has 20 macros: four banks in each lane and four load-buffer macros
+of 50,490 um2 in the spine.
+
+The top came out at about twice its planned size. The rules of the plan were
+applied: the queue went to 8 entries, the smallest depth allowed, and the
+spine was made as tall as its cells need at 52% rather than cutting logic to
+fit the planned 310 um (see Floorplan). The lane was within 15% of its plan.
 
 Verification
 ------------
@@ -857,21 +1036,32 @@ Run                  Covers
                      ``FIGURE scrub_sweep_cycles``
 +test=random         random legal streams against the model, seeds 1 and 2
 +test=memory         unit-stride and strided accesses at all base offsets,
-                     4 KB crossings, memory ECC, streamed loads
+                     4 KB crossings, memory ECC, loads held by the buffer's
+                     reservation, streamed loads printing
+                     ``FIGURE load_results_per_cycle``
 +test=chain          producer-consumer distances from one to six frames
 +test=corners        all operations on corner operands, with no replay allowed
 +test=faults         residue faults at each bank of each lane, two lanes failing
                      adjacent banks, store order under replay, reissue to
                      healthy lanes
 +test=ecc            register-file ECC, poison, scrub correction, event counts
-+test=hardfault      three failures, the memory port drain, CTRL.RESUME
++test=hardfault      three failures, the drain frames, the memory port drain,
+                     CTRL.RESUME
 +test=resets         each reset alone and both, at the minimum length, in
                      mid-traffic and in each cycle of a hand-off
 +test=order          beat rotation, short vectors, load and store order
 +test=operand        operand upsets after EC
 ==================== ===========================================================
 
-The replay latency is also held by an assertion in the RTL.
+Assertions in the RTL hold the replay latency (the rewind frame on the
+spine's command register in the cycle after the report, and the failing
+element in EX1 five cycles after its frame reaches the lane) and the depth of
+the write buffer.
+
+All twelve runs pass on the RTL. The workload run measures 4.0 results a
+cycle and a first sweep of 16,650 cycles, counted from the release of the
+core reset, and the streamed loads of the memory run reach 4.0 results a
+cycle in steady state.
 
 The replay protocol and the lane's commit pipeline were model-checked in
 Murphi before their RTL was written, as described in *Protocol models*. The
@@ -885,7 +1075,7 @@ of this page:
 * A scrub write-back must also be dropped for a commit that was waiting in the
   write buffer at the scrub read (see Scrubber).
 * A rewind frame that arrives early makes two elements meet in one EX1 cycle
-  unless the lane drops the elements still waiting (see Replay).
+  unless the lane refuses the elements of the frame cut short (see Replay).
 * A write buffer of two words a bank overflows when a stolen frame and a
   rewind each take a slot 3 close together (see Commit).
 
@@ -898,58 +1088,77 @@ Targets
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 40 26
+   :widths: 22 32 20 26
 
    * - Target
      - Value
      - Checked by
+     - Measured so far
    * - core clock
      - 133 MHz (7.518 ns), ``clk_cfg`` at half, shift at 20 MHz
      - sign-off timing
+     - 7.518 ns in every run
    * - setup
      - slow corner, 1.08 V, 125 C, 7% aging derate on late cell and clock
        delays, 0.23 ns uncertainty
      - sign-off timing
+     - +0.138 ns lane (run 005), +0.083 ns top (run 006), placed with an
+       ideal clock
    * - hold
      - unaged at the fast and slow corners, 50 ps uncertainty
      - sign-off timing
+     - not yet run
    * - port budgets
      - as in the table under Timing budget
      - sign-off timing
+     - met at placement, ideal clock (runs 005 and 006)
    * - maximum transition
      - 1.2 ns on signal nets, 0.5 ns on clock nets
      - sign-off, clock slew script
+     - not yet run
    * - clock insertion
      - at most 5.1 ns from the ``clk`` pin
      - flat insertion script
+     - 4.27 ns estimated, no clock tree yet
    * - clock skew
      - at most 0.7 ns
      - flat insertion script
+     - not yet run
    * - clock trunks
      - Metal4 and Metal5 at twice the minimum width, 100% outside pin access
      - trunk report
+     - not yet run
    * - partition utilization
      - 52%
      - floorplan check
+     - 52% at floorplan, 56.5% placed (run 005)
    * - channels between partitions
      - at most 40 um
      - floorplan check
+     - 39.84 um (run 001)
    * - static IR drop
      - 3% per rail, 1.5% in each level
      - sign-off
+     - 0.41% lane, 0.86% top, estimated at placement (runs 005 and
+       001)
    * - TopMetal2 spacing
      - 5 um beside straps wider than 5 um over 50 um
      - spacing script
+     - no pair under the spacing in the grid (run 001)
    * - throughput
      - 4 element results a cycle on chained ``vadd.vv`` at ``vl`` = 128
      - +test=workload
+     - 4.0
    * - scrub sweep
      - at most 20,000 cycles under that load
      - +test=workload
+     - 16,650 cycles
    * - replay latency
      - at most 10 cycles from the mismatch to the first replayed element in
        EX1
      - RTL assertion, +test=faults
+     - 9 cycles, assertions hold in every run
    * - scan
-     - chains of at most 500 flops, 42 chains
+     - chains of at most 500 flops, 49 chains
      - scan shift simulation
+     - 49 chains, the longest 450 flops (runs 005 and 006)
