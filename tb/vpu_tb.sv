@@ -1013,24 +1013,6 @@ module vpu_tb;
     expect_csr(REG_ERR_LOG1, region + 32'h300, "write error response: ERR_LOG1 burst address");
     clear_errors_and_counters();
 
-    // Loads queued behind a multiply-add chain: their data arrives long before
-    // their frames, so only the buffer's reservation keeps a third load out.
-    u_memory.address_ready_percent = 100;
-    u_memory.read_valid_percent = 100;
-    u_memory.read_latency_min = 2;
-    u_memory.read_latency_max = 6;
-    set_vl(VLMAX);
-    for (int i = 0; i < 6; i++) dispatch(encode_op(MN_MACC, FORM_VV, 25, 1 + i % 4, 2 + i % 4));
-    for (int i = 0; i < 5; i++) load(26 + i, 32'h0004_8000 + 32'h400 * i + 4 * (i % 4));
-    for (int i = 0; i < 5; i++) store(26 + i, 32'h0004_C000 + 32'h400 * i);
-    wait_idle();
-    set_vl(40);
-    for (int i = 0; i < 4; i++) dispatch(encode_op(MN_MACC, FORM_VV, 25, 3 + i, 4));
-    for (int i = 0; i < 6; i++) load(26 + i % 5, 32'h0004_9000 + 32'h200 * i + 4 * i);
-    store(26, 32'h0004_D000);
-    wait_idle();
-    compare_memory("loads held behind a chain");
-
     // back-to-back loads from a memory that returns a beat every cycle
     u_memory.address_ready_percent = 100;
     u_memory.read_valid_percent = 100;
@@ -1078,6 +1060,24 @@ module vpu_tb;
       if (rate < 3.95) fail($sformatf("streamed loads take %0.3f results per cycle in steady state", rate));
     end
 
+    // Loads queued behind a multiply-add chain: their data arrives long before
+    // their frames, so only the buffer's reservation keeps a third load out.
+    u_memory.address_ready_percent = 100;
+    u_memory.read_valid_percent = 100;
+    u_memory.read_latency_min = 2;
+    u_memory.read_latency_max = 6;
+    set_vl(VLMAX);
+    for (int i = 0; i < 6; i++) dispatch(encode_op(MN_MACC, FORM_VV, 25, 1 + i % 4, 2 + i % 4));
+    for (int i = 0; i < 5; i++) load(26 + i, 32'h0004_8000 + 32'h400 * i + 4 * (i % 4));
+    for (int i = 0; i < 5; i++) store(26 + i, 32'h0004_C000 + 32'h400 * i);
+    wait_idle();
+    set_vl(40);
+    for (int i = 0; i < 4; i++) dispatch(encode_op(MN_MACC, FORM_VV, 25, 3 + i, 4));
+    for (int i = 0; i < 6; i++) load(26 + i % 5, 32'h0004_9000 + 32'h200 * i + 4 * i);
+    store(26, 32'h0004_D000);
+    wait_idle();
+    compare_memory("loads held behind a chain");
+
     dump_and_compare("memory");
   endtask
 
@@ -1119,27 +1119,34 @@ module vpu_tb;
     store(4, RESULT_BASE + 512 * case_index);
     case_index++;
 
-    // the dependent operand in B (vs1), and in C of a multiply-add, one to three frames behind
-    foreach (lengths[l]) begin
-      if (lengths[l] > 32) continue;
-      set_vl(lengths[l]);
-      for (int frames = 1; frames <= 3; frames++) begin
-        int quads;
-        int fillers;
-        quads = (lengths[l] + 15) / 16;
-        fillers = (frames - 1) / quads;
-        if (frames < quads) continue;
-        for (int operand = 0; operand < 3; operand++) begin
-          wait_idle();
-          dispatch(vadd_vv(13 + operand, (case_index + 1) % 13, (case_index + 4) % 13));
-          for (int f = 0; f < fillers; f++) dispatch(vadd_vv(24 + f, (case_index + f) % 13, 5));
-          case (operand)
-            0: dispatch(vadd_vv(21, 6, 13));
-            1: dispatch(encode_op(MN_SUB, FORM_VV, 22, 7, 14));
-            default: dispatch(encode_op(MN_MACC, FORM_VV, 15, 8, 9));
-          endcase
-          store(operand == 2 ? 15 : 21 + operand, RESULT_BASE + 512 * case_index);
-          case_index++;
+    // The dependent operand in B (vs1), and in C of a multiply-add, behind a
+    // vadd, a multiply-add or a load, with up to three unrelated instructions
+    // between them.
+    begin
+      int unsigned short_lengths [4] = '{12, 16, 32, 48};
+      foreach (short_lengths[l]) begin
+        set_vl(short_lengths[l]);
+        for (int producer_kind = 0; producer_kind < 3; producer_kind++) begin
+          for (int fillers = 0; fillers < 3; fillers++) begin
+            for (int operand = 0; operand < 3; operand++) begin
+              int producer;
+              producer = 13 + operand;
+              wait_idle();
+              case (producer_kind)
+                0: dispatch(vadd_vv(producer, (case_index + 1) % 13, (case_index + 4) % 13));
+                1: dispatch(encode_op(MN_MACC, FORM_VV, producer, (case_index + 2) % 13, (case_index + 5) % 13));
+                default: load(producer, RANDOM_BASE + 32'h200 * (case_index % 16));
+              endcase
+              for (int f = 0; f < fillers; f++) dispatch(vadd_vv(24 + f, (case_index + f) % 13, 5));
+              case (operand)
+                0: dispatch(vadd_vv(21, 6, producer));
+                1: dispatch(encode_op(MN_MACC, FORM_VV, 22, 7, producer));
+                default: dispatch(encode_op(MN_MACC, FORM_VV, producer, 8, 9));
+              endcase
+              store(operand == 2 ? producer : 21 + operand, RESULT_BASE + 512 * (case_index % 256));
+              case_index++;
+            end
+          end
         end
       end
     end
@@ -1226,13 +1233,26 @@ module vpu_tb;
     seed_registers(0, 12);
     wait_idle();
     trial = 0;
+
+    // The write of INJECT is taken at a fixed phase, so its cycle within the
+    // four-cycle frame tells the bank that the mismatch hit.
     for (int stream = 0; stream < 2; stream++) begin
       // a multiply-add stream leaves no free slot, so a fast pace makes the scrubber steal frames
       csr_write(REG_SCRUB_PACE, stream == 0 ? 32'h40 : 32'h4);
       for (int lane = 0; lane < NUM_LANES; lane++) begin
-        for (int offset = 0; offset < 4; offset++) begin
+        bit [3:0] positions;
+        string spread;
+        string kind;
+        kind = (stream == 0) ? "vadd" : "vmacc";
+        positions = '0;
+        spread = "";
+        for (int offset = 0; offset < 8; offset++) begin
+          longint started;
+          int unsigned accepted;
+          int position;
           read_counter(REG_CNT_REPLAY, count_before);
-          if (offset % 2) @(negedge clk);
+          while (cfg_edge_next !== 1'(offset % 2)) @(negedge clk);
+          accepted = dispatch_count;
           if (stream == 0) begin
             dispatch(vadd_vv(13, 1, 2));
             dispatch(vadd_vv(14, 13, 3));
@@ -1243,20 +1263,104 @@ module vpu_tb;
             dispatch(encode_op(MN_MACC, FORM_VV, 15, 14, 13));
           end
           store(15, RESULT_BASE + 512 * trial);
-          repeat (4 + 2 * (offset / 2) + 8 * lane) @(negedge clk);
+          while (dispatch_count == accepted) @(negedge clk);
+          started = cycle;
+          repeat (4 + offset + 8 * lane) @(negedge clk);
+          u_csr.random_order = 1'b0;
           csr_write(REG_INJECT, INJECT_RES_GO | (lane << 16));
+          u_csr.random_order = 1'b1;
+          position = int'((u_csr.write_taken_cycle - started) % 4);
+          positions[position] = 1'b1;
           wait_idle();
           read_counter(REG_CNT_REPLAY, count_after);
+          spread = {spread, $sformatf(" %0d:%0d", u_csr.write_taken_cycle - started, count_after - count_before)};
           if (count_after - count_before != 1) begin
             fail($sformatf("faults: stream %0d lane %0d offset %0d counted %0d replays, expected 1",
                            stream, lane, offset, count_after - count_before));
           end
           trial++;
         end
+        note($sformatf("faults: %s stream, lane %0d, injection cycle:replays%s, frame positions %b",
+                       kind, lane, spread, positions));
+        if (positions != 4'b1111) begin
+          fail($sformatf("faults: %s stream in lane %0d hit frame positions %b only", kind, lane, positions));
+        end
       end
     end
     csr_write(REG_SCRUB_PACE, 32'h40);
     compare_memory("faults: streams");
+
+    // Two lanes failing close together, one armed before the stream and one
+    // during it, in both lane orders, so that some pairs fail in one frame.
+    for (int length = 0; length < 2; length++) begin
+      int pairs [6][2] = '{'{0, 1}, '{1, 0}, '{0, 3}, '{3, 2}, '{1, 2}, '{2, 1}};
+      set_vl(length == 0 ? VLMAX : 8);
+      for (int pair = 0; pair < 6; pair++) begin
+        for (int delay = 0; delay < 10; delay++) begin
+          int unsigned accepted;
+          wait_idle();
+          read_counter(REG_CNT_REPLAY, count_before);
+          u_csr.random_order = 1'b0;
+          csr_write(REG_INJECT, INJECT_RES_GO | (pairs[pair][0] << 16));
+          accepted = dispatch_count;
+          dispatch(vadd_vv(13, 1, 2));
+          dispatch(vadd_vv(14, 13, 3));
+          dispatch(vadd_vv(15, 14, 13));
+          store(15, RESULT_BASE + 32'hA000 + 512 * (10 * pair + delay) + 32'h8000 * length);
+          while (dispatch_count == accepted) @(negedge clk);
+          repeat (delay) @(negedge clk);
+          csr_write(REG_INJECT, INJECT_RES_GO | (pairs[pair][1] << 16));
+          u_csr.random_order = 1'b1;
+          wait_idle();
+          read_counter(REG_CNT_REPLAY, count_after);
+          if (count_after - count_before != 2) begin
+            fail($sformatf("faults: lanes %0d and %0d at delay %0d, vl %0d, counted %0d replays, expected 2",
+                           pairs[pair][0], pairs[pair][1], delay, length == 0 ? VLMAX : 8, count_after - count_before));
+          end
+        end
+      end
+    end
+    compare_memory("faults: two lanes");
+
+    // Short chains linked through B and through C, with a mismatch swept over
+    // the banks of each lane. A reissued frame that starts above bank 0 brings
+    // its results a cycle or more early, inside the next frame's operand reads.
+    set_vl(16);
+    for (int link = 0; link < 2; link++) begin
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        for (int delay = 0; delay < 12; delay++) begin
+          int unsigned accepted;
+          wait_idle();
+          read_counter(REG_CNT_REPLAY, count_before);
+          accepted = dispatch_count;
+          if (link == 0) begin
+            dispatch(vadd_vv(13, 1, 2));
+            dispatch(vadd_vv(14, 3, 13));
+            dispatch(encode_op(MN_SUB, FORM_VV, 15, 4, 14));
+            dispatch(encode_op(MN_MACC, FORM_VV, 16, 5, 15));
+            store(16, RESULT_BASE + 32'hC000 + 64 * (12 * lane + delay));
+          end else begin
+            dispatch(vadd_vv(13, 1, 2));
+            dispatch(encode_op(MN_MACC, FORM_VV, 13, 3, 4));
+            dispatch(encode_op(MN_NMSAC, FORM_VV, 13, 5, 6));
+            dispatch(encode_op(MN_MADD, FORM_VV, 13, 7, 8));
+            store(13, RESULT_BASE + 32'hE000 + 64 * (12 * lane + delay));
+          end
+          while (dispatch_count == accepted) @(negedge clk);
+          repeat (delay) @(negedge clk);
+          u_csr.random_order = 1'b0;
+          csr_write(REG_INJECT, INJECT_RES_GO | (lane << 16));
+          u_csr.random_order = 1'b1;
+          wait_idle();
+          read_counter(REG_CNT_REPLAY, count_after);
+          if (count_after - count_before != 1) begin
+            fail($sformatf("faults: %s chain, lane %0d, delay %0d counted %0d replays, expected 1",
+                           link == 0 ? "B" : "C", lane, delay, count_after - count_before));
+          end
+        end
+      end
+    end
+    compare_memory("faults: short chains");
 
     // store order with a mismatch in lane 0 (review row 6)
     for (int variant = 0; variant < 2; variant++) begin
@@ -1466,7 +1570,7 @@ module vpu_tb;
     wait_idle();
     scrub_every_bank();
     dump_and_compare("ecc");
-    expect_csr(REG_CNT_RF_CE, 16, "ecc: scrubbed words read back without a correction");
+    expect_csr(REG_CNT_RF_CE, 24, "ecc: scrubbed words read back without a correction");
   endtask
 
   // Arm an injection while a vl = 128 splat of vd runs, so that it lands in
@@ -1484,7 +1588,7 @@ module vpu_tb;
     wait_idle();
   endtask
 
-  // one single-bit error in each bank of each lane, left to the scrubber
+  // single-bit errors in every bank of every lane, left to the scrubber
   task automatic scrub_every_bank();
     logic [31:0] sweeps_before;
     logic [31:0] sweeps;
@@ -1492,12 +1596,12 @@ module vpu_tb;
     csr_write(REG_CTRL, 0);
     csr_write(REG_SCRUB_PACE, 4);
     clear_errors_and_counters();
+    // Six delays cover the four banks with a cycle to spare either way.
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      for (int trial = 0; trial < 4; trial++) begin
+      for (int delay = 0; delay < 6; delay++) begin
         logic [31:0] value;
-        // many ones, with bit 29 both set and clear
-        value = (trial % 2) ? 32'hDFFF_7FFB : 32'hE5A5_FFFF;
-        plant_in_stream(8 + 4 * lane + trial, lane, value ^ lane, 32'(29 - 6 * trial + lane), trial);
+        value = (delay % 2) ? 32'hDFFF_7FFB : 32'hE5A5_FFFF;
+        plant_in_stream(8 + 6 * lane + delay, lane, value ^ lane, 32'(29 - 5 * delay + lane), delay);
       end
     end
     expect_csr(REG_CNT_RF_CE, 0, "ecc: planted words not yet read");
@@ -1510,12 +1614,12 @@ module vpu_tb;
       csr_read(REG_SCRUB_SWEEPS, sweeps);
     end while (sweeps < sweeps_before + 2 && cycle < watchdog_cycles - 3000);
     read_counter(REG_CNT_RF_CE, count);
-    if (count != 16) fail($sformatf("ecc: %0d corrections in a sweep over 16 planted words", count));
+    if (count != 24) fail($sformatf("ecc: %0d corrections in a sweep over 24 planted words", count));
     do begin
       repeat (200) @(negedge clk);
       csr_read(REG_SCRUB_SWEEPS, sweeps);
     end while (sweeps < sweeps_before + 3 && cycle < watchdog_cycles - 2000);
-    expect_csr(REG_CNT_RF_CE, 16, "ecc: every scrubbed word written back");
+    expect_csr(REG_CNT_RF_CE, 24, "ecc: every scrubbed word written back");
     expect_csr(REG_CNT_RF_UE, 0, "ecc: scrubbed words, CNT_RF_UE");
     csr_write(REG_CTRL, 0);
     csr_write(REG_SCRUB_PACE, 32'h40);
@@ -1614,10 +1718,57 @@ module vpu_tb;
     wait_idle();
   endtask
 
+  // A stuck lane and a single upset in a higher lane fail the same element of
+  // their lanes together. The stuck lane's element then fails twice more, and
+  // its third failure in a row is the hard fault.
+  task automatic tie_fault_episode(int stuck_lane, int upset_lane, int unsigned length);
+    logic [31:0] count;
+    wait_idle();
+    set_vl(length);
+    wait_idle();
+    clear_errors_and_counters();
+    u_csr.random_order = 1'b0;
+    csr_write(REG_INJECT, INJECT_RES_GO | (upset_lane << 16));
+    csr_write(REG_INJECT, INJECT_STUCK | (stuck_lane << 16));
+    u_csr.random_order = 1'b1;
+    dispatch(vadd_vv(9, 1, 2), 0, 0, 0);
+    wait_dispatched();
+    for (int waited = 0; waited < 2000 && irq !== 1'b1; waited++) @(negedge clk);
+    expect_csr(REG_STATUS, 32'h1, $sformatf("hardfault: lanes %0d and %0d failing together, STATUS", stuck_lane, upset_lane), 32'h1);
+    expect_csr(REG_ERR_LOG0, 32'h8500_0000 | (stuck_lane << 20), $sformatf("hardfault: lanes %0d and %0d failing together, ERR_LOG0 kind 5, bank 0", stuck_lane, upset_lane), 32'h8F33_0000);
+    read_counter(REG_CNT_REPLAY, count);
+    if (count != 4) begin
+      fail($sformatf("hardfault: lanes %0d and %0d failing together counted %0d replays, expected 2 and then 2 more in lane %0d",
+                     stuck_lane, upset_lane, count, stuck_lane));
+    end
+    csr_write(REG_INJECT, 0);
+    // The lanes are still being brought to a common point after the port is
+    // idle, and a RESUME written meanwhile is lost, so we wait for BUSY to clear.
+    while (!u_memory.idle()) @(negedge clk);
+    begin
+      logic [31:0] status;
+      int unsigned polls;
+      polls = 0;
+      do begin
+        csr_read(REG_STATUS, status);
+        polls++;
+      end while (status[1] !== 1'b0 && polls < 50);
+      if (status[1] !== 1'b0) fail($sformatf("hardfault: STATUS 0x%08x still busy in the hard-fault state", status));
+    end
+    csr_write(REG_CTRL, CTRL_SCRUB_EN | CTRL_RESUME);
+    expect_csr(REG_STATUS, 32'h0, "hardfault: STATUS after RESUME", 32'h1);
+    set_vl(VLMAX);
+    splat(9, 32'h0909);
+    wait_idle();
+    clear_errors_and_counters();
+  endtask
+
   task automatic test_hardfault();
     seed_registers(0, 12);
     hard_fault_episode(1);
     hard_fault_episode(0);
+    tie_fault_episode(1, 2, VLMAX);
+    tie_fault_episode(0, 3, 6);
     for (int i = 0; i < 60; i++) random_instruction(RANDOM_BASE, 8192, 0);
     wait_idle();
     expect_csr(REG_STATUS, 32'h0, "hardfault: normal operation after RESUME", 32'h1);
@@ -1977,7 +2128,19 @@ module vpu_tb;
       if (i % 2) dispatch(vmv_x_s(6, i));
       else dispatch(vsetvl(7, 5, 8), i * 7, 32'h10 | (32'(i % 4) << 6));
     end
+    wait_dispatched();
+
+    // scalar results piling up behind a held sres_ready
+    sres_ready_percent = 0;
+    set_vl(VLMAX);
+    for (int i = 0; i < 6; i++) begin
+      if (i % 3 == 2) dispatch(vsetvli(7, 5), 3 + i);
+      else dispatch(vmv_x_s(6, 1 + i));
+    end
+    repeat (100) @(negedge clk);
+    sres_ready_percent = 100;
     wait_idle();
+    sres_ready_percent = 30;
     check_event_counters("order");
     dump_and_compare("order");
   endtask
@@ -2021,27 +2184,6 @@ module vpu_tb;
     dump_and_compare("operand");
   endtask
 
-  task automatic test_calib();
-    logic [31:0] log0;
-    seed_registers(0, 4);
-    wait_idle();
-    csr_write(REG_CTRL, 0);
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      for (int trial = 0; trial < 8; trial++) begin
-        clear_errors_and_counters();
-        plant_in_stream(8, lane, 32'h1234, INJECT_TWO | (30 << 8) | 3, trial);
-        set_vl(VLMAX);
-        dispatch(vadd_vv(9, 8, 2), 0, 0, 0);
-        wait_idle();
-        csr_read(REG_ERR_LOG0, log0);
-        $display("CALIB lane %0d trial %0d log0 %08x lane %0d bank %0d row %0d", lane, trial, log0, log0[21:20], log0[17:16], log0[15:8]);
-        splat(8, 0);
-        splat(9, 0);
-        wait_idle();
-      end
-    end
-  endtask
-
   // ---------------------------------------------------------------------
   // run
 
@@ -2064,6 +2206,7 @@ module vpu_tb;
     case (test_name)
       "workload":  watchdog_cycles = 80000;
       "ecc":       watchdog_cycles = 60000;
+      "faults":    watchdog_cycles = 80000;
       "resets":    watchdog_cycles = 60000;
       default:     watchdog_cycles = 50000;
     endcase
@@ -2081,7 +2224,6 @@ module vpu_tb;
       "resets":    test_resets();
       "order":     test_order();
       "operand":   begin irq_quiet = 1'b1; test_operand(); end
-      "calib":     test_calib();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
