@@ -309,7 +309,8 @@ logs kind 5, sets IRQ_STATUS.HARD_FAULT and STATUS.HARD_FAULT, and
   every write response, and takes and discards the read data still owed;
 * holds ``disp_ready`` low.
 
-Writing CTRL.RESUME once the memory port is idle leaves the state: the queue is
+Writing CTRL.RESUME once STATUS.BUSY reads 0 leaves the state (a RESUME
+written while BUSY is 1 has no effect): the queue is
 empty, the register file, ``vl`` and ``vtype`` keep their values, and dispatch
 resumes. A core reset also leaves it.
 
