@@ -474,6 +474,7 @@ module vpu
   ) u_scheduler (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .rst_pin_n       (rst_n),
     .init_busy       (init_busy),
     .resume          (resume),
     .lsu_busy        (lsu_busy),
@@ -566,6 +567,7 @@ module vpu
   ) u_lsu (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .rst_pin_n    (rst_n),
     .flush        (lsu_flush),
     .busy         (lsu_busy),
     .req_valid    (lsu_req_valid),

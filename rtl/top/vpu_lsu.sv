@@ -58,6 +58,7 @@ module vpu_lsu #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      rst_pin_n,
   input  logic                      flush,
   output logic                      busy,
 
@@ -362,6 +363,7 @@ module vpu_lsu #(
   ) u_read (
     .clk              (clk),
     .rst_n            (rst_n),
+    .rst_pin_n        (rst_pin_n),
     .flush            (flush),
     .busy             (read_busy),
     .desc_push        (issue_load),
@@ -417,6 +419,7 @@ module vpu_lsu #(
   ) u_write (
     .clk          (clk),
     .rst_n        (rst_n),
+    .rst_pin_n    (rst_pin_n),
     .flush        (flush),
     .busy         (write_busy),
     .idle         (write_idle),

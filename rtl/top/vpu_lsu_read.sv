@@ -9,6 +9,7 @@ module vpu_lsu_read #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     rst_pin_n,
   input  logic                     flush,
   output logic                     busy,
 
@@ -403,18 +404,18 @@ module vpu_lsu_read #(
 
   // Every beat must belong to a burst, and the last beat must carry RLAST.
   always_ff @(posedge clk) begin
-    if (rst_n && pin_valid) begin
+    if (rst_pin_n && rst_n && pin_valid) begin
       assert (desc_count != '0)
         else $error("read beat without a burst");
     end
-    if (rst_n && accept) begin
+    if (rst_pin_n && rst_n && accept) begin
       assert (outstanding != 9'd0)
         else $error("read beat not requested");
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && beat_done) begin
+    if (rst_pin_n && rst_n && beat_done) begin
       assert (pin_last == burst_end)
         else $error("RLAST out of place");
     end

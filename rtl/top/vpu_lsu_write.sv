@@ -8,6 +8,7 @@ module vpu_lsu_write #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     rst_pin_n,
   input  logic                     flush,
   output logic                     busy,
   output logic                     idle,
@@ -151,7 +152,7 @@ module vpu_lsu_write #(
     assign free[l]             = 5'(DEPTH) - 5'(reserved);
 
     always_ff @(posedge clk) begin
-      if (rst_n && st_valid[l] && !flush && !drain) begin
+      if (rst_pin_n && rst_n && st_valid[l] && !flush && !drain) begin
         assert (push)
           else $error("store element without reserved space");
       end
@@ -338,11 +339,11 @@ module vpu_lsu_write #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && mem_wvalid && mem_wready && mem_wlast) begin
+    if (rst_pin_n && rst_n && mem_wvalid && mem_wready && mem_wlast) begin
       assert (last_owed != 9'd0 || aw_taken)
         else $error("WLAST without a burst address");
     end
-    if (rst_n && b_valid) begin
+    if (rst_pin_n && rst_n && b_valid) begin
       assert (response_ptr != walk_ptr)
         else $error("write response before the burst was sent");
     end

@@ -14,6 +14,7 @@ module vpu_scheduler
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                rst_pin_n,
   input  logic                init_busy,
   input  logic                resume,
   input  logic                lsu_busy,
@@ -615,7 +616,8 @@ module vpu_scheduler
 
   // The rewound frame must be on the command register in the cycle after the
   // check register holds the failure, so that the failing element reaches EX1
-  // within the replay limit.
+  // within the replay limit. The check also waits for the reset pin, because
+  // at power-up the synchronized reset is not known for two cycles.
   logic       rewind_q;
   logic [7:0] rewind_seq_q;
 
@@ -625,7 +627,7 @@ module vpu_scheduler
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && rewind_q) begin
+    if (rst_pin_n && rst_n && rewind_q) begin
       rewind_in_time: assert (cmd_frame && cmd_valid && cmd_seq == rewind_seq_q);
     end
   end
