@@ -57,6 +57,7 @@ ADDITIONAL_LIBS_vpu = $(BUILD)/vpu_lane/views/vpu_lane_$(FLOW_CORNER).lib
 
 # the top's own stages, views and reports
 include flow/vpu/vpu.mk
+include flow/vpu_lane/backend.mk
 include flow/checks/checks.mk
 include model/model.mk
 

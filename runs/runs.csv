@@ -5,3 +5,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 004,vpu,detail,0.241,0,,,,,988 antenna diodes beside lane pins
 005,vpu_lane,detail,0.138,0,,,,368670,density 0.55 and virtual clock tree in global placement
 006,vpu,detail,0.083,0,,,,792544,integrated RTL and 17 chains
+007,vpu_lane,finish,0.316,0,0.156,0,984,391141,clock tree and routing with repair on the routed design; bank read data limit read in pF
+008,vpu_lane,signoff,0.096,0,0.020,,984,391141,first full sign-off: setup and hold and slews mended in the stages; FAIL on gatesim and the grid's M5.b

@@ -31,8 +31,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with PO
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 set row_height [ord::dbu_to_microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 set strap_width 1.4
+# The offset places the strap's centre midway between two rails, clear of the rails' via
+# stacks by the Metal5 spacing of 0.21 um.
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch [expr {14 * $row_height}] \
-  -offset [expr {3.5 * $row_height - $strap_width / 2}]
+  -offset [expr {3.5 * $row_height}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 25.2 -offset 12.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}

@@ -1,0 +1,127 @@
+# Lane clock tree from the clk pin, its trunk under the double-width rule, then timing repair
+
+source flow/common/open.tcl
+
+set block [ord::get_db_block]
+
+# constant trees
+# Timing repair in placement buffered a few tie nets into trees of buffers and inverters.
+# The router's timer computes no slew on a constant net, and after routing one such
+# tree reached 1.9 ns at the sign-off. Each tree goes, and every load it fed gets a tie
+# cell of its own.
+set hubs {}
+set trees {}
+set loads {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName] -> level]} continue
+  set net [[$inst findITerm [expr {$level eq "hi" ? "L_HI" : "L_LO"}]] getNet]
+  if {$net eq "NULL"} continue
+  dict set hubs $level $net
+  set queue [list $net $level 0]
+  while {[llength $queue]} {
+    set queue [lassign $queue net level in_tree]
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set load [$pin getInst]
+      if {![regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName] -> kind]} {
+        if {$in_tree} {
+          lappend loads $pin $level
+        }
+        continue
+      }
+      set output [[$load findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+      lappend trees $load
+      lappend queue $output [expr {$kind eq "buf" ? $level : ($level eq "hi" ? "lo" : "hi")}] 1
+    }
+  }
+}
+foreach {pin level} $loads {
+  $pin disconnect
+  $pin connect [dict get $hubs $level]
+}
+foreach inst $trees {
+  set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+  set net [$output getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+puts "cts: [llength $trees] buffers and inverters on tie nets removed"
+
+# port buffers
+# The scan chains start at their scan_in ports, whose first flop has no buffer ahead of
+# it. Every input but the clock gets one at its pin, where it has none yet.
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name eq "clk"} continue
+  set net [[$block findBTerm $name] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set base [regsub -all {\W} $name _]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name ${base}_port_buffer -net_name ${base}_buffered
+}
+detailed_placement
+estimate_parasitics -placement
+
+# tree
+# Leaves take at most 8 sinks, the kit's fanout limit, which binds clock nets too. Only
+# the larger buffers drive the tree, so that the slew at the clock pins stays well under
+# the limit at every corner. The trunk gets its wire rule below, once repair is done.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_size 8 -apply_ndr none {*}$::env(CLOCK_TREE_ARGS)
+
+# The port budgets count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# hold margin into the banks
+# The kit's SRAMs need about 0.1 ns more hold margin than the flops to pass at the
+# sign-off, so repair aims that far past the uncertainty at the banks' clock pins.
+set bank_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_256x48_c2_bm_bist"] -filter "name == A_CLK"]
+set_clock_uncertainty -hold 0.15 $bank_clock_pins
+
+# timing repair
+# The test pins are freed of case analysis for the design repair, so that their trees,
+# which timing repair may rebuffer, are held to the slew limit too. The sign-off reads
+# the slew at the far end of a long net up to 2.6 times the router's figure (1.73 ns
+# against 0.66 ns round the banks), so the design repair keeps 40% of the limit in hand.
+repair_design -slew_margin 40
+repair_timing -setup
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 40
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+# trunk wire rule
+# Every clock net that reaches no register or bank, from the root to the last buffer
+# ahead of the leaves, takes the double-width rule of the grade set-up.
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach pin [$net getITerms] {
+    set master [[$pin getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_*df* [$master getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf} {
+    $net setNonDefaultRule [$block findNonDefaultRule long_life_trunk]
+    incr trunk_nets
+  }
+}
+puts "cts: $trunk_nets trunk nets on the rule long_life_trunk"
+
+report_clock_skew -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+source flow/common/save.tcl
