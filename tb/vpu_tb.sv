@@ -867,6 +867,7 @@ module vpu_tb;
     dump_and_compare("workload");
     check_event_counters("workload");
     expect_csr(REG_CNT_REPLAY, 0, "workload: CNT_REPLAY");
+    expect_csr(REG_CNT_RF_CE, 0, "workload: CNT_RF_CE");
     expect_csr(REG_IRQ_STATUS, 0, "workload: IRQ_STATUS");
   endtask
 
@@ -1153,6 +1154,8 @@ module vpu_tb;
     wait_idle();
     dump_and_compare("chain");
     expect_csr(REG_CNT_REPLAY, 0, "chain: CNT_REPLAY");
+    expect_csr(REG_CNT_RF_CE, 0, "chain: CNT_RF_CE");
+    expect_csr(REG_CNT_RF_UE, 0, "chain: CNT_RF_UE");
   endtask
 
   // every operation over corner operands; nothing may replay
@@ -1362,6 +1365,56 @@ module vpu_tb;
     end
     compare_memory("faults: short chains");
 
+    // A replay may hold the last element of a lone one-frame vadd back by 13
+    // cycles at most, 10 from its check to EX1 again and 3 more to the check.
+    // The delays move the mismatch over the banks of each lane.
+    begin
+      logic [31:0] first;
+      logic [31:0] last;
+      logic [31:0] span;
+      logic [31:0] quiet_span;
+      int unsigned replayed;
+      set_vl(16);
+      wait_idle();
+      csr_write(REG_CTRL, CTRL_PERF_CLEAR);
+      dispatch(vadd_vv(13, 1, 2));
+      wait_idle();
+      csr_read(REG_PERF_FIRST, first);
+      csr_read(REG_PERF_LAST, last);
+      quiet_span = last - first;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        replayed = 0;
+        for (int delay = 0; delay < 8; delay++) begin
+          int unsigned accepted;
+          wait_idle();
+          while (cfg_edge_next !== 1'(delay % 2)) @(negedge clk);
+          csr_write(REG_CTRL, CTRL_PERF_CLEAR);
+          accepted = dispatch_count;
+          dispatch(vadd_vv(13, 1, 2));
+          while (dispatch_count == accepted) @(negedge clk);
+          repeat (delay / 2) @(negedge clk);
+          u_csr.random_order = 1'b0;
+          csr_write(REG_INJECT, INJECT_RES_GO | (lane << 16));
+          u_csr.random_order = 1'b1;
+          wait_idle();
+          csr_read(REG_PERF_FIRST, first);
+          csr_read(REG_PERF_LAST, last);
+          span = last - first;
+          if (span > quiet_span) replayed++;
+          if (span > quiet_span + 13) begin
+            fail($sformatf("faults: a replay in lane %0d at delay %0d took the vadd from %0d to %0d cycles",
+                           lane, delay, quiet_span, span));
+          end
+          // an injection that came too late is spent here
+          dispatch(vadd_vv(14, 3, 4));
+          wait_idle();
+        end
+        if (replayed < 3) fail($sformatf("faults: only %0d of 8 injections in lane %0d hit the timed vadd", replayed, lane));
+      end
+      csr_write(REG_CTRL, CTRL_SCRUB_EN);
+    end
+    compare_memory("faults: replay latency");
+
     // store order with a mismatch in lane 0 (review row 6)
     for (int variant = 0; variant < 2; variant++) begin
       logic [31:0] stride;
@@ -1396,6 +1449,7 @@ module vpu_tb;
     end
     dump_and_compare("faults");
     expect_csr(REG_IRQ_STATUS, 0, "faults: IRQ_STATUS");
+    expect_csr(REG_CNT_RF_CE, 0, "faults: CNT_RF_CE");
   endtask
 
   // plant a code error in element lane of vd through the next commit of that lane
@@ -1763,12 +1817,66 @@ module vpu_tb;
     clear_errors_and_counters();
   endtask
 
+  // A lane stuck from the middle of a vadd fails whichever of its elements
+  // reaches EX1 first, so the delay walks the failing element over the banks.
+  // The element must fail three times in a row whatever its bank.
+  task automatic stuck_in_stream(int lane, int delay, output logic [1:0] bank);
+    logic [31:0] log0;
+    logic [31:0] count;
+    logic [31:0] status;
+    int unsigned accepted;
+    int unsigned polls;
+    set_vl(VLMAX);
+    wait_idle();
+    clear_errors_and_counters();
+    while (cfg_edge_next !== 1'(delay % 2)) @(negedge clk);
+    accepted = dispatch_count;
+    dispatch(vadd_vv(9, 1, 2), 0, 0, 0);
+    while (dispatch_count == accepted) @(negedge clk);
+    repeat (6 + delay) @(negedge clk);
+    u_csr.random_order = 1'b0;
+    csr_write(REG_INJECT, INJECT_STUCK | (lane << 16));
+    u_csr.random_order = 1'b1;
+    for (int waited = 0; waited < 600 && irq !== 1'b1; waited++) @(negedge clk);
+    csr_read(REG_ERR_LOG0, log0);
+    bank = log0[17:16];
+    if (irq !== 1'b1 || (log0 & 32'h8F30_0000) !== (32'h8500_0000 | (lane << 20))) begin
+      fail($sformatf("hardfault: lane %0d stuck at delay %0d left irq %b and ERR_LOG0 0x%08x, hard fault in lane %0d expected",
+                     lane, delay, irq, log0, lane));
+    end
+    read_counter(REG_CNT_REPLAY, count);
+    if (count != 3) fail($sformatf("hardfault: lane %0d stuck at delay %0d counted %0d replays, expected 3", lane, delay, count));
+    csr_write(REG_INJECT, 0);
+    while (!u_memory.idle()) @(negedge clk);
+    polls = 0;
+    do begin
+      csr_read(REG_STATUS, status);
+      polls++;
+    end while (status[1] !== 1'b0 && polls < 50);
+    csr_write(REG_CTRL, CTRL_SCRUB_EN | CTRL_RESUME);
+    expect_csr(REG_STATUS, 32'h0, "hardfault: STATUS after RESUME", 32'h1);
+    splat(9, 32'h0909);
+    wait_idle();
+    clear_errors_and_counters();
+  endtask
+
   task automatic test_hardfault();
     seed_registers(0, 12);
     hard_fault_episode(1);
     hard_fault_episode(0);
     tie_fault_episode(1, 2, VLMAX);
     tie_fault_episode(0, 3, 6);
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      bit [3:0] banks;
+      banks = '0;
+      for (int delay = 0; delay < 6; delay++) begin
+        logic [1:0] bank;
+        stuck_in_stream(lane, delay, bank);
+        banks[bank] = 1'b1;
+      end
+      note($sformatf("hardfault: lane %0d stuck from mid-stream, failing banks %b", lane, banks));
+      if (banks != 4'b1111) fail($sformatf("hardfault: lane %0d stuck from mid-stream failed banks %b only", lane, banks));
+    end
     for (int i = 0; i < 60; i++) random_instruction(RANDOM_BASE, 8192, 0);
     wait_idle();
     expect_csr(REG_STATUS, 32'h0, "hardfault: normal operation after RESUME", 32'h1);
@@ -2139,6 +2247,39 @@ module vpu_tb;
     end
     repeat (100) @(negedge clk);
     sres_ready_percent = 100;
+    wait_idle();
+
+    // A vmv.x.s gets its element while one to three finished vsetvli results
+    // wait ahead of it, from each starting slot of the result FIFO.
+    for (int start = 0; start < 4; start++) begin
+      for (int ahead = 1; ahead <= 3; ahead++) begin
+        for (int s = 0; s < start; s++) dispatch(vsetvli(7, 5), 20 + s);
+        wait_idle();
+        sres_ready_percent = 0;
+        dispatch(vsetvli(7, 5), 40 + 4 * start + ahead);
+        for (int a = 0; a < ahead; a++) dispatch(vsetvli(7, 5), 60 + a);
+        dispatch(vmv_x_s(6, 1 + 4 * start + ahead));
+        repeat (60) @(negedge clk);
+        sres_ready_percent = 100;
+        wait_idle();
+      end
+    end
+
+    // moves with their unused register field set are illegal, and with it zero legal
+    set_vl(VLMAX);
+    dispatch({6'b010000, 1'b1, 5'd3, 5'd4, FUNCT3_MVV, 5'd6, OPCODE_VECTOR});
+    dispatch({6'b010000, 1'b1, 5'd0, 5'd4, FUNCT3_MVV, 5'd6, OPCODE_VECTOR});
+    dispatch({6'b010000, 1'b1, 5'd5, 5'd10, FUNCT3_MVX, 5'd18, OPCODE_VECTOR}, 32'h1818);
+    dispatch({6'b010000, 1'b1, 5'd5, 5'd0, FUNCT3_MVX, 5'd18, OPCODE_VECTOR}, 32'h0);
+    dispatch(vmv_s_x(19, 0), 32'h0);
+
+    // funct6 codes that the multiply group does not define, with zero register fields
+    dispatch({6'b000000, 1'b1, 5'd0, 5'd0, FUNCT3_MVV, 5'd20, OPCODE_VECTOR});
+    dispatch({6'b000001, 1'b1, 5'd0, 5'd0, FUNCT3_MVX, 5'd20, OPCODE_VECTOR}, 32'h2020);
+    dispatch({6'b010111, 1'b1, 5'd3, 5'd0, FUNCT3_MVV, 5'd20, OPCODE_VECTOR});
+    dispatch({6'b001010, 1'b1, 5'd0, 5'd4, FUNCT3_MVX, 5'd20, OPCODE_VECTOR}, 32'h2020);
+    dispatch(vmv_x_s(6, 0));
+    dispatch(vmv_x_s(6, 19));
     wait_idle();
     sres_ready_percent = 30;
     check_event_counters("order");
