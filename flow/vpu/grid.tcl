@@ -33,8 +33,10 @@ set top_strap_width 10.0
 set top_strap_pitch 40.0
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+# The offset places the strap's centre midway between two rails, clear of the rails' via
+# stacks by the Metal5 spacing of 0.21 um.
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch [expr {14 * $row_height}] \
-  -offset [expr {3.5 * $row_height - $strap_width / 2}]
+  -offset [expr {3.5 * $row_height}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 25.2 -offset 12.6
 add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch \
   -offset [expr {$top_strap_pitch / 4 - $top_strap_width / 2}]

@@ -43,3 +43,72 @@ doc/images/vpu.png: $(BUILD)/vpu/$(PICTURE_STAGE_vpu).def flow/common/picture.tc
 
 picture: doc/images/vpu.png
 .PHONY: picture
+
+# back end
+include tools/top_backend.mk
+
+STAGES_vpu += 7_cts:flow/vpu/cts.tcl 8_route:flow/vpu/route.tcl 9_finish:flow/vpu/finish.tcl
+
+# load buffer views
+# The load buffers' Liberty states the read data pins' capacitance limit in farads, which
+# the router's timer takes as no load at all, so repair left a 1x buffer at each pin. The
+# back-end stages read the lane's corrected copies of the kit's views (64 fF).
+kit_macro_lib = $(foreach macro,$(2),$(BUILD)/kit/lib/$(macro)_$(or $(MACRO_CORNER_$(1)),$(CORNER_$(1))).lib)
+TOP_BACKEND := $(foreach stage,7_cts 8_route 9_finish,$(BUILD)/vpu/$(stage).odb)
+$(TOP_BACKEND): private macro_lib = $(kit_macro_lib)
+$(TOP_BACKEND): $(call kit_macro_lib,$(FLOW_CORNER),$(MACROS_vpu)) $(call kit_macro_lib,fast,$(MACROS_vpu))
+
+# Repair holds both corners in one session, so the fast views join the slow ones that
+# the stage passes.
+export TOP_FAST_LIB_FILES = $(call cell_lib,fast) $(call kit_macro_lib,fast,$(MACROS_vpu)) \
+  $(BUILD)/vpu_lane/views/vpu_lane_fast.lib
+$(TOP_BACKEND): $(BUILD)/vpu_lane/views/vpu_lane_fast.lib $(TOP_BACKEND_TOOL_FILES)
+
+# The finish stage writes the final database, DEF, netlist, SDC and SPEF beside its own.
+# They have no rule of their own, so that a view at another corner, whose session
+# changes every stage's signature, reads them as they are and starts no stage.
+TOP := $(BUILD)/vpu
+
+# GDS
+# The kit's layouts take the place of the cells' and load buffers' LEF views, and the
+# routed lane's GDS that of its abstract.
+$(TOP)/final.gds: $(TOP)/final.def $(BUILD)/vpu_lane/final.gds flow/common/merge_gds.py
+	klayout -b -r flow/common/merge_gds.py -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $(call macro_lef,$(MACROS_vpu)) $(ADDITIONAL_LEFS_vpu)" \
+	  -rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS_vpu),$(PLATFORM_DIR)/gds/$(macro).gds) $(BUILD)/vpu_lane/final.gds" \
+	  -rd def_file=$< -rd top_cell=vpu -rd gds_out=$@ > $(TOP)/logs/gds.log 2>&1 \
+	  || { tail -5 $(TOP)/logs/gds.log; exit 1; }
+
+# views of the routed top
+# The lane's view script serves any level: abstract LEF, or the Liberty of this
+# session's corner from the final SPEF.
+$(TOP)/views/vpu.lef: $(TOP)/final.spef flow/vpu_lane/views.tcl
+	$(call run_layout,vpu,views/lef,flow/vpu_lane/views.tcl,$(TOP)/9_finish.odb)
+
+$(TOP)/views/vpu_$(FLOW_CORNER).lib: $(TOP)/final.spef flow/vpu_lane/views.tcl
+	$(call run_layout,vpu,views/lib_$(FLOW_CORNER),flow/vpu_lane/views.tcl,$(TOP)/9_finish.odb)
+
+# hand-off: GDS, abstract, Liberty of every corner, netlist, SPEF and SDC
+HANDOFF := $(BUILD)/handoff
+top-handoff: $(TOP)/9_finish.odb
+	$(MAKE) $(TOP)/final.gds $(TOP)/views/vpu.lef
+	$(MAKE) FLOW_CORNER=slow $(TOP)/views/vpu_slow.lib
+	$(MAKE) FLOW_CORNER=typical $(TOP)/views/vpu_typical.lib
+	$(MAKE) FLOW_CORNER=fast $(TOP)/views/vpu_fast.lib
+	@mkdir -p $(HANDOFF)
+	cp $(TOP)/final.gds $(HANDOFF)/vpu.gds
+	cp $(TOP)/views/vpu.lef $(TOP)/views/vpu_slow.lib $(TOP)/views/vpu_typical.lib $(TOP)/views/vpu_fast.lib $(HANDOFF)/
+	cp $(TOP)/final.v $(HANDOFF)/vpu.v
+	cp $(TOP)/final.spef $(HANDOFF)/vpu.spef
+	cp $(TOP)/final.sdc $(HANDOFF)/vpu.sdc
+
+# top through to its GDS, views and picture
+top-final: top-handoff
+	$(MAKE) picture PICTURE_STAGE_vpu=final
+
+# full sign-off of the top
+signoff-vpu: $(TOP)/final.gds
+	signoff run signoff/vpu.toml -j $(THREADS) --out $(BUILD)/signoff/vpu
+
+.PHONY: top-handoff top-final signoff-vpu
