@@ -9,3 +9,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 008,vpu_lane,signoff,0.096,0,0.020,,984,391141,first full sign-off: setup and hold and slews mended in the stages; FAIL on gatesim and the grid's M5.b
 009,vpu,signoff,0.063,0,0.082,2,0,,clock tree balanced to the lanes; routing with repair aimed at sign-off; FAIL on grid (fill supplies) structure lvs gatesim
 010,vpu_lane,eco,0.102,0,0.033,,0,393607,fast-corner hold cells at the bank pins and two port buffers put back; partial sign-off passes
+011,vpu_lane,signoff,0.102,0,0.033,0,0,393607,SIGNOFF PASS
