@@ -5,7 +5,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 # $(1) level
 define run_synthesis
 	@mkdir -p $(BUILD)/$(1)/logs
-	env DESIGN_TOP=$(1) SYNTH_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+	env DESIGN_TOP=$(1) SYNTH_DIR=$(BUILD)/$(1) THREADS=$(LAYOUT_THREADS_$(1)) \
 	  LIB_FILES="$(call cell_lib,$(FLOW_CORNER)) $(call macro_lib,$(FLOW_CORNER),$(MACROS_$(1)))" \
 	  LEF_FILES="$(TECH_LEF) $(SC_LEF) $(call macro_lef,$(MACROS_$(1)))" \
 	  RTL_FILES="$(RTL_$(1))" RTL_INCLUDES="" SYNTH_BLACKBOX="$(BLACKBOX_$(1))" \
@@ -25,13 +25,13 @@ GLOBAL_PLACEMENT_ARGS := -virtual_cts
 # $(1) level, $(2) stage, $(3) script, $(4) input database or netlist
 define run_layout
 	@mkdir -p $(dir $(BUILD)/$(1)/logs/$(2)) $(dir $(BUILD)/$(1)/$(2)) $(BUILD)/$(1)/reports
-	env FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_INPUT=$(4) FLOW_CORNER=$(FLOW_CORNER) THREADS=$(THREADS) \
+	env FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_INPUT=$(4) FLOW_CORNER=$(FLOW_CORNER) THREADS=$(LAYOUT_THREADS_$(1)) \
 	  RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
 	  MACRO_LEFS="$(call macro_lef,$(MACROS_$(1))) $(ADDITIONAL_LEFS_$(1))" \
 	  LIB_FILES="$(call cell_lib,$(FLOW_CORNER)) $(call macro_lib,$(FLOW_CORNER),$(MACROS_$(1))) $(ADDITIONAL_LIBS_$(1))" \
 	  SDC_FILE=constraints/$(1).func.sdc MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" GLOBAL_PLACEMENT_ARGS="$(GLOBAL_PLACEMENT_ARGS)" \
-	  laypnr -no_init -no_splash -threads $(THREADS) -exit $(3) \
+	  laypnr -no_init -no_splash -threads $(LAYOUT_THREADS_$(1)) -exit $(3) \
 	  > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 	@if grep -E '$(UNMATCHED_CONSTRAINT)' $(BUILD)/$(1)/logs/$(2).log; then \
 	  echo "$(2): a constraint matches nothing"; exit 1; fi
