@@ -6,6 +6,12 @@
 
 SHELL := /bin/bash
 THREADS ?= 6
+
+# Thread count of each level's synthesis and layout. The tools give the same result
+# again only at the same count, and the stages' signatures hold it, so it is pinned
+# here to the count that built the layouts of record; THREADS sets the checks' jobs.
+LAYOUT_THREADS_vpu_lane := 5
+LAYOUT_THREADS_vpu := 8
 FLOW_CORNER ?= slow
 BUILD := build
 
@@ -80,7 +86,7 @@ endef
 # synthesis of each level
 define synthesis
 $(BUILD)/$(1)/synth.sig: FORCE
-	$$(call write_signature,$$(RTL_$(1)) constraints/$(1).func.sdc $(SYNTH_SCRIPT) flow/common/long_life.tcl,$$(RTL_$(1)) $(MACROS_$(1)) $(BLACKBOX_$(1)) $(PLATFORM_DIR) $(FLOW_CORNER) $$(THREADS) $(DONT_USE_CELLS))
+	$$(call write_signature,$$(RTL_$(1)) constraints/$(1).func.sdc $(SYNTH_SCRIPT) flow/common/long_life.tcl,$$(RTL_$(1)) $(MACROS_$(1)) $(BLACKBOX_$(1)) $(PLATFORM_DIR) $(FLOW_CORNER) $(LAYOUT_THREADS_$(1)) $(DONT_USE_CELLS))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sig
 	$$(call run_synthesis,$(1))
@@ -95,7 +101,7 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
 define layout_stage
 $(BUILD)/$(1)/$(2).sig: FORCE | $(4)
 	$$(call write_signature,$(3) $(COMMON_TCL) constraints/$(1).func.sdc $(basename $(4)).$(if $(filter %.odb,$(4)),def,v) \
-	  $$(wildcard $$(ADDITIONAL_LEFS_$(1)) $$(ADDITIONAL_LIBS_$(1))),$(MACROS_$(1)) $(PLATFORM_DIR) $(FLOW_CORNER) $$(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(GLOBAL_PLACEMENT_ARGS))
+	  $$(wildcard $$(ADDITIONAL_LEFS_$(1)) $$(ADDITIONAL_LIBS_$(1))),$(MACROS_$(1)) $(PLATFORM_DIR) $(FLOW_CORNER) $(LAYOUT_THREADS_$(1)) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(GLOBAL_PLACEMENT_ARGS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sig
 	$$(call run_layout,$(1),$(2),$(3),$(4))

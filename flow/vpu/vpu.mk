@@ -5,22 +5,8 @@ STAGES_vpu := 1_floorplan:flow/vpu/floorplan.tcl 2_grid:flow/vpu/grid.tcl \
   5_stitch:flow/common/scan_stitch.tcl 6_detail:flow/vpu/detail.tcl
 
 # lane views
-# The views follow the lane's latest layout by the date of its DEF. Once that exists,
-# asking for a view never starts a lane stage, whose signature holds the corner. Each
-# corner's Liberty comes from a session of its own:
-# make FLOW_CORNER=fast build/vpu_lane/views/vpu_lane_fast.lib
-LANE_VIEW_STAGE ?= 6_detail
-LANE_VIEW_SOURCE := $(BUILD)/vpu_lane/$(LANE_VIEW_STAGE)
-LANE_VIEW_INPUT := $(or $(wildcard $(LANE_VIEW_SOURCE).def),$(LANE_VIEW_SOURCE).odb)
-
-$(BUILD)/vpu_lane/views/vpu_lane.lef: $(LANE_VIEW_INPUT) flow/vpu/lane_views.tcl
-	$(call run_layout,vpu_lane,views/lef,flow/vpu/lane_views.tcl,$(LANE_VIEW_SOURCE).odb)
-
-$(BUILD)/vpu_lane/views/vpu_lane_$(FLOW_CORNER).lib: $(LANE_VIEW_INPUT) flow/vpu/lane_views.tcl
-	$(call run_layout,vpu_lane,views/lib_$(FLOW_CORNER),flow/vpu/lane_views.tcl,$(LANE_VIEW_SOURCE).odb)
-
-lane-views: $(ADDITIONAL_LEFS_vpu) $(ADDITIONAL_LIBS_vpu)
-.PHONY: lane-views
+# The top places the routed lane from its views, which the lane's back end writes
+# (flow/vpu_lane/backend.mk), each corner's Liberty in a session of its own.
 
 # The floorplan reads the lane's views, so a new view starts the top again.
 $(BUILD)/vpu/1_floorplan.odb: $(ADDITIONAL_LEFS_vpu) $(ADDITIONAL_LIBS_vpu)
