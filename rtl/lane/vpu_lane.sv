@@ -1084,9 +1084,23 @@ module vpu_lane (
   end
 
   // ---------------------------------------------------------------- checks
+  // The checks judge nothing until a reset has acted. Gate-level runs start every
+  // register at a random value, the spine's reset synchronizer included, so the
+  // lane's reset can read 0 for some cycles before the first reset reaches it. The
+  // flag starts at 0 in simulation only: it has no load in the logic, so synthesis
+  // drops it with the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The write buffer is sized so that a commit always finds room. The check is
-  // off until the reset is a known 0, because at power-up it is unknown.
-  no_buffer_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) buffer_overflow == 4'd0);
+  // also off while the reset is not a known 0.
+  no_buffer_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
+                                       buffer_overflow == 4'd0);
 
   // The lane's share of the replay time: an expected element whose frame reaches
   // the pin register enters EX1 five cycles later, unless a newer frame command
@@ -1109,7 +1123,7 @@ module vpu_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && replay_track[4]) begin
+    if (checks_armed && !reset && replay_track[4]) begin
       replay_share: assert (x1_valid);
     end
   end
