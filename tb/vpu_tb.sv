@@ -1374,6 +1374,8 @@ module vpu_tb;
       logic [31:0] span;
       logic [31:0] quiet_span;
       int unsigned replayed;
+      logic [31:0] worst_extra;
+      worst_extra = 0;
       set_vl(16);
       wait_idle();
       csr_write(REG_CTRL, CTRL_PERF_CLEAR);
@@ -1401,6 +1403,7 @@ module vpu_tb;
           csr_read(REG_PERF_LAST, last);
           span = last - first;
           if (span > quiet_span) replayed++;
+          if (span > quiet_span && span - quiet_span > worst_extra) worst_extra = span - quiet_span;
           if (span > quiet_span + 13) begin
             fail($sformatf("faults: a replay in lane %0d at delay %0d took the vadd from %0d to %0d cycles",
                            lane, delay, quiet_span, span));
@@ -1411,6 +1414,9 @@ module vpu_tb;
         end
         if (replayed < 3) fail($sformatf("faults: only %0d of 8 injections in lane %0d hit the timed vadd", replayed, lane));
       end
+      // the worst cost of one replay over the 32 injections, against 13 cycles
+      note($sformatf("faults: replay latency: worst %0d cycles over the quiet %0d (limit 13)", worst_extra, quiet_span));
+      $display("FIGURE replay_extra_cycles %0d", worst_extra);
       csr_write(REG_CTRL, CTRL_SCRUB_EN);
     end
     compare_memory("faults: replay latency");
