@@ -13,3 +13,10 @@ endef
 
 # Defines pass as +define+NAME=VALUE.
 check_define = +define+$(1)
+
+# Testbench on netlists, with every instance of one module started from random two-state
+# values drawn from the given seed.
+# $(1) top, $(2) sources and plusargs, $(3) module, $(4) seed, $(5) log
+define run_check_netlist_bench
+poppy sim -DFUNCTIONAL -nospecify --threads $(THREADS) --build-threads $(THREADS) --top $(1) --seed 1 --two-state=random:$(4) --two-state-module $(3) $(2) > $(5) 2>&1
+endef
