@@ -50,6 +50,17 @@ export TOP_FAST_LIB_FILES = $(call cell_lib,fast) $(call kit_macro_lib,fast,$(MA
   $(BUILD)/vpu_lane/views/vpu_lane_fast.lib
 $(TOP_BACKEND): $(BUILD)/vpu_lane/views/vpu_lane_fast.lib $(TOP_BACKEND_TOOL_FILES)
 
+# extraction at maximum RC
+# Sign-off times the slow corner on the rules' capacitance times 1.12, and read the spine's
+# worst paths 0.4 ns slower than the router's extraction did. Repair on the routed top
+# reads a copy of the rules with every capacitance scaled alike; resistance stays.
+export TOP_EXTRACTION_RULES := $(BUILD)/kit/rcx_max.rules
+$(TOP_EXTRACTION_RULES): $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+	@mkdir -p $(@D)
+	awk -v factor=1.12 '/^Metal / { resistance = ($$3 == "RESOVER") } \
+	  NF == 4 && $$1 ~ /^[0-9.]+$$/ && !resistance { $$2 *= factor; $$3 *= factor } { print }' $< > $@
+$(TOP_BACKEND): $(TOP_EXTRACTION_RULES)
+
 # The finish stage writes the final database, DEF, netlist, SDC and SPEF beside its own.
 # They have no rule of their own, so that a view at another corner, whose session
 # changes every stage's signature, reads them as they are and starts no stage.
@@ -95,6 +106,8 @@ top-final: top-handoff
 
 # full sign-off of the top
 signoff-vpu: $(TOP)/final.gds
-	signoff run signoff/vpu.toml -j $(THREADS) --out $(BUILD)/signoff/vpu
+	@mkdir -p $(BUILD)/signoff
+	set -o pipefail; signoff run signoff/vpu.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/vpu \
+	  2>&1 | tee $(BUILD)/signoff/vpu.txt
 
 .PHONY: top-handoff top-final signoff-vpu
