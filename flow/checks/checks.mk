@@ -84,7 +84,7 @@ $(eval $(call level_checks,vpu,vpu_lane vpu))
 
 # Flat timing belongs to the hierarchy, so the lane alone has the other checks only.
 OWN_CHECKS += $(foreach check,clock_insertion clock_slew clock_trunk utilization topmetal2_spacing scan_shift,$(CHECKS_DIR)/vpu_lane/$(check).txt)
-OWN_CHECKS += $(foreach check,flat_timing clock_insertion clock_slew clock_trunk utilization topmetal2_spacing scan_shift reset_x,$(CHECKS_DIR)/vpu/$(check).txt)
+OWN_CHECKS += $(foreach check,flat_timing clock_insertion clock_slew clock_trunk utilization topmetal2_spacing scan_shift reset_x routed_faults,$(CHECKS_DIR)/vpu/$(check).txt)
 
 # scan shift simulation
 # Flops and gates come from the typical Liberty, since the kit's flop models update in the
@@ -193,6 +193,9 @@ bad-reset_x:
 	patch -s -d $(BAD_DIR) -p1 < tests/cases/reset_x_unreset_irq.patch
 	$(call expect_failure,reset_x,$(call reset_simulation,$(addprefix $(BAD_DIR)/,$(RTL_vpu)),$(call bad_log,reset_x)),cycles with an unknown,irq is x)
 
-BAD_CASES := flat_timing clock_insertion clock_slew clock_trunk utilization topmetal2_spacing scan_shift reset_x
+BAD_CASES := flat_timing clock_insertion clock_slew clock_trunk utilization topmetal2_spacing scan_shift reset_x routed_faults
 own-checks-bad: $(addprefix bad-,$(BAD_CASES))
 .PHONY: own-checks-bad $(addprefix bad-,$(BAD_CASES))
+
+# replay latency on the routed netlists of the whole unit
+include flow/checks/routed_faults.mk
