@@ -182,6 +182,26 @@ ci-all:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Sign-off of the whole unit: each level built from its sources to GDS and views, the
+# sign-off command on each, then the own checks on the signed-off layouts. Every step
+# runs, the last line counts them, and only SIGNOFF PASS on both levels signs off.
+# SIGNOFF_ARGS=--record adds the runs' figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+SIGNOFF_STEPS := lane-final signoff-vpu_lane top-final signoff-vpu own-checks
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff step failed: $$step"; fi; \
+	done; \
+	for level in vpu_lane vpu; do \
+	  echo "$$level: $$(tail -1 $(BUILD)/signoff/$$level.txt 2>/dev/null || echo 'no verdict')"; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+.PHONY: signoff
+
 bench-%:
 	signoff run -j $(CI_JOBS) signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.source
 

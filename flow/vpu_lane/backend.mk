@@ -66,6 +66,8 @@ doc/images/vpu_lane.png: $(LANE)/9_finish.odb flow/common/picture.tcl
 lane-final: lane-handoff doc/images/vpu_lane.png
 
 signoff-vpu_lane: $(LANE)/final.gds
-	signoff run signoff/vpu_lane.toml -j $(THREADS) --out $(BUILD)/signoff/vpu_lane
+	@mkdir -p $(BUILD)/signoff
+	set -o pipefail; signoff run signoff/vpu_lane.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/vpu_lane \
+	  2>&1 | tee $(BUILD)/signoff/vpu_lane.txt
 
 .PHONY: lane-handoff lane-final signoff-vpu_lane
