@@ -85,7 +85,8 @@ sim:
 	@mkdir -p $(BUILD)/sim
 	poppy sim -DFUNCTIONAL -nospecify --threads $(THREADS) --top vpu_tb --seed 1 \
 	  $(SIM_MODELS) $(SIM_FILES) +test=$(SIM_TEST) > $(BUILD)/sim/$(SIM_TEST).log 2>&1; \
-	  status=$$?; tail -5 $(BUILD)/sim/$(SIM_TEST).log; exit $$status
+	  status=$$?; tail -5 $(BUILD)/sim/$(SIM_TEST).log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(BUILD)/sim/$(SIM_TEST).log
 
 # Tools that the flow and CI call and that no package install brings
 REQUIRED_TOOLS := signoff gatesyn laypnr poppy eqcheck verilator yosys openroad klayout
