@@ -8,7 +8,7 @@ with a failing case. Rows 1 to 12 are the findings of the first round, on
 ordinary operation, on limits, errors and mode changes, and on the budgets.
 Rows S1 to S5 are the cases of a second round, on forwarding, resets, the
 check and replay, that still held for the design after the first fixes.
-Rows B1 to B7 cover the changes that the build made to the architecture,
+Rows B1 to B8 cover the changes that the build made to the architecture,
 each worked through against the requirements in the same way. All fixes are
 now part of the specification.
 
@@ -264,6 +264,22 @@ now part of the specification.
        spine's height by its cells at 52%. A wider die would only widen the
        channels between the lanes, which must stay under 40 um.
      - runs 001 and 006, floorplan check of the placed top
+   * - B8
+     - The rewind count followed only the lane that the spine picked, the
+       lowest on a tie. A stuck lane 2 that tied with an upset in lane 1 lost
+       its count to lane 1 and reached the hard fault on its fourth failure.
+       A rewind in the cycle that the counted element's frame retired was
+       dropped by the retirement's clear, and the stuck lane failed five
+       times.
+     - serious
+     - The count follows every lane that one rewind serves, and a rewind
+       takes precedence over the clear. ERR_LOG0 names the lane whose count
+       reached three. A report that no rewind follows is still not counted,
+       so a stuck lane whose first failure falls behind another lane's
+       rewind fails four times, as the specification now states.
+     - +test=hardfault: ties with the stuck lane above the upset lane, the
+       stuck lane behind a ``vmv.s.x`` upset, and a stuck lane swept over
+       the banks behind an upset, each with its replay count
 
 The budget part of the first round also recomputed these and found them
 sound: the outline ratio, the SRAM pins on their bottom edges with supply

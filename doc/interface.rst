@@ -298,8 +298,9 @@ Errors
 
 A residue mismatch replays the failing element and everything after it. It is
 counted in CNT_REPLAY and is otherwise invisible at the ports: results and
-memory contents equal those of a fault-free run, only later. When the same
-element fails three times in a row, the unit enters the hard-fault state: it
+memory contents equal those of a fault-free run, only later. When the spine
+rewinds to the same element three times in a row, the unit enters the
+hard-fault state: it
 logs kind 5, sets IRQ_STATUS.HARD_FAULT and STATUS.HARD_FAULT, and
 
 * stops issuing and discards every queued and in-flight instruction; scalar

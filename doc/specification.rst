@@ -497,6 +497,14 @@ Hard fault
 
 The spine counts rewinds to the same lane's (seq, bank). The count restarts
 when a rewind goes to another element or when the element's frame retires.
+One rewind serves every lane that reports the same (seq, bank) in that cycle,
+and it counts for each of them, so a stuck lane that ties with a lower lane
+keeps its count. A rewind in the cycle that the counted element's frame
+retires goes to a younger element and starts a count of its own. A report
+that the spine skips, because the frame in progress already carries the
+element or its frame has not been sent again, is no rewind and is not
+counted. A stuck lane whose first failure falls behind another lane's rewind
+therefore reaches the hard fault on its fourth failure.
 On the third rewind in a row to one element the spine enters the hard-fault
 state instead, logs kind 5 and raises HARD_FAULT. The frame that it sends in
 that cycle, for the failing element, is already a drain frame: a ``vadd.vx``

@@ -1778,9 +1778,10 @@ module vpu_tb;
     wait_idle();
   endtask
 
-  // A stuck lane and a single upset in a higher lane fail the same element of
-  // their lanes together. The stuck lane's element then fails twice more, and
-  // its third failure in a row is the hard fault.
+  // A stuck lane and a single upset in another lane fail the same element of
+  // their lanes together. The one rewind counts for both, whichever lane is
+  // lower. The stuck lane's element then fails twice more, and its third
+  // failure in a row is the hard fault.
   task automatic tie_fault_episode(int stuck_lane, int upset_lane, int unsigned length);
     logic [31:0] count;
     wait_idle();
@@ -1821,6 +1822,95 @@ module vpu_tb;
     splat(9, 32'h0909);
     wait_idle();
     clear_errors_and_counters();
+  endtask
+
+  // Wait for the lanes to come to a common point after a hard fault, then
+  // resume and clean up.
+  task automatic resume_after_fault();
+    logic [31:0] status;
+    int unsigned polls;
+    csr_write(REG_INJECT, 0);
+    while (!u_memory.idle()) @(negedge clk);
+    polls = 0;
+    do begin
+      csr_read(REG_STATUS, status);
+      polls++;
+    end while (status[1] !== 1'b0 && polls < 50);
+    csr_write(REG_CTRL, CTRL_SCRUB_EN | CTRL_RESUME);
+    expect_csr(REG_STATUS, 32'h0, "hardfault: STATUS after RESUME", 32'h1);
+    set_vl(VLMAX);
+    splat(9, 32'h0909);
+    splat(10, 32'h1010);
+    wait_idle();
+    clear_errors_and_counters();
+  endtask
+
+  // An upset in one lane fails the first element of a one-frame vadd, and
+  // another lane is made stuck a few cycles later. It then ties with the
+  // upset in bank 0, or fails a later bank while the rewind frame is already
+  // on its way. That frame carries the element, so the report takes no rewind
+  // of its own and the hard fault comes on the fourth failure, the third
+  // rewind. A lane made stuck after its last element does not fail.
+  task automatic stuck_behind_upset(int stuck_lane, int upset_lane, int delay,
+                                    output bit faulted, output logic [1:0] bank, output logic [31:0] count);
+    logic [31:0] log0;
+    int unsigned accepted;
+    set_vl(16);
+    wait_idle();
+    clear_errors_and_counters();
+    u_csr.random_order = 1'b0;
+    csr_write(REG_INJECT, INJECT_RES_GO | (upset_lane << 16));
+    u_csr.random_order = 1'b1;
+    while (cfg_edge_next !== 1'(delay % 2)) @(negedge clk);
+    accepted = dispatch_count;
+    dispatch(vadd_vv(9, 1, 2), 0, 0, 0);
+    while (dispatch_count == accepted) @(negedge clk);
+    repeat (delay) @(negedge clk);
+    u_csr.random_order = 1'b0;
+    csr_write(REG_INJECT, INJECT_STUCK | (stuck_lane << 16));
+    u_csr.random_order = 1'b1;
+    for (int waited = 0; waited < 600 && irq !== 1'b1; waited++) @(negedge clk);
+    faulted = irq === 1'b1;
+    csr_read(REG_ERR_LOG0, log0);
+    read_counter(REG_CNT_REPLAY, count);
+    bank = log0[17:16];
+    if (faulted && (log0 & 32'h8F30_0000) !== (32'h8500_0000 | (stuck_lane << 20))) begin
+      fail($sformatf("hardfault: lane %0d stuck at delay %0d behind an upset in lane %0d logged ERR_LOG0 0x%08x",
+                     stuck_lane, delay, upset_lane, log0));
+    end
+    if (!faulted && count != 1) begin
+      fail($sformatf("hardfault: lane %0d stuck at delay %0d behind an upset in lane %0d counted %0d replays and no hard fault",
+                     stuck_lane, delay, upset_lane, count));
+    end
+    resume_after_fault();
+  endtask
+
+  // The upset fails a vmv.s.x, which has only element 0 in lane 0, and the
+  // stuck lane the first element of the vadd behind it. The stuck lane's first
+  // report is of a frame sent before the rewind and takes no rewind, so again
+  // the hard fault comes on its fourth failure. Its first rewind comes in the
+  // cycle that the vmv.s.x frame retires.
+  task automatic stuck_next_frame(int stuck_lane);
+    logic [31:0] count;
+    set_vl(VLMAX);
+    wait_idle();
+    clear_errors_and_counters();
+    u_csr.random_order = 1'b0;
+    csr_write(REG_INJECT, INJECT_RES_GO);
+    csr_write(REG_INJECT, INJECT_STUCK | (stuck_lane << 16));
+    u_csr.random_order = 1'b1;
+    dispatch(vmv_s_x(10), 32'h1010, 0, 0);
+    dispatch(vadd_vv(9, 1, 2), 0, 0, 0);
+    wait_dispatched();
+    for (int waited = 0; waited < 2000 && irq !== 1'b1; waited++) @(negedge clk);
+    expect_csr(REG_ERR_LOG0, 32'h8500_0000 | (stuck_lane << 20),
+               $sformatf("hardfault: lane %0d stuck behind an upset vmv.s.x, ERR_LOG0 kind 5, bank 0", stuck_lane), 32'h8F33_0000);
+    read_counter(REG_CNT_REPLAY, count);
+    if (count != 5) begin
+      fail($sformatf("hardfault: lane %0d stuck behind an upset vmv.s.x counted %0d replays, expected 1 and then 4 in lane %0d",
+                     stuck_lane, count, stuck_lane));
+    end
+    resume_after_fault();
   endtask
 
   // A lane stuck from the middle of a vadd fails whichever of its elements
@@ -1883,6 +1973,36 @@ module vpu_tb;
       note($sformatf("hardfault: lane %0d stuck from mid-stream, failing banks %b", lane, banks));
       if (banks != 4'b1111) fail($sformatf("hardfault: lane %0d stuck from mid-stream failed banks %b only", lane, banks));
     end
+
+    tie_fault_episode(2, 1, VLMAX);
+    tie_fault_episode(3, 0, 6);
+
+    for (int lane = 1; lane < NUM_LANES; lane++) stuck_next_frame(lane);
+
+    // The sweep must give both a tie and a stuck element behind the upset.
+    begin
+      int unsigned ties;
+      int unsigned behind;
+      ties = 0;
+      behind = 0;
+      for (int delay = 0; delay < 8; delay++) begin
+        bit faulted;
+        logic [1:0] bank;
+        logic [31:0] count;
+        stuck_behind_upset(2, 1, delay, faulted, bank, count);
+        if (faulted) begin
+          if (bank == 2'd0) ties++;
+          else behind++;
+          if (count != (bank == 2'd0 ? 4 : 5)) begin
+            fail($sformatf("hardfault: lane 2 stuck at delay %0d behind an upset in lane 1 failed bank %0d and counted %0d replays, expected %0d",
+                           delay, bank, count, bank == 2'd0 ? 4 : 5));
+          end
+        end
+      end
+      note($sformatf("hardfault: lane 2 stuck behind an upset in lane 1, %0d ties and %0d later banks", ties, behind));
+      if (ties == 0 || behind == 0) fail("hardfault: lane 2 stuck behind an upset missed a tie or a later bank");
+    end
+
     for (int i = 0; i < 60; i++) random_instruction(RANDOM_BASE, 8192, 0);
     wait_idle();
     expect_csr(REG_STATUS, 32'h0, "hardfault: normal operation after RESUME", 32'h1);

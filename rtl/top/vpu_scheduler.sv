@@ -148,6 +148,7 @@ module vpu_scheduler
   logic [3:0]               lane_covered;
   logic [3:0]               lane_eligible;
   logic [3:0]               lane_pick;
+  logic [3:0]               lane_rewound;
   logic [3:0][TAG_BITS-1:0] lane_entry;
   logic [3:0][2:0]          lane_quad;
   logic [3:0]               lane_last;
@@ -173,19 +174,24 @@ module vpu_scheduler
   end
 
   // Oldest of the remaining reports, lowest lane on a tie. Reports lie within
-  // one window, so the sign of a seq difference orders them.
+  // one window, so the sign of a seq difference orders them. Every lane that
+  // ties with the pick is rewound by the same frame.
   always_comb begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      lane_pick[lane] = lane_eligible[lane];
+      lane_pick[lane]    = lane_eligible[lane];
+      lane_rewound[lane] = lane_eligible[lane];
       for (int other = 0; other < NUM_LANES; other++) begin
         logic [7:0] difference;
         logic       other_older;
+        logic       other_tied;
         difference  = chk_seq[other] - chk_seq[lane];
-        other_older = difference[7]
-                   || (difference == 8'd0 && chk_bank[other] < chk_bank[lane])
-                   || (difference == 8'd0 && chk_bank[other] == chk_bank[lane] && other < lane);
-        if (other != lane && lane_eligible[other] && other_older) begin
+        other_older = difference[7] || (difference == 8'd0 && chk_bank[other] < chk_bank[lane]);
+        other_tied  = difference == 8'd0 && chk_bank[other] == chk_bank[lane];
+        if (other != lane && lane_eligible[other] && (other_older || (other_tied && other < lane))) begin
           lane_pick[lane] = 1'b0;
+        end
+        if (other != lane && lane_eligible[other] && other_older) begin
+          lane_rewound[lane] = 1'b0;
         end
       end
     end
@@ -229,9 +235,11 @@ module vpu_scheduler
 
   assign rewind = lane_eligible != 4'd0;
 
-  // hard fault on the third rewind to one element in a row
+  // Hard fault on the third rewind to one element in a row. The count follows
+  // every lane that the rewind serves, so that a stuck lane which ties with a
+  // lower lane keeps its count.
   logic [1:0] repeat_count;
-  logic [1:0] repeat_lane;
+  logic [3:0] repeat_lanes;
   logic [7:0] repeat_seq;
   logic [1:0] repeat_bank;
   logic [3:0] lane_repeat;
@@ -240,7 +248,7 @@ module vpu_scheduler
 
   always_comb begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      lane_repeat[lane] = lane_pick[lane] && repeat_lane == 2'(lane)
+      lane_repeat[lane] = lane_rewound[lane] && repeat_lanes[lane]
                        && repeat_seq == chk_seq[lane] && repeat_bank == chk_bank[lane];
     end
   end
@@ -248,21 +256,34 @@ module vpu_scheduler
   assign same_element = repeat_count != 2'd0 && lane_repeat != 4'd0;
   assign fault_now    = rewind && !hard_fault && same_element && repeat_count == 2'd2;
 
+  // A rewind in the cycle that the counted element's frame retires goes to a
+  // younger element, so it takes precedence and starts a count of its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       repeat_count <= 2'd0;
-    end else if (fault_now || (retire && old_seq == repeat_seq)) begin
+    end else if (fault_now) begin
       repeat_count <= 2'd0;
     end else if (rewind) begin
       repeat_count <= same_element ? repeat_count + 2'd1 : 2'd1;
-      repeat_lane  <= fail_lane;
+      repeat_lanes <= same_element ? lane_repeat : lane_rewound;
       repeat_seq   <= fail_seq;
       repeat_bank  <= fail_bank;
+    end else if (retire && old_seq == repeat_seq) begin
+      repeat_count <= 2'd0;
+    end
+  end
+
+  // the stuck lane, which need not be the one picked
+  always_comb begin
+    fault_lane = fail_lane;
+    for (int lane = NUM_LANES - 1; lane >= 0; lane--) begin
+      if (lane_repeat[lane]) begin
+        fault_lane = 2'(lane);
+      end
     end
   end
 
   assign fault_event = fault_now;
-  assign fault_lane  = fail_lane;
   assign fault_bank  = fail_bank;
   assign fault_seq   = fail_seq;
 
