@@ -8,7 +8,7 @@ with a failing case. Rows 1 to 12 are the findings of the first round, on
 ordinary operation, on limits, errors and mode changes, and on the budgets.
 Rows S1 to S5 are the cases of a second round, on forwarding, resets, the
 check and replay, that still held for the design after the first fixes.
-Rows B1 to B8 cover the changes that the build made to the architecture,
+Rows B1 to B9 cover the changes that the build made to the architecture,
 each worked through against the requirements in the same way. All fixes are
 now part of the specification.
 
@@ -280,6 +280,21 @@ now part of the specification.
      - +test=hardfault: ties with the stuck lane above the upset lane, the
        stuck lane behind a ``vmv.s.x`` upset, and a stuck lane swept over
        the banks behind an upset, each with its replay count
+   * - B9
+     - A scrub-only frame went out while a load frame waited one cycle for
+       its grant. The lost frame let the stream's beats run ten rows ahead of
+       the read head, past the eight-row FIFO, so the next three frames read
+       the macros and RREADY fell for 12 cycles (3.797 results a cycle). It
+       happened whenever a stream began at one of six phases of the scrub
+       pace, which the earlier traffic decided.
+     - serious
+     - No scrub-only frame is sent while a load or store frame waits for
+       its grant; that frame reads the scrub row in its own slot 2. Steals
+       are unchanged. With the last quad's grant one cycle late the FIFO is
+       still exactly full at each load boundary, so any other bubble in a
+       stream (a steal or a replay) still sends frames to the macros.
+     - +test=memory: two streamed loads at each of the 64 phases of the
+       scrub pace, each at 4.0 results a cycle
 
 The budget part of the first round also recomputed these and found them
 sound: the outline ratio, the SRAM pins on their bottom edges with supply

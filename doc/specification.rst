@@ -629,6 +629,13 @@ rewind always goes ahead of a stolen frame. Rows count as read only once the
 frame's slot 2 has passed, because a rewind in the two cycles before abandons
 them and the next frame then reads them again.
 
+When no instruction frame is ready, the scrubber reads its row in a frame of
+its own. Such a frame is not sent while a load or store frame waits for its
+grant, and that frame reads the row in its slot 2 instead. The grant can come
+in the next cycle, and a load stream that lost a whole frame there would have
+its beats more than seven rows ahead of the read head, so its next frames
+would miss the FIFO and read the macros.
+
 The workload run of the testbench measures 16,650 cycles for the first sweep
 under a ``vadd.vv`` stream. That sweep is timed from the release of the core
 reset, so the figure includes the initialization and the first pace interval
@@ -1046,7 +1053,8 @@ Run                  Covers
 +test=memory         unit-stride and strided accesses at all base offsets,
                      4 KB crossings, memory ECC, loads held by the buffer's
                      reservation, streamed loads printing
-                     ``FIGURE load_results_per_cycle``
+                     ``FIGURE load_results_per_cycle``, and two streamed
+                     loads at each of the 64 phases of the scrub pace
 +test=chain          producer-consumer distances from one to six frames
 +test=corners        all operations on corner operands, with no replay allowed
 +test=faults         residue faults at each bank of each lane, two lanes failing

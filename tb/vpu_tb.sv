@@ -1061,6 +1061,58 @@ module vpu_tb;
       if (rate < 3.95) fail($sformatf("streamed loads take %0.3f results per cycle in steady state", rate));
     end
 
+    // Two streamed loads after a restart of the scrubber, once for every phase of its
+    // default pace. Its credits then fall due at each cycle of the stream in turn, also
+    // while a load frame waits for its grant, and the loads must still take a beat
+    // every cycle.
+    begin
+      bit    phases [64];
+      int    covered;
+      string slow;
+      real   worst;
+      covered = 0;
+      slow = "";
+      worst = 4.0;
+      u_csr.random_order = 1'b0;
+      for (int delay = 0; delay < 80 && covered < 64; delay++) begin
+        int unsigned accepted;
+        int          phase;
+        wait_idle();
+        csr_write(REG_CTRL, 0);
+        csr_write(REG_CTRL, CTRL_SCRUB_EN);
+        repeat (delay) @(negedge clk);
+        u_memory.read_beat_times.delete();
+        u_memory.read_held_cycles = 0;
+        u_memory.trace_reads = 1'b1;
+        accepted = dispatch_count;
+        load(8, 32'h0007_0000);
+        load(9, 32'h0007_0200);
+        while (dispatch_count == accepted) @(negedge clk);
+        phase = int'((cycle - u_csr.write_taken_cycle) % 64);
+        wait_idle();
+        u_memory.trace_reads = 1'b0;
+        if (u_memory.read_beat_times.size() != 64) begin
+          fail($sformatf("loads after a scrubber restart took %0d read beats, expected 64",
+                         u_memory.read_beat_times.size()));
+          continue;
+        end
+        rate = 4.0 * 64.0 / real'(u_memory.read_beat_times[63] - u_memory.read_beat_times[0] + 1);
+        if (rate < 4.0) begin
+          slow = {slow, $sformatf(" %0d:%0.3f/%0d", phase, rate, u_memory.read_held_cycles)};
+        end
+        if (rate < worst) worst = rate;
+        if (!phases[phase]) covered++;
+        phases[phase] = 1'b1;
+      end
+      u_csr.random_order = 1'b1;
+      note($sformatf("loads after a scrubber restart: %0d pace phases, worst %0.3f results per cycle",
+                     covered, worst));
+      if (covered < 64) fail($sformatf("loads after a scrubber restart covered %0d of 64 pace phases", covered));
+      if (slow != "") begin
+        fail($sformatf("loads after a scrubber restart below 4 results per cycle (phase:rate/cycles held):%s", slow));
+      end
+    end
+
     // Loads queued behind a multiply-add chain: their data arrives long before
     // their frames, so only the buffer's reservation keeps a third load out.
     u_memory.address_ready_percent = 100;

@@ -381,7 +381,11 @@ module vpu_scheduler
   assign send_drain  = frame_due && hard_fault && reissue;
   assign send_steal  = frame_due && !send_drain && scrub_behind && (!issue_ready || issue_reads_c);
   assign send_issue  = frame_due && !send_drain && !send_steal && issue_ready;
-  assign send_scrub  = frame_due && !send_drain && !send_steal && !send_issue && scrub_want;
+  // No scrub-only frame while a memory frame is asked for. Its grant can come in the
+  // next cycle, and a frame lost there lets a load stream's beats run past the load
+  // FIFO. The memory frame reads the scrub row in its own slot 2 instead.
+  assign send_scrub  = frame_due && !send_drain && !send_steal && !send_issue && scrub_want
+                    && !ask_valid;
 
   assign send_frame  = rewind || send_drain || send_steal || send_issue || send_scrub;
   assign instr_frame = rewind || send_drain || send_issue;
