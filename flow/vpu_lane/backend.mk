@@ -53,6 +53,13 @@ lane-handoff: $(LANE)/final.gds $(LANE)/views/vpu_lane.lef
 	$(MAKE) FLOW_CORNER=slow $(LANE)/views/vpu_lane_slow.lib
 	$(MAKE) FLOW_CORNER=typical $(LANE)/views/vpu_lane_typical.lib
 	$(MAKE) FLOW_CORNER=fast $(LANE)/views/vpu_lane_fast.lib
+	@mkdir -p $(BUILD)/handoff
+	cp $(LANE)/final.gds $(BUILD)/handoff/vpu_lane.gds
+	cp $(LANE)/views/vpu_lane.lef $(LANE)/views/vpu_lane_slow.lib $(LANE)/views/vpu_lane_typical.lib \
+	  $(LANE)/views/vpu_lane_fast.lib $(BUILD)/handoff/
+	cp $(LANE)/final.v $(BUILD)/handoff/vpu_lane.v
+	cp $(LANE)/final.spef $(BUILD)/handoff/vpu_lane.spef
+	cp $(LANE)/final.sdc $(BUILD)/handoff/vpu_lane.sdc
 
 # picture of the routed lane for the README
 doc/images/vpu_lane.png: $(LANE)/9_finish.odb flow/common/picture.tcl

@@ -1,4 +1,4 @@
-# Lane finish: fill cells, then the final database, DEF, netlist and parasitics
+# Lane finish: fill cells, then the final database, DEF, netlist, constraints and parasitics
 
 set ::clock_tree_built 1
 source flow/common/open.tcl
@@ -15,6 +15,7 @@ set final $::env(RESULTS_DIR)/final
 write_db $final.odb
 write_def $final.def
 write_verilog $final.v
+write_sdc $final.sdc
 
 # The extraction drops the router's patches from the session, so it comes after the
 # database is written.
