@@ -59,6 +59,7 @@ module vpu_tb;
 
   localparam int INIT_CYCLES = 256;
   localparam int RESET_CYCLES = 16;
+  localparam int STUCK_INJECTIONS = 16;
 
   // ports
   real          period_ns;
@@ -1966,8 +1967,9 @@ module vpu_tb;
   endtask
 
   // A lane stuck from the middle of a vadd fails whichever of its elements
-  // reaches EX1 first, so the delay walks the failing element over the banks.
-  // The element must fail three times in a row whatever its bank.
+  // reaches EX1 first. The stream's elements enter EX1 one a cycle, so one
+  // more cycle of delay moves the failure to the next bank. The element must
+  // fail three times in a row whatever its bank.
   task automatic stuck_in_stream(int lane, int delay, output logic [1:0] bank);
     logic [31:0] log0;
     logic [31:0] count;
@@ -2014,16 +2016,36 @@ module vpu_tb;
     hard_fault_episode(0);
     tie_fault_episode(1, 2, VLMAX);
     tie_fault_episode(0, 3, 6);
+    // The vadd's first frame can wait up to three cycles behind a scrub frame,
+    // which moves the bank that a given delay hits, so a fixed set of delays
+    // can miss a bank. We aim each injection at the next bank that has not
+    // failed yet, counted from the one that the last injection hit.
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       bit [3:0] banks;
+      int       delay;
+      int       injections;
       banks = '0;
-      for (int delay = 0; delay < 6; delay++) begin
+      delay = 0;
+      injections = 0;
+      while (banks != 4'b1111 && injections < STUCK_INJECTIONS) begin
         logic [1:0] bank;
+        logic [1:0] target;
+        logic [1:0] step;
         stuck_in_stream(lane, delay, bank);
+        injections++;
         banks[bank] = 1'b1;
+        target = bank + 2'd1;
+        while (banks[target] && banks != 4'b1111) target++;
+        step = target - bank;
+        delay += int'(step);
+        if (delay >= 8) delay -= 4;
       end
-      note($sformatf("hardfault: lane %0d stuck from mid-stream, failing banks %b", lane, banks));
-      if (banks != 4'b1111) fail($sformatf("hardfault: lane %0d stuck from mid-stream failed banks %b only", lane, banks));
+      note($sformatf("hardfault: lane %0d stuck from mid-stream, failing banks %b after %0d injections",
+                     lane, banks, injections));
+      if (banks != 4'b1111) begin
+        fail($sformatf("hardfault: lane %0d stuck from mid-stream failed banks %b only, in %0d injections",
+                       lane, banks, injections));
+      end
     end
 
     tie_fault_episode(2, 1, VLMAX);
