@@ -10,28 +10,35 @@ design behind them in *Knotweed-VPU specification*.
 Hand-off views
 --------------
 
-``make handoff`` builds all views from a clean checkout and the installed
-kit, after the sign-off run, into ``build/handoff/``. Nothing below is kept
-in the repository.
+``make top-handoff`` builds the unit's views from a clean checkout and the
+installed kit into ``build/handoff/``, and ``make lane-handoff`` adds those of
+the lane partition. ``make signoff`` builds both and signs them off first.
+Nothing below is kept in the repository.
 
-====================== ========================================== ===================================
-View                   File                                       Contents
-====================== ========================================== ===================================
-layout                 ``vpu.gds``                                merged GDS, lanes and macros included
-abstract               ``vpu.lef``                                outline, pins, routing blockages on
-                                                                  Metal1 to TopMetal2
-timing model           ``vpu.slow.lib``, ``vpu.fast.lib``         one Liberty file for each corner,
-                                                                  1.08 V 125 C and 1.32 V -40 C
-netlist                ``vpu.v``                                  gate-level, hierarchical, with the
-                                                                  four lanes
-parasitics             ``vpu.slow.spef``, ``vpu.fast.spef``       top and lanes, one file for each
-                                                                  corner
-constraints            ``vpu.func.sdc``, ``vpu.shift.sdc``        the unit's clocks and port budgets
-                                                                  by mode
-grade set-up           ``long_life.tcl``                          the long-life grade set-up script
-trunk report           ``clock_trunks.txt``                       length of each trunk net by layer
-                                                                  and width
-====================== ========================================== ===================================
+====================== ============================================== ===================================
+View                   File                                           Contents
+====================== ============================================== ===================================
+layout                 ``vpu.gds``                                    merged GDS, lanes and macros included
+abstract               ``vpu.lef``                                    outline, pins, routing blockages on
+                                                                      every layer the unit uses
+timing model           ``vpu_slow.lib``, ``vpu_typical.lib``,         one Liberty file for each corner,
+                       ``vpu_fast.lib``                               each written in a session of its own
+netlist                ``vpu.v``                                      gate-level, with the four lanes as
+                                                                      instances of ``vpu_lane``
+parasitics             ``vpu.spef``                                   the top's own wires, nominal
+                                                                      extraction rules
+constraints            ``vpu.sdc``                                    the unit's constraints as the final
+                                                                      layout was timed, functional mode
+lane partition         ``vpu_lane.gds``, ``.lef``, ``_slow.lib``,     the same views of the lane
+                       ``_typical.lib``, ``_fast.lib``, ``.v``,
+                       ``.spef``, ``.sdc``
+====================== ============================================== ===================================
+
+The timing models are written from constraints without the driving cells
+of the unit's own SDC, so no arc carries the slow library's input driver.
+The source constraints by mode are ``constraints/vpu.func.sdc`` and
+``constraints/vpu.shift.sdc``, and they read the long-life grade set-up
+``flow/common/long_life.tcl``.
 
 The Liberty views are written unaged. The chip applies the long-life set-up
 in each timing session, and it derates the unit's arcs like its cells,
