@@ -80,3 +80,15 @@ reason = "the configuration slave has no error response: every access is answere
 what = "unread_input"
 names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[23]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "mem_rlast"]
 reason = "word addresses ignore their byte bits, write data bits outside every register field are dropped, and read bursts end by the unit's own beat count"
+
+# Outline frozen with the RTL (runs/013-rtl-freeze.rst): the die that the floorplan
+# sizes for 52% utilization on the scan netlist
+[[goal]]
+figure = "die_width_um"
+min = 3334.55
+max = 3334.57
+
+[[goal]]
+figure = "die_height_um"
+min = 1814.39
+max = 1814.41

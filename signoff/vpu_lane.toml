@@ -45,3 +45,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the test pins of inferred clock gates are put in by the layout flow"
+
+# Outline frozen with the RTL (runs/013-rtl-freeze.rst): the die that the floorplan
+# sizes for 52% utilization on the scan netlist
+[[goal]]
+figure = "die_width_um"
+min = 796.31
+max = 796.33
+
+[[goal]]
+figure = "die_height_um"
+min = 1288.97
+max = 1288.99
