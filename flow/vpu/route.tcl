@@ -12,6 +12,7 @@ set ::env(LIB_FILES) {}
 
 # The tree is built, so the port budgets count from the registers' mean clock arrival.
 set ::clock_tree_built 1
+source flow/vpu/output_margin.tcl
 source flow/common/open.tcl
 source $::env(TOP_BACKEND_HOOKS)
 set_propagated_clock [all_clocks]

@@ -59,7 +59,7 @@ $(TOP_EXTRACTION_RULES): $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 	@mkdir -p $(@D)
 	awk -v factor=1.12 '/^Metal / { resistance = ($$3 == "RESOVER") } \
 	  NF == 4 && $$1 ~ /^[0-9.]+$$/ && !resistance { $$2 *= factor; $$3 *= factor } { print }' $< > $@
-$(TOP_BACKEND): $(TOP_EXTRACTION_RULES)
+$(TOP_BACKEND): $(TOP_EXTRACTION_RULES) flow/vpu/output_margin.tcl
 
 # The finish stage writes the final database, DEF, netlist, SDC and SPEF beside its own.
 # They have no rule of their own, so that a view at another corner, whose session
