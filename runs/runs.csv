@@ -10,3 +10,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 009,vpu,signoff,0.063,0,0.082,2,0,,clock tree balanced to the lanes; routing with repair aimed at sign-off; FAIL on grid (fill supplies) structure lvs gatesim
 010,vpu_lane,eco,0.102,0,0.033,,0,393607,fast-corner hold cells at the bank pins and two port buffers put back; partial sign-off passes
 011,vpu_lane,signoff,0.102,0,0.033,0,0,393607,SIGNOFF PASS
+012,vpu,signoff,-0.079,-0.203,0.067,,,846820,top rebuilt on the lane of run 011; grid and LVS inside the lane pass; setup short at maximum RC (partial run)
+014,vpu,signoff,0.054,0,0.038,,0,844710,full run after review rows B8 and B9: layout and function checks pass; flat timing -0.266 ns at scan_out[20]
