@@ -1205,6 +1205,22 @@ module vpu_tb;
       end
     end
     wait_idle();
+
+    // Two commits to one row while the first waits in the write buffer behind
+    // an older word. The second must replace the first in place: a new entry
+    // below it would drain first and leave the older value in the bank. The
+    // vadd of v31 reads v29 in slot 1, so v29 drains only in its slot 3, and
+    // the vmacc reads v30 in slot 2. The scrubber is off to keep slot 2 free.
+    csr_write(REG_CTRL, 0);
+    set_vl(16);
+    wait_idle();
+    dispatch(vadd_vv(29, 1, 2));
+    dispatch(vadd_vv(30, 3, 4));
+    dispatch(vadd_vv(30, 5, 6));
+    dispatch(vadd_vv(31, 7, 29));
+    dispatch(encode_op(MN_MACC, FORM_VV, 30, 8, 9));
+    wait_idle();
+    csr_write(REG_CTRL, CTRL_SCRUB_EN);
     dump_and_compare("chain");
     expect_csr(REG_CNT_REPLAY, 0, "chain: CNT_REPLAY");
     expect_csr(REG_CNT_RF_CE, 0, "chain: CNT_RF_CE");
@@ -1569,6 +1585,35 @@ module vpu_tb;
     splat(23, 32'h1234);
     wait_idle();
     compare_memory("ecc: poisoned stores");
+
+    // A corrected read in EC is counted only when its element is accepted. The
+    // element of the second vadd is in EC in the cycle that the first one fails
+    // its check, so it is counted once, after the replay.
+    plant_rf_error(13, 0, 32'h0013_0000, 32'd7);
+    clear_errors_and_counters();
+    csr_write(REG_INJECT, INJECT_RES_GO);
+    dispatch(vadd_vv(14, 11, 12));
+    dispatch(vadd_vv(15, 13, 12));
+    wait_idle();
+    expect_csr(REG_CNT_REPLAY, 1, "ecc: corrected read behind a replay, CNT_REPLAY");
+    expect_csr(REG_CNT_RF_CE, 1, "ecc: corrected read behind a replay, CNT_RF_CE");
+    set_vl(VLMAX);
+    splat(13, 32'h1313);
+
+    // scrub reads in slot 2 of a vadd.vv stream
+    clear_errors_and_counters();
+    plant_rf_error(16, 0, 32'h0016_0000, 32'd5);
+    csr_write(REG_SCRUB_PACE, 4);
+    csr_write(REG_CTRL, CTRL_SCRUB_EN);
+    set_vl(VLMAX);
+    for (int i = 0; i < 64; i++) begin
+      dispatch(vadd_vv(10, 11, 12));
+    end
+    wait_dispatched();
+    csr_write(REG_CTRL, 0);
+    wait_idle();
+    expect_csr(REG_CNT_RF_CE, 1, "ecc: word scrubbed under a vadd.vv stream, CNT_RF_CE");
+    csr_write(REG_SCRUB_PACE, 32'h40);
 
     // scrub correction of a register that nothing reads
     clear_errors_and_counters();
@@ -2123,6 +2168,7 @@ module vpu_tb;
         repeat (16) @(negedge clk);
         csr_read(REG_STATUS, status);
         if (status[2] !== 1'b1) fail($sformatf("resets: STATUS 0x%08x during the initialization, INIT expected", status));
+        expect_csr(REG_PERF_COMMITS, 0, "resets: PERF_COMMITS during the initialization");
       end
       begin
         while (!dispatch_fired) @(negedge clk);
