@@ -26,10 +26,11 @@ signed-off lane layout of run 011 stands. The top was built again after
 Coverage and size at the freeze
 -------------------------------
 
-The sign-off's coverage check over all twelve bench runs reads 98.96% of
-lines and 97.75% of branches at the top level (limit 90%), and the mutant
-check passes on both levels. The top synthesizes to 29,001 cells with the
-lanes outside, and the lane to 19,350.
+In run 015 the sign-off's coverage check over all twelve bench runs read
+98.97% of lines and 97.77% of branches at the top level and 98.55% and
+97.54% in the lane (limit 90%), and the mutant check passed on both levels.
+The sign-off counts 28,988 cells in the top's synthesized netlist with the
+lanes outside, and 19,346 in the lane's.
 
 Frozen outline
 --------------

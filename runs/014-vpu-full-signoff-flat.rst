@@ -29,7 +29,8 @@ Gatesim, grid and LVS failed only because their pending rows no longer had a
 miss under them, and the rows are gone. All 24 gate-level runs passed, and
 LVS passed inside the lane. Levels needs a whole lane run on the frozen RTL,
 and record needs the top's first recorded run. Five mutants survived the
-bench here and ten in the lane's run 011; each gets a bench case of its own.
+bench here and ten in the lane's run 011. Bench cases followed for four of
+the lane's, and the README lists what was found for the others.
 
 Flat timing
 -----------

@@ -12,3 +12,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 011,vpu_lane,signoff,0.102,0,0.033,0,0,393607,SIGNOFF PASS
 012,vpu,signoff,-0.079,-0.203,0.067,,,846820,top rebuilt on the lane of run 011; grid and LVS inside the lane pass; setup short at maximum RC (partial run)
 014,vpu,signoff,0.054,0,0.038,,0,844710,full run after review rows B8 and B9: layout and function checks pass; flat timing -0.266 ns at scan_out[20]
+015,vpu_lane,signoff,0.102,0,0.033,0,0,393607,clean checkout through make signoff: SIGNOFF PASS
+015,vpu,signoff,0.069,0,0.032,0,0,845536,clean checkout through make signoff: SIGNOFF PASS; flat timing +0.054 ns setup and +0.031 ns hold
