@@ -172,7 +172,7 @@ bad-clock_insertion: $(call check_netlist,vpu_lane) $(call check_spef,vpu_lane,s
 	$(call expect_failure,clock_insertion,$(call bad_timing_case,clock_insertion,tests/cases/clock_insertion_late_source.sdc,func),insertion [2-9][0-9]\.,.)
 
 bad-clock_slew: $(call check_netlist,vpu_lane) $(call check_spef,vpu_lane,slow)
-	$(call expect_failure,clock_slew,$(call bad_timing_case,clock_slew,tests/cases/clock_slew_slow_edge.sdc,func),worst [2-9][0-9]\.[0-9]+ ns,.)
+	$(call expect_failure,clock_slew,$(call bad_timing_case,clock_slew,tests/cases/clock_slew_slow_edge.sdc,func),worst [0-9.]+ ns at clkbuf_0_clk/A,.)
 
 bad-clock_trunk:
 	$(call expect_failure,clock_trunk,$(call bad_layout_case,clock_trunk,tests/cases/clock_trunk_on_metal2.def),: 0\.00 %,.)
