@@ -9,7 +9,7 @@ export BACKEND_HOOKS := tools/backend_hooks.tcl
 
 # The stages' signatures leave these files out, so their date counts.
 $(BUILD)/vpu_lane/7_cts.odb: tools/backend.mk
-$(BUILD)/vpu_lane/8_route.odb $(BUILD)/vpu_lane/8_eco.odb: tools/backend_hooks.tcl
+$(BUILD)/vpu_lane/8_route.odb $(BUILD)/vpu_lane/8_eco.odb: tools/backend_hooks.tcl $(MAX_RC_RULES)
 
 # The ECO times hold at the fast corner too, where the banks' clock comes late.
 $(BUILD)/vpu_lane/8_eco.odb: export HOLD_LIB_FILES := $(call cell_lib,fast) $(call macro_lib,fast,$(MACROS_vpu_lane))

@@ -14,7 +14,7 @@ proc keep_net_layers {nets bottom top} {
 proc repair_routed {setup_margin hold_margin slew_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -design_args [list -slew_margin $slew_margin] \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules]
+    -extract_args [list -ext_model_file $::env(MAX_RC_RULES)]
 }
 
 # Times a copy of the design at the fast corner, in a session of its own, since a stage
@@ -30,6 +30,7 @@ proc fast_hold_misses {macro margin} {
     "set ::clock_tree_built 1" \
     "read_sdc $::env(SDC_FILE)" \
     "source $::env(PLATFORM_DIR)/setRC.tcl" \
+    "source flow/common/lef_rc.tcl" \
     "set_propagated_clock \[all_clocks\]" \
     "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules -for_timing" \
     "set pins \[get_pins -of_objects \[get_cells -filter {ref_name == $macro}\] -filter {direction == input}\]" \

@@ -12,7 +12,7 @@ proc keep_net_layers {nets bottom top} {
 # routes each round again; rounds that lose slack are taken back.
 proc repair_routed {setup_margin hold_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $::env(TOP_EXTRACTION_RULES)]
+    -extract_args [list -ext_model_file $::env(MAX_RC_RULES)]
 }
 
 # Has timing, repairs and reports read delays as the sign-off timer does, long wires
