@@ -31,6 +31,16 @@ cell_lib = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_$(1)).lib
 macro_lib = $(foreach macro,$(2),$(PLATFORM_DIR)/lib/$(macro)_$(or $(MACRO_CORNER_$(1)),$(CORNER_$(1))).lib)
 macro_lef = $(foreach macro,$(1),$(PLATFORM_DIR)/lef/$(macro).lef)
 
+# extraction at maximum RC
+# Sign-off times the slow corner on the rules' capacitance times 1.12, and read the spine's
+# worst paths 0.4 ns slower than the router's extraction did. Repair on a routed level
+# reads a copy of the rules with every capacitance scaled alike; resistance stays.
+export MAX_RC_RULES := $(BUILD)/kit/rcx_max.rules
+$(MAX_RC_RULES): $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+	@mkdir -p $(@D)
+	awk -v factor=1.12 '/^Metal / { resistance = ($$3 == "RESOVER") } \
+	  NF == 4 && $$1 ~ /^[0-9.]+$$/ && !resistance { $$2 *= factor; $$3 *= factor } { print }' $< > $@
+
 MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := Metal5
 
@@ -68,7 +78,7 @@ include flow/checks/checks.mk
 include model/model.mk
 
 LEVELS := vpu_lane vpu
-COMMON_TCL := flow/common/open.tcl flow/common/save.tcl flow/common/long_life.tcl
+COMMON_TCL := flow/common/open.tcl flow/common/save.tcl flow/common/long_life.tcl flow/common/root_buffer.tcl flow/common/lef_rc.tcl flow/common/trunk_reroute.tcl flow/common/slew_repair.tcl flow/common/constant_trees.tcl
 
 .PHONY: all lane top synth sim ci ci-all ci-lane early-vpu_lane early-vpu check-bad-case clean FORCE
 all: lane
@@ -201,6 +211,23 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 .PHONY: signoff
+
+# Hand-off package: both levels' signed-off views, the grade set-up, parasitics at every
+# corner, plain SDC of each mode checked against the sign-off's slack, the clock and
+# supply reports, and a manifest. A build without sign-off reports is signed off first.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
+HANDOFF_THREADS ?= $(THREADS)
+HANDOFF_TOLERANCE_PS ?= 5
+include flow/common/handoff.mk
+
+handoff:
+	@for level in $(LEVELS); do \
+	  test -f $(BUILD)/signoff/$$level/report.json || { $(MAKE) --no-print-directory signoff || true; break; }; \
+	done
+	$(MAKE) --no-print-directory handoff-parts
+	python3 flow/common/handoff.py package --build $(BUILD) --work $(HANDOFF_WORK) --out $(HANDOFF)
+.PHONY: handoff
 
 bench-%:
 	signoff run -j $(CI_JOBS) signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.source

@@ -99,3 +99,10 @@ min = 4.0
 [[goal]]
 figure = "bench_scrub_sweep_cycles"
 max = 20000
+
+# Outline at 52% utilization of the final layout: lanes 4 x 393,607 um2 and spine
+# 845,536 um2 of cells, each over its core less the macros and their 10 um halos,
+# with 2% for rounding to the site and row grid
+[[goal]]
+figure = "die_area_um2"
+max = 6800000

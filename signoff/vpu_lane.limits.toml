@@ -26,3 +26,9 @@ uncertainty_ns = [0.05, 0.23]
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline at 52% utilization of the final layout: 393,607 um2 of cells over the core
+# less the four banks and their 10 um halos, with 2% for rounding to the site and row grid
+[[goal]]
+figure = "die_area_um2"
+max = 1140000

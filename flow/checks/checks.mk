@@ -18,9 +18,14 @@ check_lefs = $(TECH_LEF) $(SC_LEF) $(call macro_lef,$(MACROS_$(1))) $(ADDITIONAL
 
 # Netlists and parasitics come from the sign-off run of a final layout. Until then the
 # placed netlist is timed with OpenROAD's placement estimate, written from the DEF.
-signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(CORNER_$(2)).spef
+# With CHECK_PARASITICS=flow the checks take the netlist and the single SPEF of the flow's
+# finish stage instead, at both corners. The copy that the sign-off makes to plant a fault
+# holds none of the sign-off's own output, so its fault entries time the layout this way.
+CHECK_PARASITICS ?= signoff
+signoff_spef = $(if $(filter flow,$(CHECK_PARASITICS)),$(BUILD)/$(1)/final.spef,$(BUILD)/signoff/$(1)/parasitics/$(CORNER_$(2)).spef)
+signoff_netlist = $(if $(filter flow,$(CHECK_PARASITICS)),$(BUILD)/$(1)/final.v,$(BUILD)/signoff/$(1)/layout/final.v)
 check_timing_final = $(if $(and $(wildcard $(BUILD)/$(1)/final.def),$(wildcard $(call signoff_spef,$(1),slow)),$(wildcard $(call signoff_spef,$(1),fast))),1,0)
-check_netlist = $(if $(filter 1,$(call check_timing_final,$(1))),$(BUILD)/signoff/$(1)/layout/final.v,$(basename $(call check_def,$(1))).v)
+check_netlist = $(if $(filter 1,$(call check_timing_final,$(1))),$(call signoff_netlist,$(1)),$(basename $(call check_def,$(1))).v)
 check_spef = $(if $(filter 1,$(call check_timing_final,$(1))),$(call signoff_spef,$(1),$(2)),$(CHECKS_DIR)/$(1)/estimate.spef)
 check_final_vpu_lane = $(call check_timing_final,vpu_lane)
 check_final_vpu = $(if $(filter 1,$(call check_timing_final,vpu)),$(call check_timing_final,vpu_lane),0)
@@ -135,6 +140,16 @@ own-checks:
 	  exit $$status
 .PHONY: own-checks
 
+# one check at a time (own-check-vpu_lane/clock_slew)
+# The kept result goes first, so the check runs again on the files as they now are even
+# where nothing it depends on is newer.
+OWN_CHECK_TARGETS := $(patsubst $(CHECKS_DIR)/%.txt,own-check-%,$(OWN_CHECKS))
+
+$(OWN_CHECK_TARGETS): own-check-%:
+	@rm -f $(CHECKS_DIR)/$*.txt
+	@$(MAKE) --no-print-directory $(CHECKS_DIR)/$*.txt
+.PHONY: $(OWN_CHECK_TARGETS)
+
 # bad cases
 # Each check must refuse its case with a verdict that names the fault put into it. The
 # timing cases add constraints to the lane's own layout, the others are small layouts,
@@ -175,7 +190,7 @@ bad-clock_slew: $(call check_netlist,vpu_lane) $(call check_spef,vpu_lane,slow)
 	$(call expect_failure,clock_slew,$(call bad_timing_case,clock_slew,tests/cases/clock_slew_slow_edge.sdc,func),worst [0-9.]+ ns at clkbuf_0_clk/A,.)
 
 bad-clock_trunk:
-	$(call expect_failure,clock_trunk,$(call bad_layout_case,clock_trunk,tests/cases/clock_trunk_on_metal2.def),: 0\.00 %,.)
+	$(call expect_failure,clock_trunk,$(call bad_layout_case,clock_trunk,tests/cases/clock_trunk_on_metal2.def),: 0\.000 %,.)
 
 bad-utilization:
 	$(call expect_failure,utilization,$(call bad_layout_case,utilization,tests/cases/utilization_crowded.def),80\.0 %,.)

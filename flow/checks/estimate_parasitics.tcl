@@ -9,4 +9,5 @@ foreach lib $::env(LIB_FILES) {
 }
 read_def $::env(CHECK_DEF)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/common/lef_rc.tcl
 estimate_parasitics -placement -spef_file $::env(CHECK_SPEF)

@@ -20,6 +20,7 @@ if {[file extension $::env(FLOW_INPUT)] ne ".odb"} {
 
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/common/lef_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -51,6 +51,7 @@ foreach pin [[[$block findBTerm clk] getNet] getITerms] {
 # against the lanes' own insertion, which the builder reads from the lane's timing view.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8 -apply_ndr none {*}$::env(TOP_CLOCK_TREE_ARGS)
+source flow/common/root_buffer.tcl
 
 foreach {pin lane_pin} $clock_diodes {
   $pin disconnect
@@ -65,8 +66,13 @@ puts "cts: [expr {[llength $clock_diodes] / 2}] clock diodes moved to their lane
 # level took the unit's skew over every clock pin to 0.79 ns. The macro's own inputs
 # have some 5 ns to spare and gain hold margin by it.
 set early_levels 1
-foreach macro [$block getInsts] {
-  if {[[$macro getMaster] getName] ne "RM_IHPSG13_1P_64x64_c2_bm_bist"} continue
+set load_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
+    lappend load_buffers $inst
+  }
+}
+foreach macro $load_buffers {
   set pin [$macro findITerm A_CLK]
   set net [$pin getNet]
   set passed {}
@@ -81,9 +87,26 @@ foreach macro [$block getInsts] {
     set net [[$driver findITerm A] getNet]
     lappend passed [$driver getName]
   }
+  set leaf_net [$pin getNet]
   $pin disconnect
   $pin connect $net
   puts "cts: [$macro getName] clocked ahead of [join $passed {, }]"
+
+  # A leaf buffer that clocked the macro alone is left without a load, so it goes.
+  set loads 0
+  set leaf_driver NULL
+  foreach other [$leaf_net getITerms] {
+    if {[$other isOutputSignal]} {
+      set leaf_driver [$other getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && $leaf_driver ne "NULL"} {
+    puts "cts: [$leaf_driver getName] removed, its only load moved up"
+    odb::dbInst_destroy $leaf_driver
+    odb::dbNet_destroy $leaf_net
+  }
 }
 
 # The port budgets count from the registers' mean clock arrival, which exists only now.

@@ -38,13 +38,17 @@ set buffer_height [ord::dbu_to_microns [[$db findMaster $buffer_master] getHeigh
 
 # core size
 # The width is the four lanes with their channels and halos. The spine takes the height
-# that gives the planned utilization: cell area over the spine less the load buffers and
-# their halos. Flops are counted at their scan twins' area, since the swap follows this
-# stage.
+# that gives the planned utilization of the final layout: cell area over the spine's rows,
+# which are the spine less the load buffers, their halos and the rows that the halos cut
+# short. The scan netlist's area, flops counted at their scan twins' area since the swap
+# follows this stage, grows by 18.6% to the final layout (port buffers, the clock tree,
+# repair and antenna diodes, measured on this outline in run 016). We size for 51.5%,
+# inside the 50% to 52% that the utilization report takes.
 set halo 10.0
 set lane_channel [snap 40.0 $site_width]
 set buffer_channel 60.0
-set utilization 0.52
+set utilization 0.515
+set growth 1.186
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -55,15 +59,15 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set buffer_kept_area [expr {4 * ($buffer_width + 2 * $halo) * ($buffer_height + 2 * $halo)}]
+set buffer_kept_area [expr {4 * ($buffer_width + 2 * $halo) * ($buffer_height + 2 * $halo + $row_height)}]
 set lane_margin [snap $halo $site_width ceil]
 set core_width [expr {4 * $lane_width + 3 * $lane_channel + 2 * $lane_margin}]
 set stack_height [expr {2 * $halo + 2 * $buffer_height + $buffer_channel}]
-set spine_height [expr {($cell_area / $utilization + $buffer_kept_area) / $core_width}]
+set spine_height [expr {($growth * $cell_area / $utilization + $buffer_kept_area) / $core_width}]
 set spine_height [snap [expr {max($spine_height, $stack_height + 60.0)}] $row_height ceil]
 set core_height [snap [expr {$spine_height + 2 * $halo + $lane_height}] $row_height ceil]
-puts [format "floorplan: cells %.0f um2, load buffers with halos %.0f um2, spine %.2f um high, core %.2f x %.2f um" \
-  $cell_area $buffer_kept_area $spine_height $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, %.0f um2 expected at the end, load buffers with halos %.0f um2, spine %.2f um high, core %.2f x %.2f um" \
+  $cell_area [expr {$growth * $cell_area}] $buffer_kept_area $spine_height $core_width $core_height]
 
 set margin_x [expr {10 * $site_width}]
 set margin_y $row_height
@@ -171,7 +175,8 @@ foreach row [$block getRows] {
 # Memory port and clock on the south edge, the clock in the middle of the window.
 # Dispatch, scalar return, configuration, resets and interrupt on the west edge, test on
 # the east edge, both on Metal3 from the south corner up.
-place_pin -pin_name clk -layer Metal4 -location [list $middle 0.4] -pin_size {0.2 0.8}
+# The clock pin is as wide as the trunk rule, so the trunk reaches it without narrowing.
+place_pin -pin_name clk -layer Metal4 -location [list $middle 0.4] -pin_size {0.4 0.8}
 
 proc place_south_pairs {names x pitch} {
   set index 0

@@ -126,6 +126,9 @@ global_route -end_incremental
 detailed_route -output_drc $::env(RESULTS_DIR)/reports/route_drc.rpt
 puts "route: [llength $resized] drivers of nets over 1.3 mm made 16x"
 
+source flow/common/slew_repair.tcl
+source flow/common/trunk_reroute.tcl
+
 check_antennas -report_file $::env(RESULTS_DIR)/reports/antennas.rpt
 
 source flow/common/save.tcl

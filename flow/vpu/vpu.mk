@@ -18,16 +18,17 @@ $(BUILD)/vpu/reports/placed.txt: $(BUILD)/vpu/6_detail.odb flow/vpu/report.tcl
 top-placed: $(BUILD)/vpu/reports/placed.txt
 .PHONY: top-placed
 
-# The README's picture of the top, drawn from the last stage that exists
+# The README's picture of the top, drawn from the last stage that exists, with the
+# lane's own final layout in each lane's place
 PICTURE_STAGE_vpu ?= 6_detail
-doc/images/vpu.png: $(BUILD)/vpu/$(PICTURE_STAGE_vpu).def flow/common/picture.tcl
+doc/images/vpu.png: $(BUILD)/vpu/$(PICTURE_STAGE_vpu).def $(BUILD)/vpu_lane/final.def flow/common/picture.py
 	@mkdir -p $(@D)
-	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
-	  MACRO_LEFS="$(call macro_lef,$(MACROS_vpu)) $(ADDITIONAL_LEFS_vpu)" \
-	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=5 \
-	  openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/vpu/logs/picture.log 2>&1
+	env QT_QPA_PLATFORM=offscreen klayout -b -r flow/common/picture.py -rd def_file=$< \
+	  -rd block_defs=$(BUILD)/vpu_lane/final.def \
+	  -rd lef_files="$(SC_LEF) $(call macro_lef,$(MACROS_vpu) $(MACROS_vpu_lane))" \
+	  -rd png=$@ -rd width=1000
 
-picture: doc/images/vpu.png
+picture: doc/images/vpu.png doc/images/vpu_lane.png
 .PHONY: picture
 
 # back end
@@ -50,16 +51,7 @@ export TOP_FAST_LIB_FILES = $(call cell_lib,fast) $(call kit_macro_lib,fast,$(MA
   $(BUILD)/vpu_lane/views/vpu_lane_fast.lib
 $(TOP_BACKEND): $(BUILD)/vpu_lane/views/vpu_lane_fast.lib $(TOP_BACKEND_TOOL_FILES)
 
-# extraction at maximum RC
-# Sign-off times the slow corner on the rules' capacitance times 1.12, and read the spine's
-# worst paths 0.4 ns slower than the router's extraction did. Repair on the routed top
-# reads a copy of the rules with every capacitance scaled alike; resistance stays.
-export TOP_EXTRACTION_RULES := $(BUILD)/kit/rcx_max.rules
-$(TOP_EXTRACTION_RULES): $(PLATFORM_DIR)/IHP_rcx_patterns.rules
-	@mkdir -p $(@D)
-	awk -v factor=1.12 '/^Metal / { resistance = ($$3 == "RESOVER") } \
-	  NF == 4 && $$1 ~ /^[0-9.]+$$/ && !resistance { $$2 *= factor; $$3 *= factor } { print }' $< > $@
-$(TOP_BACKEND): $(TOP_EXTRACTION_RULES) flow/vpu/output_margin.tcl
+$(TOP_BACKEND): $(MAX_RC_RULES) flow/vpu/output_margin.tcl
 
 # The finish stage writes the final database, DEF, netlist, SDC and SPEF beside its own.
 # They have no rule of their own, so that a view at another corner, whose session
@@ -86,19 +78,12 @@ $(TOP)/views/vpu.lef: $(TOP)/final.spef flow/vpu_lane/views.tcl
 $(TOP)/views/vpu_$(FLOW_CORNER).lib: $(TOP)/final.spef flow/vpu_lane/views.tcl
 	$(call run_layout,vpu,views/lib_$(FLOW_CORNER),flow/vpu_lane/views.tcl,$(TOP)/9_finish.odb)
 
-# hand-off: GDS, abstract, Liberty of every corner, netlist, SPEF and SDC
-HANDOFF := $(BUILD)/handoff
+# hand-off views: GDS, abstract and the Liberty of every corner, which make handoff packages
 top-handoff: $(TOP)/9_finish.odb
 	$(MAKE) $(TOP)/final.gds $(TOP)/views/vpu.lef
 	$(MAKE) FLOW_CORNER=slow $(TOP)/views/vpu_slow.lib
 	$(MAKE) FLOW_CORNER=typical $(TOP)/views/vpu_typical.lib
 	$(MAKE) FLOW_CORNER=fast $(TOP)/views/vpu_fast.lib
-	@mkdir -p $(HANDOFF)
-	cp $(TOP)/final.gds $(HANDOFF)/vpu.gds
-	cp $(TOP)/views/vpu.lef $(TOP)/views/vpu_slow.lib $(TOP)/views/vpu_typical.lib $(TOP)/views/vpu_fast.lib $(HANDOFF)/
-	cp $(TOP)/final.v $(HANDOFF)/vpu.v
-	cp $(TOP)/final.spef $(HANDOFF)/vpu.spef
-	cp $(TOP)/final.sdc $(HANDOFF)/vpu.sdc
 
 # top through to its GDS, views and picture
 top-final: top-handoff

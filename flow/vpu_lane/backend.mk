@@ -48,29 +48,25 @@ $(LANE)/views/vpu_lane.lef: $(LANE_VIEW_FROM) flow/vpu_lane/views.tcl
 $(LANE)/views/vpu_lane_$(FLOW_CORNER).lib: $(LANE_VIEW_FROM) flow/vpu_lane/views.tcl
 	$(call run_layout,vpu_lane,views/lib_$(FLOW_CORNER),flow/vpu_lane/views.tcl,$(LANE)/9_finish.odb)
 
-# hand-off: GDS, netlist, SPEF, abstract and the Liberty of every corner
+# hand-off views: GDS, abstract and the Liberty of every corner, which make handoff packages
 lane-handoff: $(LANE)/final.gds $(LANE)/views/vpu_lane.lef
 	$(MAKE) FLOW_CORNER=slow $(LANE)/views/vpu_lane_slow.lib
 	$(MAKE) FLOW_CORNER=typical $(LANE)/views/vpu_lane_typical.lib
 	$(MAKE) FLOW_CORNER=fast $(LANE)/views/vpu_lane_fast.lib
-	@mkdir -p $(BUILD)/handoff
-	cp $(LANE)/final.gds $(BUILD)/handoff/vpu_lane.gds
-	cp $(LANE)/views/vpu_lane.lef $(LANE)/views/vpu_lane_slow.lib $(LANE)/views/vpu_lane_typical.lib \
-	  $(LANE)/views/vpu_lane_fast.lib $(BUILD)/handoff/
-	cp $(LANE)/final.v $(BUILD)/handoff/vpu_lane.v
-	cp $(LANE)/final.spef $(BUILD)/handoff/vpu_lane.spef
-	cp $(LANE)/final.sdc $(BUILD)/handoff/vpu_lane.sdc
 
 # picture of the routed lane for the README
-doc/images/vpu_lane.png: $(LANE)/9_finish.odb flow/common/picture.tcl
+# The final DEF has no rule of its own, so lane-final draws the picture once the finish
+# stage has run, and any finished build can be drawn. At 500 pixels the bank stack, the
+# side channel and the datapath can be told apart.
+doc/images/vpu_lane.png: $(LANE)/final.def flow/common/picture.py
 	@mkdir -p $(@D)
-	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
-	  MACRO_LEFS="$(call macro_lef,$(MACROS_vpu_lane))" \
-	  PICTURE_DEF=$(LANE)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=4 \
-	  openroad -no_init -exit flow/common/picture.tcl > $(LANE)/logs/picture.log 2>&1
+	env QT_QPA_PLATFORM=offscreen klayout -b -r flow/common/picture.py -rd def_file=$< \
+	  -rd block_defs= -rd lef_files="$(SC_LEF) $(call macro_lef,$(MACROS_vpu_lane))" \
+	  -rd png=$@ -rd width=500
 
 # lane through to its GDS and views, and its full sign-off
-lane-final: lane-handoff doc/images/vpu_lane.png
+lane-final: lane-handoff
+	$(MAKE) doc/images/vpu_lane.png
 
 signoff-vpu_lane: $(LANE)/final.gds
 	@mkdir -p $(BUILD)/signoff

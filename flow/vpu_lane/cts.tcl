@@ -4,52 +4,8 @@ source flow/common/open.tcl
 
 set block [ord::get_db_block]
 
-# constant trees
-# Timing repair in placement buffered a few tie nets into trees of buffers and inverters.
-# The router's timer computes no slew on a constant net, and after routing one such
-# tree reached 1.9 ns at the sign-off. Each tree goes, and every load it fed gets a tie
-# cell of its own.
-set hubs {}
-set trees {}
-set loads {}
-foreach inst [$block getInsts] {
-  if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName] -> level]} continue
-  set net [[$inst findITerm [expr {$level eq "hi" ? "L_HI" : "L_LO"}]] getNet]
-  if {$net eq "NULL"} continue
-  dict set hubs $level $net
-  set queue [list $net $level 0]
-  while {[llength $queue]} {
-    set queue [lassign $queue net level in_tree]
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} continue
-      set load [$pin getInst]
-      if {![regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName] -> kind]} {
-        if {$in_tree} {
-          lappend loads $pin $level
-        }
-        continue
-      }
-      set output [[$load findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
-      lappend trees $load
-      lappend queue $output [expr {$kind eq "buf" ? $level : ($level eq "hi" ? "lo" : "hi")}] 1
-    }
-  }
-}
-foreach {pin level} $loads {
-  $pin disconnect
-  $pin connect [dict get $hubs $level]
-}
-foreach inst $trees {
-  set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
-  set net [$output getNet]
-  odb::dbInst_destroy $inst
-  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-    odb::dbNet_destroy $net
-  }
-}
-repair_tie_fanout sg13g2_tiehi/L_HI
-repair_tie_fanout sg13g2_tielo/L_LO
-puts "cts: [llength $trees] buffers and inverters on tie nets removed"
+set share_ties 0
+source flow/common/constant_trees.tcl
 
 # port buffers
 # The scan chains start at their scan_in ports, whose first flop has no buffer ahead of
@@ -72,6 +28,7 @@ estimate_parasitics -placement
 # the limit at every corner. The trunk gets its wire rule below, once repair is done.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8 -apply_ndr none {*}$::env(CLOCK_TREE_ARGS)
+source flow/common/root_buffer.tcl
 
 # The port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1

@@ -18,7 +18,7 @@ set_clock_uncertainty -hold 0.15 $bank_clock_pins
 
 # The test pins are freed of case analysis here too, so that the repair holds their trees
 # to the slew limit. The margins cover the sign-off's wider spread of wire capacitance
-# (12% each way), which this extraction does not take, and its slower far-end slews.
+# (12% each way) and its slower far-end slews.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_routed 0.25 0.1 40
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -74,6 +74,9 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$added} break
 }
 puts "eco: $hold_cells delay cells for hold at the fast corner"
+
+source flow/common/slew_repair.tcl
+source flow/common/trunk_reroute.tcl
 check_antennas -report_file $::env(RESULTS_DIR)/reports/antennas.rpt
 
 source flow/common/save.tcl

@@ -24,12 +24,19 @@ set bank_width [ord::dbu_to_microns [[$db findMaster $bank_master] getWidth]]
 set bank_height [ord::dbu_to_microns [[$db findMaster $bank_master] getHeight]]
 
 # core size
-# Utilization counts cell area over the core less the banks and their halos. Flops are
-# counted at their scan twins' area, since the swap follows this stage.
+# The height stays at the 339 rows of the frozen outline, so the lane grows in width and
+# the unit keeps its outline near 2 to 1. The width gives the planned utilization of the
+# final layout: cell area over the rows, which are the core less the banks, their halos
+# and the rows that the halos cut short. The scan netlist's area, flops counted at their
+# scan twins' area since the swap follows this stage, grows by 12.0% to the final layout
+# (buffers, the clock tree and repair, measured on this outline in run 016). We size for
+# 51.5%, inside the 50% to 52% that the utilization report takes.
 set halo 10.0
 set pin_channel 35.0
 set side_channel 170.0
-set utilization 0.52
+set utilization 0.515
+set growth 1.120
+set core_height [expr {339 * $row_height}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -40,13 +47,15 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set kept_area [expr {4 * ($bank_width + 2 * $halo) * ($bank_height + 2 * $halo)}]
-set core_width [expr {ceil(($bank_width + 2 * $halo + $side_channel) / $site_width) * $site_width}]
+set kept_area [expr {4 * ($bank_width + 2 * $halo) * ($bank_height + 2 * $halo + $row_height)}]
+set core_width [expr {($growth * $cell_area / $utilization + $kept_area) / $core_height}]
+set core_width [expr {ceil(max($core_width, $bank_width + 2 * $halo + $side_channel) / $site_width) * $site_width}]
 set stack_height [expr {$halo + 4 * $bank_height + 4 * $pin_channel}]
-set core_height [expr {($cell_area / $utilization + $kept_area) / $core_width}]
-set core_height [expr {ceil(max($core_height, $stack_height + 100.0) / $row_height) * $row_height}]
-puts [format "floorplan: cells %.0f um2, banks with halos %.0f um2, core %.2f x %.2f um" \
-  $cell_area $kept_area $core_width $core_height]
+if {$stack_height + 100.0 > $core_height} {
+  error "floorplan: the bank stack of $stack_height um leaves no datapath rows"
+}
+puts [format "floorplan: cells %.0f um2, %.0f um2 expected at the end, banks with halos %.0f um2, core %.2f x %.2f um" \
+  $cell_area [expr {$growth * $cell_area}] $kept_area $core_width $core_height]
 
 set margin_x [expr {10 * $site_width}]
 set margin_y $row_height
@@ -123,7 +132,8 @@ proc port_list {patterns} {
   lsort -unique -dictionary $names
 }
 
-place_pin -pin_name clk -layer $pin_layer -location [list $middle 0.4] -pin_size {0.2 0.8}
+# The clock pin is as wide as the trunk rule, so the trunk reaches it without narrowing.
+place_pin -pin_name clk -layer $pin_layer -location [list $middle 0.4] -pin_size {0.4 0.8}
 
 set x [expr {$middle - $group_gap}]
 foreach group [lreverse $west_groups] {
