@@ -1132,6 +1132,27 @@ module vpu_tb;
     wait_idle();
     compare_memory("loads held behind a chain");
 
+    // A loaded word waits three cycles in the B staging register of bank 2
+    // before its element reaches EC. A commit to the row that B read last, from
+    // a frame six or seven cycles ahead of the load frame, must not replace it.
+    // The read latency sets that gap behind an eight-frame vadd, so the
+    // latencies around it are all tried.
+    for (int latency = 20; latency <= 31; latency++) begin
+      u_memory.read_latency_min = latency;
+      u_memory.read_latency_max = latency;
+      set_vl(VLMAX);
+      wait_idle();
+      dispatch(vadd_vv(12, 1, 2));
+      set_vl(16);
+      dispatch(vadd_vv(14, 3, 14));
+      load(15, 32'h0004_A000 + 32'h40 * latency);
+      store(15, 32'h0004_E000 + 32'h40 * latency);
+    end
+    wait_idle();
+    u_memory.read_latency_min = 2;
+    u_memory.read_latency_max = 2;
+    compare_memory("load behind a commit to the row of its B read");
+
     dump_and_compare("memory");
   endtask
 
@@ -1726,9 +1747,75 @@ module vpu_tb;
     set_vl(VLMAX);
     splat(28, 32'h2828);
     wait_idle();
+
+    // A multiply-add stream that accumulates into one row reads that row again
+    // in slot 2 of every frame, so the row's commit waits in each bank's write
+    // buffer for the whole stream and the scrubber must steal frames. After a
+    // core reset with the scrubber stopped, its first stolen frame reads rows 0
+    // to 2. A vadd in the stream puts a second word in the buffers for a while.
+    // The corrected word of row 0 in bank 0 finds one entry in use and must be
+    // written back, so reading it later counts no second correction.
+    core_reset_scrub_stopped();
+    set_vl(VLMAX);
+    for (int v = 1; v <= 4; v++) splat(v, 32'h0001_0003 * v);
+    plant_rf_error(0, 0, 32'h0000_0A00, 32'd3);
+    clear_errors_and_counters();
+    scrub_in_accumulation(30, 16, 16);
+    expect_csr(REG_CNT_RF_CE, 1, "ecc: row 0 scrubbed in a stolen frame, CNT_RF_CE");
+    set_vl(VLMAX);
+    dispatch(vadd_vv(5, 0, 1));
+    wait_idle();
+    expect_csr(REG_CNT_RF_CE, 1, "ecc: row 0 written back by the scrubber, CNT_RF_CE after reading it");
+
+    // The same with the stream accumulating into row 0 itself. The injection
+    // with delay 0 lands in element 14 (bank 3 of lane 2). The first vmacc, at
+    // vl = 16, commits a new word there, which waits in the buffer until the
+    // stolen frame has read the row, and the later ones at vl = 12 leave bank 3
+    // alone. The write-back must be dropped, or it would drain after the commit
+    // and put the older value back.
+    core_reset_scrub_stopped();
+    set_vl(VLMAX);
+    for (int v = 1; v <= 4; v++) splat(v, 32'h0001_0003 * v);
+    plant_in_stream(0, 2, 32'h0000_0B00, 32'd3, 0);
+    scrub_in_accumulation(0, 16, 12);
+    set_vl(16);
+    store(0, RESULT_BASE + 32'h6000);
+    wait_idle();
+    compare_memory("ecc: scrub write-back behind a waiting commit");
+    clear_errors_and_counters();
+
     scrub_every_bank();
     dump_and_compare("ecc");
     expect_csr(REG_CNT_RF_CE, 24, "ecc: scrubbed words read back without a correction");
+  endtask
+
+  // core reset with the scrubber stopped, so that its row pointer starts again at 0
+  task automatic core_reset_scrub_stopped();
+    csr_write(REG_CTRL, 0);
+    wait_idle();
+    assert_resets(1, 0);
+    repeat (4) @(negedge clk);
+    core_in_reset = 1'b0;
+    model.reset_core();
+    wait_core_ready();
+  endtask
+
+  // One vmacc.vv into vd at first_vl and a vadd.vv, then 40 vmacc.vv into vd at
+  // vl, with the scrubber started at pace 4 once the stream runs.
+  task automatic scrub_in_accumulation(int vd, int unsigned first_vl, int unsigned vl);
+    csr_write(REG_SCRUB_PACE, 4);
+    set_vl(first_vl);
+    wait_idle();
+    dispatch(encode_op(MN_MACC, FORM_VV, vd, 1, 2));
+    dispatch(vadd_vv(29, 3, 4));
+    set_vl(vl);
+    for (int i = 0; i < 40; i++) dispatch(encode_op(MN_MACC, FORM_VV, vd, 1 + i % 4, 2));
+    repeat (30) @(negedge clk);
+    csr_write(REG_CTRL, CTRL_SCRUB_EN);
+    wait_dispatched();
+    csr_write(REG_CTRL, 0);
+    wait_idle();
+    csr_write(REG_SCRUB_PACE, 32'h40);
   endtask
 
   // Arm an injection while a vl = 128 splat of vd runs, so that it lands in
