@@ -81,14 +81,82 @@ what = "unread_input"
 names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[23]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "mem_rlast"]
 reason = "word addresses ignore their byte bits, write data bits outside every register field are dropped, and read bursts end by the unit's own beat count"
 
-# Outline frozen with the RTL (runs/013-rtl-freeze.rst): the die that the floorplan
-# sizes for 52% utilization on the scan netlist
+# Outline renewed in run 016 (runs/016-outline-52.rst): the die that the floorplan sizes
+# for 51.5% utilization of the final layout
 [[goal]]
 figure = "die_width_um"
-min = 3334.55
-max = 3334.57
+min = 3628.31
+max = 3628.33
 
 [[goal]]
 figure = "die_height_um"
-min = 1814.39
-max = 1814.41
+min = 1855.97
+max = 1855.99
+
+# Write burst left open after a hard-fault flush, so the memory port never drains
+[[fault]]
+patch = "tests/cases/spine_hard_fault_burst_open.patch"
+fails = "bench:run/test=hardfault"
+
+# Interrupt status without its reset, leaving irq unknown
+[[fault]]
+patch = "tests/cases/reset_x_unreset_irq.patch"
+command = "make THREADS=1 own-check-vpu/reset_x"
+says = "RESET X FAIL vpu"
+
+# Setup uncertainty above the period, over the whole unit
+[[fault]]
+name = "flat_timing_uncertainty"
+build = "cat tests/cases/flat_timing_uncertainty.sdc >> constraints/vpu.func.sdc"
+command = "make THREADS=1 CHECK_PARASITICS=flow own-check-vpu/flat_timing"
+says = "FLAT TIMING FAIL vpu"
+needs = ["build/vpu/final.def", "build/vpu/final.v", "build/vpu/final.spef", "build/vpu_lane/final.def", "build/vpu_lane/final.v", "build/vpu_lane/final.spef"]
+
+# Clock reaching the unit 20 ns late
+[[fault]]
+name = "clock_insertion_late_source"
+build = "cat tests/cases/clock_insertion_late_source.sdc >> constraints/vpu.func.sdc"
+command = "make THREADS=1 CHECK_PARASITICS=flow own-check-vpu/clock_insertion"
+says = "CLOCK INSERTION FAIL vpu"
+needs = ["build/vpu/final.def", "build/vpu/final.v", "build/vpu/final.spef", "build/vpu_lane/final.def", "build/vpu_lane/final.v", "build/vpu_lane/final.spef"]
+
+# Clock root buffer cut down to the smallest in the routed netlist
+[[fault]]
+name = "clock_root_buffer_weak"
+build = "sed -i -f tests/cases/clock_root_buffer_weak.sed build/vpu/final.v"
+command = "make THREADS=1 CHECK_PARASITICS=flow own-check-vpu/clock_slew"
+says = "CLOCK SLEW FAIL vpu"
+needs = ["build/vpu/final.def", "build/vpu/final.v", "build/vpu/final.spef", "build/vpu_lane/final.def", "build/vpu_lane/final.v", "build/vpu_lane/final.spef"]
+
+# Two wide TopMetal2 straps 3 um apart in the routed DEF
+[[fault]]
+name = "topmetal2_close_straps"
+build = "sed -i -f tests/cases/topmetal2_close_straps.sed build/vpu/final.def"
+command = "make THREADS=1 own-check-vpu/topmetal2_spacing"
+says = "TOPMETAL2 SPACING FAIL vpu"
+needs = ["build/vpu/final.def"]
+
+# Spine scan chain cut at one flop's scan input in the routed netlist
+[[fault]]
+name = "scan_cut_chain"
+build = "sed -i -f tests/cases/scan_cut_chain.sed build/vpu/final.v"
+command = "make THREADS=1 own-check-vpu/scan_shift"
+says = "SCAN SHIFT FAIL vpu"
+needs = ["build/vpu/final.def", "build/vpu/final.v", "build/vpu_lane/final.v"]
+
+# Lane check report two cycles late in the routed netlist, at release only because its gate-level runs take minutes
+[[fault]]
+name = "routed_faults_late_check"
+build = "sed -i -f tests/cases/routed_faults_late_check.sed build/vpu_lane/final.v"
+command = "make THREADS=1 own-check-vpu/routed_faults"
+says = "ROUTED FAULTS FAIL vpu"
+needs = ["build/vpu/final.v", "build/vpu_lane/final.v"]
+release = true
+
+# Every second placement row dropped from the routed DEF, so utilization doubles
+[[fault]]
+name = "utilization_half_rows"
+build = "sed -i -f tests/cases/utilization_half_rows.sed build/vpu/final.def"
+command = "make THREADS=1 own-check-vpu/utilization"
+says = "UTILIZATION FAIL vpu"
+needs = ["build/vpu/final.def"]

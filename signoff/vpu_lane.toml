@@ -46,14 +46,64 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the test pins of inferred clock gates are put in by the layout flow"
 
-# Outline frozen with the RTL (runs/013-rtl-freeze.rst): the die that the floorplan
-# sizes for 52% utilization on the scan netlist
+# Outline renewed in run 016 (runs/016-outline-52.rst): the die that the floorplan sizes
+# for 51.5% utilization of the final layout
 [[goal]]
 figure = "die_width_um"
-min = 796.31
-max = 796.33
+min = 869.75
+max = 869.77
 
 [[goal]]
 figure = "die_height_um"
 min = 1288.97
 max = 1288.99
+
+# Residue compare at CK switched off, with no mismatch ever reported
+[[fault]]
+patch = "tests/cases/lane_residue_compare_off.patch"
+fails = "bench"
+
+# Staged operands that no longer take commits once their read has landed
+[[fault]]
+patch = "tests/cases/lane_operand_snoop_removed.patch"
+fails = "bench:run/test=chain"
+
+# Clock reaching the lane 20 ns late
+[[fault]]
+name = "clock_insertion_late_source"
+build = "cat tests/cases/clock_insertion_late_source.sdc >> constraints/vpu_lane.func.sdc"
+command = "make THREADS=1 CHECK_PARASITICS=flow own-check-vpu_lane/clock_insertion"
+says = "CLOCK INSERTION FAIL vpu_lane"
+needs = ["build/vpu_lane/final.def", "build/vpu_lane/final.v", "build/vpu_lane/final.spef"]
+
+# Weakest inverter driving the clk pin
+[[fault]]
+name = "clock_slew_slow_edge"
+build = "cat tests/cases/clock_slew_slow_edge.sdc >> constraints/vpu_lane.func.sdc"
+command = "make THREADS=1 CHECK_PARASITICS=flow own-check-vpu_lane/clock_slew"
+says = "CLOCK SLEW FAIL vpu_lane"
+needs = ["build/vpu_lane/final.def", "build/vpu_lane/final.v", "build/vpu_lane/final.spef"]
+
+# Two wide TopMetal2 straps 3 um apart in the routed DEF
+[[fault]]
+name = "topmetal2_close_straps"
+build = "sed -i -f tests/cases/topmetal2_close_straps.sed build/vpu_lane/final.def"
+command = "make THREADS=1 own-check-vpu_lane/topmetal2_spacing"
+says = "TOPMETAL2 SPACING FAIL vpu_lane"
+needs = ["build/vpu_lane/final.def"]
+
+# Scan chain cut at one flop's scan input in the routed netlist
+[[fault]]
+name = "scan_cut_chain"
+build = "sed -i -f tests/cases/scan_cut_chain.sed build/vpu_lane/final.v"
+command = "make THREADS=1 own-check-vpu_lane/scan_shift"
+says = "SCAN SHIFT FAIL vpu_lane"
+needs = ["build/vpu_lane/final.def", "build/vpu_lane/final.v"]
+
+# Every second placement row dropped from the routed DEF, so utilization doubles
+[[fault]]
+name = "utilization_half_rows"
+build = "sed -i -f tests/cases/utilization_half_rows.sed build/vpu_lane/final.def"
+command = "make THREADS=1 own-check-vpu_lane/utilization"
+says = "UTILIZATION FAIL vpu_lane"
+needs = ["build/vpu_lane/final.def"]
