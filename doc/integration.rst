@@ -1,144 +1,422 @@
 Knotweed-VPU integration
 ========================
 
-The unit is delivered as one hard block, ``vpu``, of 3,334.56 x 1,814.40 um,
-with its four lanes placed inside. The payload chip has one, fed by the RV32 control core over the
-dispatch and configuration ports and by the sample memory over the AXI4
-port. The ports and registers are given in *Knotweed-VPU interface*, and the
-design behind them in *Knotweed-VPU specification*.
+The unit is one hard block, ``vpu``, which the payload chip places once. Its
+four lanes are hardened partitions (``vpu_lane``) placed in a row along the
+north side, and the spine with the four load-buffer macros runs along the
+south edge. The control core drives the dispatch and configuration ports on
+the west edge, and the memory fabric meets the AXI4 port in the middle of the
+south edge, next to the clock pin. The ports and registers are described in
+*Knotweed-VPU interface*, and the design behind them in *Knotweed-VPU
+specification*.
 
-Hand-off views
---------------
+Every figure below comes from run 015, the sign-off of both levels from a
+clean checkout, and is taken from that build's reports. Each group of figures
+has a table of its own, so that a later run only changes the tables.
 
-``make top-handoff`` builds the unit's views from a clean checkout and the
-installed kit into ``build/handoff/``, and ``make lane-handoff`` adds those of
-the lane partition. ``make signoff`` builds both and signs them off first.
-Nothing below is kept in the repository.
+Hand-off package
+----------------
 
-====================== ============================================== ===================================
-View                   File                                           Contents
-====================== ============================================== ===================================
-layout                 ``vpu.gds``                                    merged GDS, lanes and macros included
-abstract               ``vpu.lef``                                    outline, pins, routing blockages on
-                                                                      every layer the unit uses
-timing model           ``vpu_slow.lib``, ``vpu_typical.lib``,         one Liberty file for each corner,
-                       ``vpu_fast.lib``                               each written in a session of its own
-netlist                ``vpu.v``                                      gate-level, with the four lanes as
-                                                                      instances of ``vpu_lane``
-parasitics             ``vpu.spef``                                   the top's own wires, nominal
-                                                                      extraction rules
-constraints            ``vpu.sdc``                                    the unit's constraints as the final
-                                                                      layout was timed, functional mode
-lane partition         ``vpu_lane.gds``, ``.lef``, ``_slow.lib``,     the same views of the lane
-                       ``_typical.lib``, ``_fast.lib``, ``.v``,
-                       ``.spef``, ``.sdc``
-====================== ============================================== ===================================
+``make handoff`` writes the package into ``build/handoff/``. On a build that
+has not been signed off it runs ``make signoff`` first, and it refuses a
+level whose sign-off did not pass. Nothing in the package is kept in the
+repository.
 
-The timing models are written from constraints without the driving cells
-of the unit's own SDC, so no arc carries the slow library's input driver.
-The source constraints by mode are ``constraints/vpu.func.sdc`` and
-``constraints/vpu.shift.sdc``, and they read the long-life grade set-up
-``flow/common/long_life.tcl``.
+=============================== ==============================================================
+File                            Contents
+=============================== ==============================================================
+``long_life.tcl``               long-life grade set-up, as the build sources it
+``LEVEL.gds``                   merged layout (the top's holds the lanes and macros)
+``LEVEL.lef``                   abstract: outline, pins, blockages
+``LEVEL_CORNER.lib``            timing model at the slow, typical and fast corner
+``LEVEL.v``                     routed netlist (the top's instantiates ``vpu_lane``)
+``LEVEL_CORNER.spef``           parasitics of the level's own nets at each corner
+``LEVEL.MODE.CORNER.sdc``       constraints of the func and shift modes at each corner
+``reports/LEVEL_clock_*.txt``   clock trunk wiring, insertion and skew, clock slew
+``reports/LEVEL_signoff.txt``   sign-off verdict, drop, power, clock and slack figures
+``reports/LEVEL_sdc_check.txt`` the SDC check below, one line a mode and corner
+``MANIFEST.txt``                size and SHA-256 of every file, and the commit
+=============================== ==============================================================
 
-The Liberty views are written unaged. The chip applies the long-life set-up
-in each timing session, and it derates the unit's arcs like its cells,
-which is slightly pessimistic for the wires inside. For the final check of
-the paths across the boundary, read the netlist and parasitics flat.
+``LEVEL`` is ``vpu`` or ``vpu_lane`` and ``CORNER`` is ``slow``, ``typical``
+or ``fast``. The manifest also says whether the working tree was clean and
+whether every file that the sign-off read is unchanged.
 
-Clock
------
+The corners are the kit's:
 
-``clk`` enters at the middle of the south edge. The insertion delay from that
-pin to the unit's registers is at most 5.1 ns at the slow corner with the
-aging derate, and the skew inside the unit is at most 0.7 ns. The timing
-model gives the actual insertion as the latency of the clock pin, and the
-chip balances the fabric and the digitizer interface to it.
+========= ================ ================== =========================
+Corner    Cells            Load-buffer and    Parasitics
+                           bank macros
+========= ================ ================== =========================
+slow      1.08 V, 125 C    1.08 V, 125 C      capacitance x 1.12
+typical   1.20 V, 25 C     1.20 V, 25 C       nominal
+fast      1.32 V, -40 C    1.32 V, -55 C      capacitance x 0.88
+========= ================ ================== =========================
 
-``clk_cfg`` is made inside the unit. The chip drives ``cfg_phase`` from a
-register on ``clk`` that alternates 1 and 0 and is high in the cycle before
-each rising edge of the control core's 66.5 MHz clock. The unit samples it on
-``clk`` and passes every second ``clk`` pulse, so its configuration port runs
-in phase with the control core. ``cfg_phase`` must keep alternating through
-both resets. In test mode it is ignored.
+The SPEF files are extracted from the final DEF with the kit's extraction
+rules, in the same way as the sign-off extracts them, and their nets and
+values are exactly those that the sign-off timed. The corner scale is written
+in each file's ``*C_UNIT`` line, so a reader that honours the unit gets the
+scaled values. Resistance is nominal at every corner. The router's own
+extraction of the final layout is not handed off, because it reads about
+3.5% more net capacitance than the kit's rules and would not reproduce the
+sign-off's slack.
 
-Resets
-------
+Outline and placement
+---------------------
 
-``rst_n`` and ``cfg_rst_n`` may be asserted and released at any time. The
-unit synchronizes both on ``clk`` for assertion as well as release. Each must
-be held low for at least 16 ``clk`` cycles with ``clk`` running, and either
-may be asserted alone. ``rst_n`` is also the fabric's ARESETn, so the memory
-port and the fabric always leave reset together.
+=============== ======================= ==============================
+Level           Outline (run 015)       Origin
+=============== ======================= ==============================
+``vpu``         3,334.56 x 1,814.40 um  lower left at (0, 0)
+``vpu_lane``    796.32 x 1,288.98 um    lower left at (0, 0)
+=============== ======================= ==============================
 
-A core reset takes effect on the third ``clk`` edge that samples ``rst_n``
-low, and a configuration reset on the first ``clk_cfg`` edge at or after the
-third ``clk`` edge that samples ``cfg_rst_n`` low. A transfer whose handshake
-completes on that edge or on the two ``clk`` edges before it is discarded with
-the work behind it, so software should not count on a configuration write
-made just before a configuration reset. The configuration port's readies and
-valids come from registers, so they never change between two ``clk_cfg``
-edges.
+The lanes are placed unrotated (N) at y = 510.30 um, and each load-buffer
+macro is mirrored (FS) so that its pins face the channel or the spine:
 
-After ``rst_n`` is released the unit initializes its register file in 256
-cycles, about 265 from the release in all, with ``disp_ready`` low. The
-control core only needs to wait for ``disp_ready``. While a domain is in reset its
-ports accept no transfer, and ``irq`` is low during a core reset. In test mode
-the reset synchronizers are bypassed, so both resets must be held high during
-scan shift unless the tester drives them.
+================================================ ===================== ======
+Instance                                         Lower left (um)       Orient
+================================================ ===================== ======
+``u_lane0``                                      14.88, 510.30         N
+``u_lane1``                                      851.04, 510.30        N
+``u_lane2``                                      1,687.20, 510.30      N
+``u_lane3``                                      2,523.36, 510.30      N
+``u_lsu.u_buffer.g_lane[0].u_sram.u_macro``      718.56, 15.12         FS
+``u_lsu.u_buffer.g_lane[1].u_sram.u_macro``      718.56, 139.86        FS
+``u_lsu.u_buffer.g_lane[2].u_sram.u_macro``      1,831.20, 15.12       FS
+``u_lsu.u_buffer.g_lane[3].u_sram.u_macro``      1,831.20, 139.86      FS
+================================================ ===================== ======
 
-Port budgets
-------------
+Pins
+----
 
-Each port is registered next to its pin inside the unit. The budgets are the
-time that the chip side may use, counted from the mean clock arrival at the
-unit's registers, so the chip's registers on these paths must be balanced
-to that arrival. They are checked with an ``sg13g2_buf_4`` driving each input
-and a load of 20 fF on each output.
+Signal pins sit on the die edge, 0.2 um wide and 0.8 um deep. The memory
+port's pins alternate between Metal2 and Metal4 at 0.48 um, so each layer
+carries a pin every 0.96 um. The west and east pins are on Metal3 at a 1.26 um
+pitch, with a gap of 5.04 um between groups. Positions are in um from the
+lower left corner of ``vpu``.
 
-================================ ============ ========== ===========
-Ports                            Clock        Budget     Edge
-================================ ============ ========== ===========
-``mem_*`` (AXI4 master)          clk          3.8 ns     south
-``disp_*``, ``sres_*``           clk          3.4 ns     west
-``csr_*`` (AXI4-Lite slave)      clk_cfg      6.0 ns     west
-``cfg_phase``                    clk          6.0 ns     west
-``irq``                          clk          2.8 ns     west
-``cfg_rst_n``                    none         none       west
-``clk``, ``rst_n``               none         none       south
-``scan_*``, ``test_mode``        clk          shift only east
-================================ ============ ========== ===========
+========================================================== ==== ===== ============== ========================
+Interface                                                  Pins Edge  Layer          Span
+========================================================== ==== ===== ============== ========================
+memory write (``mem_aw*``, ``mem_w*``, ``mem_b*``)         224  south Metal2, Metal4 x = 1,546.94 to 1,662.82
+clock (``clk``)                                            1    south Metal4         x = 1,666.94 to 1,667.14
+memory read (``mem_ar*``, ``mem_r*``)                      206  south Metal2, Metal4 x = 1,670.78 to 1,773.70
+resets and phase (``rst_n``, ``cfg_rst_n``, ``cfg_phase``) 3    west  Metal3         y = 11.24 to 13.96
+interrupt (``irq``)                                        1    west  Metal3         y = 18.80 to 19.00
+configuration write (``csr_aw*``, ``csr_w*``, ``csr_b*``)  56   west  Metal3         y = 23.84 to 93.34
+configuration read (``csr_ar*``, ``csr_r*``)               50   west  Metal3         y = 98.18 to 160.12
+scalar return (``sres_*``)                                 34   west  Metal3         y = 164.96 to 206.74
+dispatch (``disp_*``)                                      98   west  Metal3         y = 211.58 to 334.00
+test (``scan_en``, ``test_mode``)                          2    east  Metal3         y = 11.24 to 12.70
+scan inputs (``scan_in[48:0]``)                            49   east  Metal3         y = 17.54 to 78.22
+scan outputs (``scan_out[48:0]``)                          49   east  Metal3         y = 83.06 to 143.74
+========================================================== ==== ===== ============== ========================
+
+Within a group the pins follow the order of the floorplan script
+(``flow/vpu/floorplan.tcl``), and the exact shapes are in ``vpu.lef``. The
+north edge has no pins. Every lane port is on the lane's south edge on Metal4
+(x = 54.14 to 607.30 um of the lane), facing the spine, and none of them is a
+pin of ``vpu``.
+
+Blockages and routing layers
+----------------------------
+
+The unit routes its signals on Metal1 to Metal5 (Metal1 only inside the
+cells) and carries its grid on Metal5, TopMetal1 and TopMetal2. Both
+abstracts block every layer that the level uses over the whole outline:
+
+=============== ====================================== ==================================
+Level           Blocked over the outline               Open to the level above
+=============== ====================================== ==================================
+``vpu``         Metal1 to Metal5, TopMetal1, TopMetal2 pin shapes only
+``vpu_lane``    Metal1 to Metal5, TopMetal1            TopMetal2, and the pin shapes
+=============== ====================================== ==================================
+
+So the chip routes no wire across the unit, and its TopMetal2 joins the
+unit's supply pins at their ends. The lane leaves TopMetal2 free for the
+top's straps, which cross it.
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are horizontal straps on TopMetal2 across
-the whole block. The chip's grid joins them at the east and west edges.
-Where a chip strap on TopMetal2 wider than 5 um runs beside one of the unit's
-for more than 50 um, it must keep 5 um from it.
+The unit has one supply, ``VDD`` with ``VSS``, at 1.2 V nominal. The supply
+pins are horizontal TopMetal2 straps across the whole width. The chip's grid
+connects to them at the east and west ends of each strap (x = 4.80 um and
+x = 3,329.76 um).
 
-The unit's static drop is at most 3% per rail, counted from its TopMetal2
-pins, of which 1.5% is spent in the top and 1.5% in the lanes. The chip's
-drop up to those pins is not included and must be budgeted at chip level.
+=========== ================= ======= ======== =========== ======================
+Net         Layer             Straps  Width    Pitch       First to last strap
+=========== ================= ======= ======== =========== ======================
+``VDD``     TopMetal2         46      10 um    40 um       y = 3.78 to 1,803.78
+``VSS``     TopMetal2         45      10 um    40 um       y = 23.78 to 1,783.78
+=========== ================= ======= ======== =========== ======================
 
-Long-life grade
----------------
+Inside, the top's TopMetal2 straps drop onto the spine's TopMetal1 straps and
+onto each lane's supply pins, which are vertical TopMetal1 straps (31 for
+each net, 3.2 um wide at 25.2 um). A chip strap on TopMetal2 wider than 5 um
+must keep 5 um from any TopMetal2 strap of the unit that it runs beside for
+more than 50 um (the unit keeps 10 um between its own).
 
-The long-life grade is applied from the installed kit at build time by one
-script, ``flow/common/long_life.tcl``, which is also handed off. It sets the
-aging derate (late 1.1235 on cells and clock wires at the slow corner, 1.05
-on data wires, early 0.95 unaged), the transition limits of 1.2 ns on signal
-nets and 0.5 ns on clock paths, and the double-width wire rule for clock
-trunks on Metal4 and Metal5. It loosens nothing. The chip sources it in each
-timing session, where it takes the corner from the session.
+The static drop is limited to 3% of the supply per rail, counted from the
+unit's TopMetal2 pins. Because the drops of the two levels add, 1.5% is given
+to the top (unit pins to the lanes' pins and the spine's cells) and 1.5% to
+each lane (from its own TopMetal1 pins). The chip's own drop up to the unit's
+pins is not part of this budget.
+
+=============== =============== ================ ====================== ===============
+Level           Drop share      Drop (run 015)   Workload power,        Leakage
+                                                 typical (run 015)      (run 015)
+=============== =============== ================ ====================== ===============
+``vpu_lane``    1.5%            0.046% (0.55 mV) 38.3 mW                0.006 mW
+``vpu``         1.5%            0.032% (0.38 mV) 184.0 mW               0.011 mW
+=============== =============== ================ ====================== ===============
+
+The top's power includes its four lanes, each at the 38.3 mW of its own run
+(153.2 mW in macros altogether, the load buffers included). The drops are static, with ideal supplies
+at every pin shape, at the power of the testbench's workload run (149.6 us).
+Glitch power is not counted.
+
+Clock
+-----
+
+``clk`` enters at the middle of the south edge and is the only clock pin.
+The tree runs as a trunk along the spine with taps to each lane's ``clk``
+pin, to the load-buffer macros and to the spine's registers. The unit's
+registers are balanced inside the unit, so the chip sees one insertion delay
+from the ``clk`` pin:
+
+=================== ================ ============== ================ ==================
+Unit, run 015       Insertion, max   Skew           Mean arrival     Worst clock slew
+=================== ================ ============== ================ ==================
+slow, aged          2.480 ns         0.577 ns       2.032 ns         0.344 ns
+typical             not measured     not measured   1.263 ns         126 ps at the pins
+fast                1.096 ns         0.318 ns       0.863 ns         0.235 ns
+=================== ================ ============== ================ ==================
+
+Insertion and skew are measured flat over all 18,571 register and macro
+clock pins of the unit, from the ``clk`` pin, and the worst slew over every
+pin of the tree. The mean arrivals are the sign-off's, over the top's own
+flops, and the typical slew is the sign-off's at the flops' clock pins (it
+allows 150 ps there). For the lane alone, from its own ``clk``
+pin:
+
+=================== ================ ============== ================ ==================
+Lane, run 015       Insertion, max   Skew           Mean arrival     Worst clock slew
+=================== ================ ============== ================ ==================
+slow, aged          1.661 ns         0.342 ns       1.332 ns         0.447 ns
+typical             not measured     not measured   0.822 ns         116 ps at the pins
+fast                0.759 ns         0.226 ns       0.556 ns         0.319 ns
+=================== ================ ============== ================ ==================
+
+The specification caps the insertion at 5.1 ns and the skew at 0.7 ns, so
+that the chip can balance the memory fabric and the digitizer interface
+against the unit. The chip must balance its registers on the unit's ports to
+the unit's mean arrival above, because the port budgets count from it. The
+clock transition is limited to 0.5 ns on every clock path (1.2 ns on signal
+nets), and the chip's ``clk`` net must meet that at the pin too. The timing
+models hold the insertion in their arcs from ``clk``.
+
+``clk_cfg`` is made inside the unit by a clock gate on ``clk``, so the
+configuration port needs no clock pin. The chip drives ``cfg_phase`` from a
+register on ``clk`` that alternates 1 and 0 and is high in the cycle before
+each rising edge of the control core's 66.5 MHz clock. The gate passes every
+second ``clk`` pulse, so ``clk_cfg`` rises with the control core's clock.
+``cfg_phase`` must keep alternating through both resets. In test mode the
+gate is held open and ``clk_cfg`` equals ``clk``. The gate's output pin
+(``u_cfg_gate.u_gate/GCLK``) carries the generated clock in the SDC, with
+edges 1, 2 and 5 of ``clk``.
+
+Port budgets
+------------
+
+Every port is registered next to its pin inside the unit. A budget is the
+time that the chip may use on its side of the pin. It counts from the mean
+clock arrival at the unit's registers, which the SDC stands for by the clock
+pin of the register nearest that mean (the ``-reference_pin`` of each delay),
+so the chip's registers on these paths must be clocked at that arrival. The
+budgets were checked with an ``sg13g2_buf_4`` driving each input and 20 fF on
+each output.
+
+==================================== ========= ============ ============ ==========
+Ports, functional mode               Clock     Late (max)   Early (min)  Edge
+==================================== ========= ============ ============ ==========
+``mem_*`` (AXI4 master)              clk       3.8 ns       0.0 ns       south
+``disp_*``, ``sres_*``               clk       3.4 ns       0.0 ns       west
+``csr_*`` (AXI4-Lite slave)          clk_cfg   6.0 ns       0.0 ns       west
+``cfg_phase``                        clk       6.0 ns       0.0 ns       west
+``irq``                              clk       2.8 ns       0.0 ns       west
+``scan_in``, ``scan_out`` (idle)     clk       3.8 ns       0.0 ns       east
+``rst_n``, ``cfg_rst_n``             none      3.759 ns     no hold      west
+==================================== ========= ============ ============ ==========
+
+The resets have no timing to ``clk``. Each enters its own two-stage
+synchronizer, and the bound of 3.759 ns (half a period) is a maximum delay
+from the pin to the first stage, counted without clock latency. In shift mode
+every port has 20.0 ns late and 0.0 ns early, 40% of the 50 ns period.
+
+The reference pins of run 015 are:
+
+============ ======= ===================================================================
+Mode         Clock   Reference pin, slow corner
+============ ======= ===================================================================
+func         clk     ``u_lsu.u_buffer.fifo_word[5][152]$_DFFE_PP_/CLK``
+func         clk_cfg ``u_csr.g_counter[0].value[6]$_DFF_P_/CLK``
+============ ======= ===================================================================
+
+The register nearest the mean is chosen again at each corner and mode, so the
+pin differs between the SDC files of one mode. That is why each corner has a
+file of its own. With the slow file's pin at the fast corner, the top's
+worst setup slack (an output path) read 17 ps off the sign-off's.
+
+The lane's own budgets are 4.0 ns late and 0.0 ns early on every port toward
+the spine in the functional mode, and 20.0 ns in shift, against the lane's
+mean arrival. They matter only to a reader that times the lane alone.
+
+Timing views and the long-life grade
+------------------------------------
+
+The long-life grade is applied by one script, ``long_life.tcl``, which the
+build sources in every timing session and which is handed off as it is. It
+sets the aging derate (late 1.1235 on cells and clock wires at the slow
+corner and 1.05 on data wires, late 1.05 at the other corners, early 0.95
+unaged), the transition limits of 1.2 ns on signal nets and 0.5 ns on clock
+paths, and, in a layout session only, the double-width rule for clock trunks
+on Metal4 and Metal5. It loosens nothing. It takes the corner from
+``SIGNOFF_ROLE``, ``SIGNOFF_CORNER`` or ``FLOW_CORNER`` (Tcl or environment
+variable, the first found), and a session that sets none is taken as slow.
+Everything else, the cell and macro views and the extraction rules, comes
+from the kit.
+
+The derate is counted exactly once, in the session that reads the views. The
+Liberty files of both levels carry no derate: they are written from the
+routed level with the tree's own latency, and their early and late arcs agree
+within 0.2% (``vpu_lane_slow.lib``, ``clk`` to ``chk_fail``, 1.458 and
+1.460 ns at the smallest slew and load), where the grade would set them 17%
+apart. The SDC files carry no ``set_timing_derate`` and no
+``set_max_transition`` either. A chip-level session reads the unit's views
+with its own netlist, parasitics and constraints, and then sources the grade
+script with the corner set:
+
+.. code-block:: tcl
+
+   read_liberty vpu_slow.lib
+   # the chip's netlist, parasitics and constraints
+   set ::SIGNOFF_ROLE slow
+   source long_life.tcl
+   set_operating_conditions -analysis_type on_chip_variation
+
+The grade script's derates are for on-chip variation, so the session must
+time in that mode. A session that times the unit alone reads the unit's
+netlist, SPEF and SDC of one corner in the same way, as the check below does. The unit's sign-off times the lanes through the same
+Liberty files in the same way, and the flat timing of the whole unit agreed
+with it (run 015: worst setup +0.054 ns flat against +0.069 ns through the
+views, hold +0.031 ns in both).
+
+The SDC files hold plain commands only, with no sourced file and no helper
+procedure. Each was written from a session set up like the sign-off's (the
+final layout, the corner's parasitics, the mode's constraints, clocks
+propagated) and checked by
+``make handoff-sdc-check``. That check opens a fresh timer with the level's
+netlist, the corner's Liberty files and SPEF, the hand-off SDC and the grade
+script, and compares the worst setup and hold slack, and the worst slack at
+the outputs, with the sign-off's. It fails where any of them is more than
+5 ps off, and ``make handoff-bad-case`` shows it failing on a copy of the
+lane's SDC with one output delay changed by 0.2 ns. The slacks below are the
+sign-off's, and the last column is the largest of the four differences.
+
+=============== ====== ========= =============== =============== ============
+Level, run 015  Mode   Corner    Setup slack     Hold slack      Difference
+=============== ====== ========= =============== =============== ============
+``vpu_lane``    func   slow      +0.102 ns       +0.163 ns       0.0 ps
+``vpu_lane``    func   typical   +2.049 ns       +0.136 ns       0.0 ps
+``vpu_lane``    func   fast      +2.494 ns       +0.033 ns       0.0 ps
+``vpu_lane``    shift  slow      +27.616 ns      +0.163 ns       0.0 ps
+``vpu_lane``    shift  typical   +28.531 ns      +0.136 ns       0.0 ps
+``vpu_lane``    shift  fast      +28.976 ns      +0.033 ns       0.0 ps
+``vpu``         func   slow      +0.069 ns       +0.183 ns       0.0 ps
+``vpu``         func   typical   +0.698 ns       +0.135 ns       0.0 ps
+``vpu``         func   fast      +0.905 ns       +0.032 ns       0.0 ps
+``vpu``         shift  slow      +22.532 ns      +0.184 ns       0.0 ps
+``vpu``         shift  typical   +25.647 ns      +0.135 ns       0.0 ps
+``vpu``         shift  fast      +27.103 ns      +0.032 ns       0.0 ps
+=============== ====== ========= =============== =============== ============
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
+Both may be asserted and released at any time, with no timing to ``clk``,
+because each is synchronized on ``clk`` for assertion as well as release.
+
+=========================== =================================================================
+Rule                        Value
+=========================== =================================================================
+minimum length              16 ``clk`` cycles with ``clk`` running, for either reset alone
+                            and for both together
+core reset takes effect     on the third ``clk`` edge that samples ``rst_n`` low
+config reset takes effect   on the first ``clk_cfg`` edge at or after the third ``clk`` edge
+                            that samples ``cfg_rst_n`` low
+after ``rst_n`` is released register file initialized in 256 cycles (about 265 from the
+                            release), with ``disp_ready`` low
+fabric                      ``rst_n`` is also the fabric's ARESETn, so the memory port and
+                            the fabric leave reset together
+test mode                   synchronizers bypassed, so both resets must be held high during
+                            shift unless the tester drives them
+=========================== =================================================================
+
+Either reset may be asserted alone. A core reset alone keeps the
+configuration registers, counters and error log. A configuration reset alone
+lets the core run on, and its events are handed over after release. While a
+domain is in reset its ports accept no transfer, and ``irq`` is low during a
+core reset. The control core only needs to wait for ``disp_ready`` after a
+core reset. A transfer whose handshake completes on the edge where its
+domain's reset takes effect, or on the two ``clk`` edges before it, is
+discarded with the work behind it.
 
 Scan
 ----
 
-The unit has 49 muxed-D scan chains on ``scan_in[48:0]`` and
-``scan_out[48:0]``. Chains 0 to 16 are in the top, and chain 17 + 8 l + k is
-chain k of lane l. The longest chain holds 450 flops, so one load takes 450
-cycles, 22.5 us at 20 MHz. To shift, set
-``test_mode`` and ``scan_en`` to 1 and run ``clk`` at 20 MHz. Test mode opens
-all clock gates, makes ``clk_cfg`` equal to ``clk`` and bypasses the reset
-synchronizers. ``scan_en`` is buffered inside the unit. The SRAM macros are
+The unit has muxed-D full scan, stitched by placement. The SRAM macros are
 not on the chains, and their BIST ports are tied off.
+
+=================== ===================================================================
+Item                Value (run 015)
+=================== ===================================================================
+chains              49, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 16 are
+                    the top's, and chain 17 + 8 l + k is chain k of lane l
+longest chain       450 flops (top), 341 flops (lanes); limit 500
+flops on chains     18,551 (2,727 in each lane, 7,643 in the top)
+shift clock         ``clk`` at 20 MHz, so one load takes 22.5 us
+shift settings      ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` = ``cfg_rst_n`` = 1
+functional mode     ``test_mode`` = 0, ``scan_en`` = 0
+=================== ===================================================================
+
+Test mode opens every clock gate, makes ``clk_cfg`` equal to ``clk`` and
+bypasses the reset synchronizers. ``scan_en`` is buffered inside the unit, so
+the chip drives it like any other input. A shift simulation through every
+chain of the routed netlists passed in run 015.
+
+Not checked here
+----------------
+
+================================== ==========================================================
+Item                               Reason
+================================== ==========================================================
+metal fill and density rules       neither level carries fill, so fill and the kit's density
+                                   rules are left to the chip
+lock (sign-off)                    the locked limits did not lie beside the clean checkout, so
+                                   they were checked in the working copy at the same commit
+frozen (sign-off)                  the configuration freezes nothing
+rebuilt (sign-off)                 no rebuilt view is listed
+levels (sign-off, lane only)       the lane holds no hardened block
+faults (sign-off)                  no fault is listed for the run
+record (sign-off)                  the figures were written to the run table, not compared
+clock trunk width                  98.0% (top) and 98.3% (lane) of the trunk length outside
+                                   pin access is at twice the minimum width, against the
+                                   100% that the specification asks; listed as pending
+utilization                        61.5% (spine) and 59.1% (lane) after routing, against the
+                                   planned 52%; listed as pending
+typical insertion delay            the own insertion check runs at slow and fast only
+================================== ==========================================================

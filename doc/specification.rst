@@ -827,54 +827,63 @@ Floorplan
    | ports, south    | ports, south    | ports, south    | ports, south     |
    |                                                                        |
    | csr       issue queue, frame scheduler, scrubber                  scan |
-   | dispatch     [LB0 LB1]            LSU            [LB2 LB3]              |  497 um
+   | dispatch     [LB0 LB1]            LSU            [LB2 LB3]              |  537 um
    +---------------------------- mem port, clk -----------------------------+
-                           core 3,325 x 1,807 um
+                           core 3,619 x 1,848 um
 
 The outline follows the data flow. Everything that a lane exchanges with the
 spine leaves through the lane's south edge, straight down into the spine
 logic below it. The memory port and the clock enter at the middle of the
 south edge, between the two load-buffer stacks. Dispatch, the configuration
-port and the interrupt are on the west edge, next to the configuration block
-and the dispatch skid buffer, and the scan ports are on the east edge.
+port, both resets and the interrupt are on the west edge, next to the
+configuration block and the dispatch skid buffer, and the scan ports are on
+the east edge.
 
-The sizes are derived from the synthesized netlists by the floorplan
-scripts. Utilization is taken at 52%, as cell area over the core less the
-macros and their 10 um halos, with every flop counted at the area of its scan
-twin. Widths are rounded up to the 0.48 um site and heights to the 3.78 um
-row:
+Utilization is the cell area of a final layout, without fill, decap and tap
+cells, over the area of its placement rows. The rows are the core less the
+macros, their 10 um halos and the rows that the halos cut short, and at the
+top also less the lanes' band, whose channels carry no rows. The target is
+52%, and the own utilization report takes 50% to 52%. The floorplan scripts
+size each outline from its synthesized netlist, with every flop counted at
+the area of its scan twin, times the growth to the final layout that a run
+on the same outline measured (12.0% in the lane and 18.6% at the top, run
+016: port buffers, the clock tree, repair, ties and antenna diodes), and aim
+at 51.5%. The lane keeps the 339 rows of its first outline and grows in
+width, so that the unit stays near 2 to 1. Widths are rounded up to the
+0.48 um site and heights to the 3.78 um row:
 
 ==================================== ============================================ ============
 Item                                 Derivation                                   Size
 ==================================== ============================================ ============
 bank macro                           kit LEF, 596.48 x 118.78 um                  70,850 um2
-bank with 10 um halo                 616.48 x 138.78 um                           85,555 um2
-lane cells                           synthesis                                    344,956 um2
-lane core area                       344,956 / 0.52 + 4 x 85,555                  1,005,597 um2
-lane core width                      616.48 + 170 um side channel                 786.72 um
-lane core height                     1,005,597 / 786.72                           1,281.42 um
-lane block                           core and a margin of 4.8 x 3.78 um           796.32 x 1,288.98 um
-load-buffer macro with halo          784.48 x 64.36 um, with halo 804.48 x 84.36     67,866 um2
-top cells                            synthesis                                    713,380 um2
-top core width                       4 x 796.32 + 3 x 39.84 + 2 x 10.08           3,324.96 um
-spine height                         (713,380 / 0.52 + 4 x 67,866) / 3,324.96     495.18 um
-top core height                      495.18 + 20 + 1,288.98                       1,806.84 um
-die                                  core and a margin of 4.8 x 3.78 um           3,334.56 x 1,814.40 um
-aspect                               3,324.96 / 1,806.84                          1.84 to 1
+bank with 10 um halo and cut rows    616.48 x (138.78 + 3.78) um                  87,886 um2
+lane cells                           scan netlist, 344,956 um2 x 1.120            386,350 um2
+lane core height                     339 rows                                     1,281.42 um
+lane core width                      (386,350 / 0.515 + 4 x 87,886) / 1,281.42    860.16 um
+lane block                           core and a margin of 4.8 x 3.78 um           869.76 x 1,288.98 um
+load-buffer macro with halo          784.48 x 64.36 um, with halo and cut rows    70,907 um2
+                                     804.48 x 88.14 um
+top cells                            scan netlist, 714,349 um2 x 1.186            847,218 um2
+top core width                       4 x 869.76 + 3 x 39.84 + 2 x 10.08          3,618.72 um
+spine height                         (847,218 / 0.515 + 4 x 70,907) / 3,618.72,   536.76 um
+                                     up to 142 rows
+top core height                      536.76 + 20 + 1,288.98, to the row           1,848.42 um
+die                                  core and a margin of 4.8 x 3.78 um           3,628.32 x 1,855.98 um
+aspect                               3,628.32 / 1,855.98                          1.95 to 1
 ==================================== ============================================ ============
 
-The plan put the top at 300,000 um2 of cells in a spine of about 310 um and
-the outline at 2.04 to 1. The synthesized top is more than twice that, and
-the spine takes the height that its cells need, since the width is fixed by
-the four lanes. The outline is therefore 1.84 to 1. The lanes' channels are
-39.84 um (83 sites), and the placed spine measures 497 um from the core's
-south edge to the lanes' halos.
+The die areas, 1,121,103 um2 for a lane and 6,734,089 um2 for the unit,
+stay under the specification's limits of 1,140,000 and 6,800,000 um2. The
+plan put the top at 300,000 um2 of cells in a spine of about 310 um and the
+outline at 2.04 to 1. The synthesized top is more than twice that, and the
+spine takes the height that its cells need, since the width is fixed by the
+four lanes. The lanes' channels are 39.84 um (83 sites).
 
 Inside a lane the four banks are stacked in the north part, all R0, so their
 pins face south. Each has a pin channel of about 35 um under its pin edge for
 the read capture and write registers, which keeps the SRAM read path free of
 wire. The stack takes 10 + 4 x (118.78 + 35) = 625 um. A side channel of
-about 170 um carries the bank buses down to the datapath, which fills the
+about 244 um carries the bank buses down to the datapath, which fills the
 lower 656 um next to the ports. The lane's 256 ports sit on its south edge, with
 ``clk`` in the middle.
 
@@ -885,22 +894,26 @@ that their pins face north, the lower one's into a 60 um channel between the
 two and the upper one's into the spine logic. The 42 registers that capture
 each macro's read data are held in a strip of four rows along its pin edge,
 so that the macro's read path stays short. A stack is 2 x 64.36 + 60 + 20 =
-209 um tall in the 497 um spine. The issue queue, frame scheduler and
+209 um tall in the 537 um spine. The issue queue, frame scheduler and
 scrubber sit in the middle, under the lanes' ports. Banks and load-buffer
 macros are not rotated by 90 degrees.
 
-========== ===================================================== ========
-Edge       Ports                                                 Pins
-========== ===================================================== ========
-south      ``mem_*``, ``clk``, ``rst_n`` in a 308 um window       430
-west       ``disp_*``, ``sres_*``, ``csr_*``, ``cfg_rst_n``,      241
-           ``cfg_phase``, ``irq``
-east       ``scan_*``, ``test_mode``                             100
-========== ===================================================== ========
+========== ================================================== ======== =====
+Edge       Ports                                              Layer    Pins
+========== ================================================== ======== =====
+south      ``mem_*`` and ``clk`` in a 308 um window, write    Metal2,  431
+           channels west of ``clk`` and read channels east    Metal4
+west       ``rst_n``, ``cfg_rst_n``, ``cfg_phase``, ``irq``,  Metal3   242
+           ``csr_*``, ``sres_*`` and ``disp_*``, from the
+           south corner up
+east       ``scan_en``, ``test_mode``, ``scan_in`` and        Metal3   100
+           ``scan_out``, from the south corner up
+========== ================================================== ======== =====
 
-The 430 south pins fit on about 1,250 vertical tracks of Metal2 and Metal4
-(0.48 um pitch) in the window. Signals route on Metal1 to Metal5 at both
-levels, and the channels between lanes are plain channels of 39.84 um.
+The 430 memory-port pins and ``clk`` fit on about 1,250 vertical tracks of
+Metal2 and Metal4 (0.48 um pitch) in the window. Signals route on Metal1 to
+Metal5 at both levels, and the channels between lanes are plain channels of
+39.84 um.
 
 Clock tree
 ----------
@@ -912,6 +925,25 @@ the bank pin channels and to the datapath. Each trunk net, from the root to
 the last buffer level before the flops, is routed on Metal4 and Metal5 at
 0.40 um, twice the minimum width. The top balances its sinks to the
 lanes' insertion.
+
+The requirement is 100% of the trunk on that rule outside pin access. Pin
+access is the part of a trunk net, on any layer and at any width, within
+3 um of one of the net's own cell or block pins, or within 5 um of the
+``clk`` port. A cell pin is a Metal1 shape between its neighbours' pins, so
+the router leaves the 0.40 um wire through a Via3, Via2 and Via1 stack at
+the default width, and where the neighbours leave no room it lands that stack
+up to six Metal3 tracks (2.5 um) off the pin. A lane's ``clk`` pin, seen from
+the top, is a 0.2 um Metal4 shape, narrower than the rule. The port stands at
+the die edge under the 3.78 um margin row, and the router draws the wire from
+it to the root buffer at the default width, so the root buffer is placed in
+the first row over the pin. A wire that runs between two points farther than
+that from every pin of its net is never pin access, whatever its layer.
+Narrow metal that lies inside the net's own double-width wire or via pads
+adds no wire and is not counted. The trunk report
+(``flow/checks/clock_trunk.tcl``) lists each trunk net with its length on
+the rule, in pin access, inside wide metal and off the rule, and the place of
+every off-rule segment, and it fails on any off-rule length outside pin
+access.
 
 Estimate of the insertion delay to the far lane's flops at the slow corner:
 
@@ -1011,30 +1043,160 @@ Port                            Clock      Budget     Left inside
 Sizes
 -----
 
-The plan's sizes, the first synthesis and the placed levels compare as
-follows. Placed cells include the buffers added in placement and, in the
-top, 988 antenna diodes beside the lanes' pins.
+The first estimates were 17,000 cells for a lane and 14,000 for the top. After
+the first synthesis the planned sizes were set again from the netlists, with
+the issue queue at 8 entries, the smallest depth allowed. The lane is planned
+at about 19,300 cells and the top at about 29,000. The sign-off limits carry
+28,000 cells for the top and 34,000 for the lane, twice the first estimates.
+Those figures are a ceiling on the synthesized netlist and not a planned size.
+The sign-off's size check allows one and a half times them, buffers and ties
+aside, and the netlists of run 015 hold 28,003 and 18,574 such cells.
 
-============= ================== ================== ================== ============
-Level         Planned            Synthesized        Placed             Utilization
-============= ================== ================== ================== ============
-vpu_lane      17,000 cells,      19,350 cells,      23,610 cells,      56.5%
-              2,500 flops        2,727 flops        376,486 um2
-vpu (own)     14,000 cells,      28,820 cells,      38,646 cells,      57.5%
-              3,500 flops        7,641 flops        792,544 um2        (spine)
-unit          82,000 cells       106,220 cells      133,086 cells
-============= ================== ================== ================== ============
+============= ========== ============== ============== ============= ===========
+Level         First      Planned        Synthesized,   Final layout  Utilization
+              estimate                  run 015
+============= ========== ============== ============== ============= ===========
+vpu_lane      17,000     about 19,300   19,346 cells,  24,286 cells  59.1%
+                         cells, 2,730   2,727 flops
+                         flops
+vpu (own)     14,000     about 29,000   28,988 cells,  42,424 cells  61.5%
+                         cells, 7,640   7,643 flops                  (spine)
+                         flops
+unit          82,000     about 106,200  106,372 cells, 139,568 cells
+                         cells          18,551 flops
+============= ========== ============== ============== ============= ===========
 
-Utilization is the cell area over the core less the macros and their 10 um
-halos, so the lane's is 376,486 / 665,898 um2 and the spine's 792,544 /
-1,379,445 um2. Both were floorplanned at 52%, and placement added the rest.
-The unit has 20 macros: four banks in each lane and four load-buffer macros
-of 50,490 um2 in the spine.
+All counts are standard cells. The macros come on top of them, four banks in
+each lane and four load-buffer macros of 50,490 um2 in the spine, 20 in the
+unit. The final layout adds port buffers, the clock tree, repair buffers and
+1,013 antenna diodes in the top, and its counts leave out fill, decap and tap
+cells. Utilization is the cell area over the core less the macros and their
+10 um halos, 393,607 / 665,898 um2 in the lane and 845,536 / 1,374,990 um2 in
+the spine. Both levels were floorplanned at 52% on the scan netlist, and the
+port buffers, the clock tree and repair raised that.
 
-The top came out at about twice its planned size. The rules of the plan were
-applied: the queue went to 8 entries, the smallest depth allowed, and the
-spine was made as tall as its cells need at 52% rather than cutting logic to
-fit the planned 310 um (see Floorplan). The lane was within 15% of its plan.
+The tables below count the synthesized netlists of run 015 (commit 83aed8a)
+by unit. Flops carry the instance prefix of their unit (``u_lsu.``,
+``u_issue_queue.`` and so on), and a clock gate goes with the flops that it
+clocks. The other gates are unnamed after synthesis, so each is counted with
+the unit whose registers it feeds, and a gate that feeds two units goes to the
+one with more of its loads. The totals agree with the synthesis reports, which
+give 28,996 cells for the top with its four macros and four lane instances, and
+19,350 for the lane with its four banks.
+
+========================================= ====== ===== ========================
+Top unit                                  Cells  Flops Main storage
+========================================= ====== ===== ========================
+dispatch                                     551   204 skid buffer, 2 x 96 bits
+scalar result FIFO                           670   172 4 x 32 bits
+issue queue                                1,034   538 8 entries x 66 bits
+frame scheduler                            2,709   455 replay window, 16 frames
+                                                       x 15 bits
+load/store requests, tags and addresses    2,362   688 4 requests, 8 tags, AR
+                                                       and AW registers
+load beat pipe                             4,649 1,000 beat registers, 4 read
+                                                       bursts
+load FIFO, with the four macros            2,065 1,376 8 rows x 4 x 42 bits
+load output register and source select     2,551   185 4 x 42 bits
+store queues                               1,639 1,096 4 lanes x 8 x 33 bits
+write channel                              3,567   611 W register, spare beat,
+                                                       4 write bursts
+configuration registers and error log      1,597   280
+error counters with their pending counts   3,128   384 12 x 32 bits
+performance counters                       1,114   225 7 x 32 bits
+event collection                             634    72
+scrubber                                     314    47
+lane port registers                          399   305 lane outputs, injection
+reset synchronizers and ``cfg_phase``          5     5
+total                                     28,988 7,643
+========================================= ====== ===== ========================
+
+The load/store unit and the configuration block hold 22,654 of the top's
+cells (78%) and 5,844 of its flops. Nearly all of those flops are data
+storage, and each depth follows from a rule of this page:
+
+* Dispatch holds two instructions. ``disp_ready`` comes from a register and
+  falls a cycle late, so the second entry takes the instruction sent in that
+  cycle, and dispatch still accepts one a cycle.
+* The scalar result FIFO has four slots. A ``vmv.x.s`` result comes back
+  about 15 cycles after dispatch, and the scheduler sends at most one frame
+  every four cycles, so four slots keep a stream of ``vmv.x.s`` at the frame
+  rate.
+* The issue queue has 8 entries, each with the instruction's ``vl`` and
+  scalar operand (see Issue).
+* The replay window holds 16 frames. A stream has about four frames between
+  command and retirement, and retirement waits for the slowest lane's commit
+  point, so the window allows four times that before it holds the scheduler
+  back.
+* The load/store unit queues four requests. A request stays queued until its
+  last address has gone out, and the load buffer holds two loads of 128
+  elements, so four requests cover two full-length loads and two more
+  instructions behind them before dispatch waits. The facts of each memory
+  instruction are kept by tag, one set for each of the eight queue entries.
+* Each direction tracks four bursts. An address goes out at most every second
+  cycle, so four outstanding bursts cover a memory that answers within eight
+  cycles.
+* A read beat passes the pin register, the correction stage and the coding
+  stage on its way to the load buffer, with a skid register behind the pin
+  for the cycle in which a macro read holds the pipe. These 128-bit and
+  168-bit registers take about 700 flops.
+* The load FIFO has eight rows of four 42-bit words, 1,344 flops. A frame is
+  issued only when its whole quad has arrived, and in a stream the next quad's
+  four beats arrive while the frame reads the current one, so the FIFO holds
+  two quads. The output register takes each lane's word from one of the eight
+  FIFO rows or from the lane's macro, and that selection is most of its 2,366
+  gates.
+* Each lane's store queue holds eight elements of 33 bits, two quads. A store
+  frame is granted only when every lane can take its quad, so the next quad
+  can be granted while the previous one still waits for its AW handshake and
+  its W beats.
+* The W channel has an output register and a spare beat behind it, so that
+  WREADY only steers multiplexers.
+* Each of the six error counters has a 32-bit pending count on the core side
+  (see Clocks). Events wait there through a whole configuration reset, and
+  the count saturates like the counter. The seven 32-bit performance
+  registers are CYCLE, PERF_COMMITS, PERF_FIRST, PERF_LAST, SCRUB_SWEEPS,
+  SCRUB_LAST and the length of the sweep in progress.
+* The spine registers every lane output once at its pins (``res_*``,
+  ``chk_*``, ``cm_*`` and ``ecc_*``), and it registers the injection controls
+  on their way to the lanes.
+
+========================================= ====== ===== ========================
+Lane unit                                 Cells  Flops Main storage
+========================================= ====== ===== ========================
+command pin registers and frame control      523   254 command, frame state
+load word pin register                        42    42 42 bits
+bank address and write data, with banks      948     0
+read capture (RD)                            204   168 4 x 42 bits
+operand staging and write buffer merge     2,919   546 13 x 42 bits
+write buffers (WB)                         2,673   612 4 banks x 3 x 51 bits
+ECC correction and crossbar (EC)           1,965   226 3 x 35 bits
+ALU, bypass and residue prediction (EX1)   2,143   170 result, residues
+multiply-accumulate (EX1 to EX3)           5,240   363 4 x 64 bits, 96 bits
+residue check (EX3, CK)                    1,312   118 result, residue
+commit and results (CM)                      427   130 commit word, ``res_*``
+scrub reports, ECC events and injection      950    98
+total                                     19,346 2,727
+========================================= ====== ===== ========================
+
+A lane's flops are its pipeline, one register for each stage of the table
+under Lane pipeline, and the storage around its banks:
+
+* Each bank's read data is captured in its pin channel with no logic in
+  between.
+* The twelve words that a frame reads (three operands in four banks) wait in
+  staging registers until the EC cycle of their element, which falls in F+5 to
+  F+8. Bank 3 keeps one more word, the operand A of the frame's last element,
+  because the next frame's A read lands before that element reaches EC.
+* The write buffer holds three words a bank, each with its row and a valid
+  bit (see Commit).
+* EC writes three corrected operands of 35 bits (data, residue and poison)
+  into the EX1 registers.
+* The multiplier compresses its 19 rows to four of 64 bits in EX1 and adds
+  them in EX2 and EX3. At 5,240 cells it is the lane's largest unit.
+
+The lane came out 14% above its first estimate and the top at about twice
+its own.
 
 Verification
 ------------
