@@ -76,10 +76,11 @@ command = "make THREADS=1 CHECK_PARASITICS=flow own-check-vpu_lane/clock_inserti
 says = "CLOCK INSERTION FAIL vpu_lane"
 needs = ["build/vpu_lane/final.def", "build/vpu_lane/final.v", "build/vpu_lane/final.spef"]
 
-# Weakest inverter driving the clk pin
+# Clock root buffer cut down to the smallest in the routed netlist. A weak driver on the
+# clk pin no longer shows, since the root buffer stands at the pin with next to no wire.
 [[fault]]
-name = "clock_slew_slow_edge"
-build = "cat tests/cases/clock_slew_slow_edge.sdc >> constraints/vpu_lane.func.sdc"
+name = "clock_root_buffer_weak"
+build = "sed -i -f tests/cases/clock_root_buffer_weak.sed build/vpu_lane/final.v"
 command = "make THREADS=1 CHECK_PARASITICS=flow own-check-vpu_lane/clock_slew"
 says = "CLOCK SLEW FAIL vpu_lane"
 needs = ["build/vpu_lane/final.def", "build/vpu_lane/final.v", "build/vpu_lane/final.spef"]
