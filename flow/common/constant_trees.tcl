@@ -96,9 +96,8 @@ dict for {key members} $tied {
   set members [lsort -integer -index 0 $members]
   for {set first 0} {$first < [llength $members]} {incr first 8} {
     set chunk [lrange $members $first [expr {$first + 7}]]
-    set name tie_${level}_$tie_count
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tie$level] $name]
-    set net [odb::dbNet_create $block $name]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tie$level] tie_cell_${level}_$tie_count]
+    set net [odb::dbNet_create $block tie_${level}_$tie_count]
     [$tie findITerm [dict get $tie_outputs $level]] connect $net
     set sum_x 0
     set sum_y 0
