@@ -864,7 +864,7 @@ lane block                           core and a margin of 4.8 x 3.78 um         
 load-buffer macro with halo          784.48 x 64.36 um, with halo and cut rows    70,907 um2
                                      804.48 x 88.14 um
 top cells                            scan netlist, 714,349 um2 x 1.186            847,218 um2
-top core width                       4 x 869.76 + 3 x 39.84 + 2 x 10.08          3,618.72 um
+top core width                       4 x 869.76 + 3 x 39.84 + 2 x 10.08           3,618.72 um
 spine height                         (847,218 / 0.515 + 4 x 70,907) / 3,618.72,   536.76 um
                                      up to 142 rows
 top core height                      536.76 + 20 + 1,288.98, to the row           1,848.42 um
@@ -1053,27 +1053,26 @@ The sign-off's size check allows one and a half times them, buffers and ties
 aside, and the netlists of run 015 hold 28,003 and 18,574 such cells.
 
 ============= ========== ============== ============== ============= ===========
-Level         First      Planned        Synthesized,   Final layout  Utilization
-              estimate                  run 015
+Level         First      Planned        Synthesized,   Final layout, Utilization
+              estimate                  run 015        run 016
 ============= ========== ============== ============== ============= ===========
-vpu_lane      17,000     about 19,300   19,346 cells,  24,286 cells  59.1%
+vpu_lane      17,000     about 19,300   19,346 cells,  23,624 cells  51.8%
                          cells, 2,730   2,727 flops
                          flops
-vpu (own)     14,000     about 29,000   28,988 cells,  42,424 cells  61.5%
+vpu (own)     14,000     about 29,000   28,988 cells,  42,899 cells  51.1%
                          cells, 7,640   7,643 flops                  (spine)
                          flops
-unit          82,000     about 106,200  106,372 cells, 139,568 cells
+unit          82,000     about 106,200  106,372 cells, 137,395 cells
                          cells          18,551 flops
 ============= ========== ============== ============== ============= ===========
 
 All counts are standard cells. The macros come on top of them, four banks in
 each lane and four load-buffer macros of 50,490 um2 in the spine, 20 in the
-unit. The final layout adds port buffers, the clock tree, repair buffers and
-1,013 antenna diodes in the top, and its counts leave out fill, decap and tap
-cells. Utilization is the cell area over the core less the macros and their
-10 um halos, 393,607 / 665,898 um2 in the lane and 845,536 / 1,374,990 um2 in
-the spine. Both levels were floorplanned at 52% on the scan netlist, and the
-port buffers, the clock tree and repair raised that.
+unit. The final layout adds port buffers, the clock tree, repair buffers,
+tie cells and 1,028 antenna diodes in the top, and its counts leave out fill,
+decap and tap cells. Utilization is the cell area over the placement rows,
+387,162 / 747,838 um2 in the lane and 849,618 / 1,662,451 um2 in the spine
+(see Floorplan). The synthesized netlists are the same as in run 015.
 
 The tables below count the synthesized netlists of run 015 (commit 83aed8a)
 by unit. Flops carry the instance prefix of their unit (``u_lsu.``,
@@ -1280,36 +1279,35 @@ Targets
      - slow corner, 1.08 V, 125 C, 7% aging derate on late cell and clock
        delays, 0.23 ns uncertainty
      - sign-off timing
-     - +0.138 ns lane (run 005), +0.083 ns top (run 006), placed with an
-       ideal clock
+     - +0.268 ns lane, +0.055 ns top, +0.134 ns flat (run 017)
    * - hold
      - unaged at the fast and slow corners, 50 ps uncertainty
      - sign-off timing
-     - not yet run
+     - +0.049 ns lane, +0.111 ns top, +0.049 ns flat (run 017)
    * - port budgets
      - as in the table under Timing budget
      - sign-off timing
-     - met at placement, ideal clock (runs 005 and 006)
+     - met in every mode and corner (run 017)
    * - maximum transition
      - 1.2 ns on signal nets, 0.5 ns on clock nets
      - sign-off, clock slew script
-     - not yet run
+     - met; clock pins at most 0.253 ns lane and 0.408 ns unit (run 017)
    * - clock insertion
      - at most 5.1 ns from the ``clk`` pin
      - flat insertion script
-     - 4.27 ns estimated, no clock tree yet
+     - 2.481 ns over every register of the unit (run 017)
    * - clock skew
      - at most 0.7 ns
      - flat insertion script
-     - not yet run
+     - 0.589 ns (run 017)
    * - clock trunks
      - Metal4 and Metal5 at twice the minimum width, 100% outside pin access
      - trunk report
-     - not yet run
+     - 99.996% lane and 99.981% top (run 017), missed
    * - partition utilization
      - 52%
-     - floorplan check
-     - 52% at floorplan, 56.5% placed (run 005)
+     - utilization report
+     - 51.8% lane and 51.1% spine over the placement rows (run 017)
    * - channels between partitions
      - at most 40 um
      - floorplan check
@@ -1317,12 +1315,11 @@ Targets
    * - static IR drop
      - 3% per rail, 1.5% in each level
      - sign-off
-     - 0.41% lane, 0.86% top, estimated at placement (runs 005 and
-       001)
+     - 0.030% lane, 0.024% top (run 017)
    * - TopMetal2 spacing
      - 5 um beside straps wider than 5 um over 50 um
      - spacing script
-     - no pair under the spacing in the grid (run 001)
+     - no pair under the spacing, closest 10 um (run 017)
    * - throughput
      - 4 element results a cycle on chained ``vadd.vv`` at ``vl`` = 128
      - +test=workload

@@ -14,3 +14,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 014,vpu,signoff,0.054,0,0.038,,0,844710,full run after review rows B8 and B9: layout and function checks pass; flat timing -0.266 ns at scan_out[20]
 015,vpu_lane,signoff,0.102,0,0.033,0,0,393607,clean checkout through make signoff: SIGNOFF PASS
 015,vpu,signoff,0.069,0,0.032,0,0,845536,clean checkout through make signoff: SIGNOFF PASS; flat timing +0.054 ns setup and +0.031 ns hold
+016,vpu_lane,route,0.268,0,0.049,0,,387162,wider outline at 51.8%; LEF resistance and slew repair on routed wires; trunk 99.996%
+016,vpu,route,0.055,0,0.111,0,,849618,outline 3628.32 x 1855.98 um at 51.1%; constant trees removed; trunk 99.981%
+017,vpu_lane,signoff,0.268,0,0.049,0,0,387162,clean checkout through make signoff: SIGNOFF PASS; trunk 99.996% (listed)
+017,vpu,signoff,0.055,0,0.111,0,0,849618,clean checkout through make signoff: SIGNOFF PASS; flat timing +0.134 ns setup and +0.049 ns hold; trunk 99.981% (listed)

@@ -4,33 +4,33 @@ vpu,bench_load_results_per_cycle,4
 vpu,bench_replay_extra_cycles,12
 vpu,bench_results_per_cycle,4
 vpu,bench_scrub_sweep_cycles,16650
-vpu,cell_area_um2,845536
-vpu,core_area_um2,1.64645e+06
-vpu,die_area_um2,6.05023e+06
+vpu,cell_area_um2,849618
+vpu,core_area_um2,1.94238e+06
+vpu,die_area_um2,6.73409e+06
 vpu,excepted_endpoints,8
 vpu,exceptions,8
-vpu,hold_slack_ns,0.031535
+vpu,hold_slack_ns,0.110534
 vpu,max_delays_ns,3.759
 vpu,period_ns,7.518
-vpu,power_mw,184.005
-vpu,setup_slack_ns,0.068501
+vpu,power_mw,188.812
+vpu,setup_slack_ns,0.054899
 vpu,synth_cells,28988
 vpu,timed_endpoints,35531
-vpu,wire_length_um,4.08368e+06
+vpu,wire_length_um,4.07973e+06
 vpu_lane,bench_cycles,16982
 vpu_lane,bench_load_results_per_cycle,4
 vpu_lane,bench_replay_extra_cycles,12
 vpu_lane,bench_results_per_cycle,4
 vpu_lane,bench_scrub_sweep_cycles,16650
-vpu_lane,cell_area_um2,393607
-vpu_lane,core_area_um2,1.00812e+06
-vpu_lane,die_area_um2,1.02644e+06
+vpu_lane,cell_area_um2,387162
+vpu_lane,core_area_um2,1.10223e+06
+vpu_lane,die_area_um2,1.1211e+06
 vpu_lane,excepted_endpoints,0
 vpu_lane,exceptions,4
-vpu_lane,hold_slack_ns,0.032955
+vpu_lane,hold_slack_ns,0.04871
 vpu_lane,period_ns,7.518
-vpu_lane,power_mw,38.3008
-vpu_lane,setup_slack_ns,0.102276
+vpu_lane,power_mw,39.3682
+vpu_lane,setup_slack_ns,0.267658
 vpu_lane,synth_cells,19346
 vpu_lane,timed_endpoints,12460
-vpu_lane,wire_length_um,1.63598e+06
+vpu_lane,wire_length_um,1.72916e+06
