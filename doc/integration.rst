@@ -10,7 +10,7 @@ south edge, next to the clock pin. The ports and registers are described in
 *Knotweed-VPU interface*, and the design behind them in *Knotweed-VPU
 specification*.
 
-Every figure below comes from run 015, the sign-off of both levels from a
+Every figure below comes from run 017, the sign-off of both levels from a
 clean checkout, and is taken from that build's reports. Each group of figures
 has a table of its own, so that a later run only changes the tables.
 
@@ -58,51 +58,57 @@ rules, in the same way as the sign-off extracts them, and their nets and
 values are exactly those that the sign-off timed. The corner scale is written
 in each file's ``*C_UNIT`` line, so a reader that honours the unit gets the
 scaled values. Resistance is nominal at every corner. The router's own
-extraction of the final layout is not handed off, because it reads about
-3.5% more net capacitance than the kit's rules and would not reproduce the
-sign-off's slack.
+extraction of the final layout is not handed off, because it reads more
+net capacitance than the kit's rules (2.7% at the top and 2.9% in the lane)
+and would not reproduce the sign-off's slack.
 
 Outline and placement
 ---------------------
 
 =============== ======================= ==============================
-Level           Outline (run 015)       Origin
+Level           Outline (run 017)       Origin
 =============== ======================= ==============================
-``vpu``         3,334.56 x 1,814.40 um  lower left at (0, 0)
-``vpu_lane``    796.32 x 1,288.98 um    lower left at (0, 0)
+``vpu``         3,628.32 x 1,855.98 um  lower left at (0, 0)
+``vpu_lane``    869.76 x 1,288.98 um    lower left at (0, 0)
 =============== ======================= ==============================
 
-The lanes are placed unrotated (N) at y = 510.30 um, and each load-buffer
+The lanes are placed unrotated (N) at y = 551.88 um, and each load-buffer
 macro is mirrored (FS) so that its pins face the channel or the spine:
 
 ================================================ ===================== ======
 Instance                                         Lower left (um)       Orient
 ================================================ ===================== ======
-``u_lane0``                                      14.88, 510.30         N
-``u_lane1``                                      851.04, 510.30        N
-``u_lane2``                                      1,687.20, 510.30      N
-``u_lane3``                                      2,523.36, 510.30      N
-``u_lsu.u_buffer.g_lane[0].u_sram.u_macro``      718.56, 15.12         FS
-``u_lsu.u_buffer.g_lane[1].u_sram.u_macro``      718.56, 139.86        FS
-``u_lsu.u_buffer.g_lane[2].u_sram.u_macro``      1,831.20, 15.12       FS
-``u_lsu.u_buffer.g_lane[3].u_sram.u_macro``      1,831.20, 139.86      FS
+``u_lane0``                                      14.88, 551.88         N
+``u_lane1``                                      924.48, 551.88        N
+``u_lane2``                                      1,834.08, 551.88      N
+``u_lane3``                                      2,743.68, 551.88      N
+``u_lsu.u_buffer.g_lane[0].u_sram.u_macro``      865.44, 15.12         FS
+``u_lsu.u_buffer.g_lane[1].u_sram.u_macro``      865.44, 139.86        FS
+``u_lsu.u_buffer.g_lane[2].u_sram.u_macro``      1,978.08, 15.12       FS
+``u_lsu.u_buffer.g_lane[3].u_sram.u_macro``      1,978.08, 139.86      FS
 ================================================ ===================== ======
+
+Utilization over the placement rows, as the specification counts it
+(section Floorplan), is 51.1% in the spine (849,618 um2 of cells over
+1,662,451 um2) and 51.8% in the lane (387,162 um2 over 747,838 um2), inside
+the 50% to 52% that it asks.
 
 Pins
 ----
 
-Signal pins sit on the die edge, 0.2 um wide and 0.8 um deep. The memory
-port's pins alternate between Metal2 and Metal4 at 0.48 um, so each layer
-carries a pin every 0.96 um. The west and east pins are on Metal3 at a 1.26 um
-pitch, with a gap of 5.04 um between groups. Positions are in um from the
-lower left corner of ``vpu``.
+Signal pins sit on the die edge, 0.2 um wide and 0.8 um deep. The clock pin
+is 0.4 um wide, the trunk's double width, and the root buffer of the tree is
+placed in the first row over it. The memory port's pins alternate between
+Metal2 and Metal4 at 0.48 um, so each layer carries a pin every 0.96 um. The
+west and east pins are on Metal3 at a 1.26 um pitch, with a gap of 5.04 um
+between groups. Positions are in um from the lower left corner of ``vpu``.
 
 ========================================================== ==== ===== ============== ========================
 Interface                                                  Pins Edge  Layer          Span
 ========================================================== ==== ===== ============== ========================
-memory write (``mem_aw*``, ``mem_w*``, ``mem_b*``)         224  south Metal2, Metal4 x = 1,546.94 to 1,662.82
-clock (``clk``)                                            1    south Metal4         x = 1,666.94 to 1,667.14
-memory read (``mem_ar*``, ``mem_r*``)                      206  south Metal2, Metal4 x = 1,670.78 to 1,773.70
+memory write (``mem_aw*``, ``mem_w*``, ``mem_b*``)         224  south Metal2, Metal4 x = 1,693.82 to 1,809.70
+clock (``clk``)                                            1    south Metal4         x = 1,813.72 to 1,814.12
+memory read (``mem_ar*``, ``mem_r*``)                      206  south Metal2, Metal4 x = 1,817.66 to 1,920.58
 resets and phase (``rst_n``, ``cfg_rst_n``, ``cfg_phase``) 3    west  Metal3         y = 11.24 to 13.96
 interrupt (``irq``)                                        1    west  Metal3         y = 18.80 to 19.00
 configuration write (``csr_aw*``, ``csr_w*``, ``csr_b*``)  56   west  Metal3         y = 23.84 to 93.34
@@ -117,7 +123,7 @@ scan outputs (``scan_out[48:0]``)                          49   east  Metal3    
 Within a group the pins follow the order of the floorplan script
 (``flow/vpu/floorplan.tcl``), and the exact shapes are in ``vpu.lef``. The
 north edge has no pins. Every lane port is on the lane's south edge on Metal4
-(x = 54.14 to 607.30 um of the lane), facing the spine, and none of them is a
+(x = 90.62 to 643.78 um of the lane), facing the spine, and none of them is a
 pin of ``vpu``.
 
 Blockages and routing layers
@@ -144,17 +150,17 @@ Power
 The unit has one supply, ``VDD`` with ``VSS``, at 1.2 V nominal. The supply
 pins are horizontal TopMetal2 straps across the whole width. The chip's grid
 connects to them at the east and west ends of each strap (x = 4.80 um and
-x = 3,329.76 um).
+x = 3,623.52 um).
 
 =========== ================= ======= ======== =========== ======================
 Net         Layer             Straps  Width    Pitch       First to last strap
 =========== ================= ======= ======== =========== ======================
-``VDD``     TopMetal2         46      10 um    40 um       y = 3.78 to 1,803.78
-``VSS``     TopMetal2         45      10 um    40 um       y = 23.78 to 1,783.78
+``VDD``     TopMetal2         47      10 um    40 um       y = 3.78 to 1,843.78
+``VSS``     TopMetal2         46      10 um    40 um       y = 23.78 to 1,823.78
 =========== ================= ======= ======== =========== ======================
 
 Inside, the top's TopMetal2 straps drop onto the spine's TopMetal1 straps and
-onto each lane's supply pins, which are vertical TopMetal1 straps (31 for
+onto each lane's supply pins, which are vertical TopMetal1 straps (34 for
 each net, 3.2 um wide at 25.2 um). A chip strap on TopMetal2 wider than 5 um
 must keep 5 um from any TopMetal2 strap of the unit that it runs beside for
 more than 50 um (the unit keeps 10 um between its own).
@@ -166,17 +172,17 @@ each lane (from its own TopMetal1 pins). The chip's own drop up to the unit's
 pins is not part of this budget.
 
 =============== =============== ================ ====================== ===============
-Level           Drop share      Drop (run 015)   Workload power,        Leakage
-                                                 typical (run 015)      (run 015)
+Level           Drop share      Drop (run 017)   Workload power,        Leakage
+                                                 typical (run 017)      (run 017)
 =============== =============== ================ ====================== ===============
-``vpu_lane``    1.5%            0.046% (0.55 mV) 38.3 mW                0.006 mW
-``vpu``         1.5%            0.032% (0.38 mV) 184.0 mW               0.011 mW
+``vpu_lane``    1.5%            0.030% (0.36 mV) 39.4 mW                0.006 mW
+``vpu``         1.5%            0.024% (0.29 mV) 188.8 mW               0.011 mW
 =============== =============== ================ ====================== ===============
 
-The top's power includes its four lanes, each at the 38.3 mW of its own run
-(153.2 mW in macros altogether, the load buffers included). The drops are static, with ideal supplies
-at every pin shape, at the power of the testbench's workload run (149.6 us).
-Glitch power is not counted.
+The top's power includes its four lanes, each at the 39.4 mW of its own run
+(157.5 mW in macros altogether, the load buffers included). The drops are
+static, with ideal supplies at every pin shape, at the power of the
+testbench's workload run (149.6 us). Glitch power is not counted.
 
 Clock
 -----
@@ -188,11 +194,11 @@ registers are balanced inside the unit, so the chip sees one insertion delay
 from the ``clk`` pin:
 
 =================== ================ ============== ================ ==================
-Unit, run 015       Insertion, max   Skew           Mean arrival     Worst clock slew
+Unit, run 017       Insertion, max   Skew           Mean arrival     Worst clock slew
 =================== ================ ============== ================ ==================
-slow, aged          2.480 ns         0.577 ns       2.032 ns         0.344 ns
-typical             not measured     not measured   1.263 ns         126 ps at the pins
-fast                1.096 ns         0.318 ns       0.863 ns         0.235 ns
+slow, aged          2.481 ns         0.589 ns       2.132 ns         0.408 ns
+typical             not measured     not measured   1.344 ns         122 ps at the pins
+fast                1.110 ns         0.305 ns       0.934 ns         0.276 ns
 =================== ================ ============== ================ ==================
 
 Insertion and skew are measured flat over all 18,571 register and macro
@@ -203,11 +209,11 @@ allows 150 ps there). For the lane alone, from its own ``clk``
 pin:
 
 =================== ================ ============== ================ ==================
-Lane, run 015       Insertion, max   Skew           Mean arrival     Worst clock slew
+Lane, run 017       Insertion, max   Skew           Mean arrival     Worst clock slew
 =================== ================ ============== ================ ==================
-slow, aged          1.661 ns         0.342 ns       1.332 ns         0.447 ns
-typical             not measured     not measured   0.822 ns         116 ps at the pins
-fast                0.759 ns         0.226 ns       0.556 ns         0.319 ns
+slow, aged          1.579 ns         0.447 ns       1.243 ns         0.253 ns
+typical             not measured     not measured   0.766 ns         121 ps at the pins
+fast                0.707 ns         0.239 ns       0.521 ns         0.192 ns
 =================== ================ ============== ================ ==================
 
 The specification caps the insertion at 5.1 ns and the skew at 0.7 ns, so
@@ -256,19 +262,19 @@ synchronizer, and the bound of 3.759 ns (half a period) is a maximum delay
 from the pin to the first stage, counted without clock latency. In shift mode
 every port has 20.0 ns late and 0.0 ns early, 40% of the 50 ns period.
 
-The reference pins of run 015 are:
+The reference pins of run 017 are:
 
 ============ ======= ===================================================================
 Mode         Clock   Reference pin, slow corner
 ============ ======= ===================================================================
-func         clk     ``u_lsu.u_buffer.fifo_word[5][152]$_DFFE_PP_/CLK``
-func         clk_cfg ``u_csr.g_counter[0].value[6]$_DFF_P_/CLK``
+func         clk     ``u_lsu.u_read.write_word[158]$_DFFE_PP_/CLK``
+func         clk_cfg ``u_csr.log_word[1]$_DFFE_PP_/CLK``
 ============ ======= ===================================================================
 
 The register nearest the mean is chosen again at each corner and mode, so the
 pin differs between the SDC files of one mode. That is why each corner has a
-file of its own. With the slow file's pin at the fast corner, the top's
-worst setup slack (an output path) read 17 ps off the sign-off's.
+file of its own. In run 015, with the slow file's pin at the fast corner,
+the top's worst setup slack (an output path) read 17 ps off the sign-off's.
 
 The lane's own budgets are 4.0 ns late and 0.0 ns early on every port toward
 the spine in the functional mode, and 20.0 ns in shift, against the lane's
@@ -292,9 +298,9 @@ from the kit.
 The derate is counted exactly once, in the session that reads the views. The
 Liberty files of both levels carry no derate: they are written from the
 routed level with the tree's own latency, and their early and late arcs agree
-within 0.2% (``vpu_lane_slow.lib``, ``clk`` to ``chk_fail``, 1.458 and
-1.460 ns at the smallest slew and load), where the grade would set them 17%
-apart. The SDC files carry no ``set_timing_derate`` and no
+within 0.2% (``vpu_lane_slow.lib``, ``clk`` to ``chk_fail`` falling, 1.625
+and 1.626 ns at the smallest slew and load), where the grade would set them
+17% apart. The SDC files carry no ``set_timing_derate`` and no
 ``set_max_transition`` either. A chip-level session reads the unit's views
 with its own netlist, parasitics and constraints, and then sources the grade
 script with the corner set:
@@ -309,10 +315,13 @@ script with the corner set:
 
 The grade script's derates are for on-chip variation, so the session must
 time in that mode. A session that times the unit alone reads the unit's
-netlist, SPEF and SDC of one corner in the same way, as the check below does. The unit's sign-off times the lanes through the same
-Liberty files in the same way, and the flat timing of the whole unit agreed
-with it (run 015: worst setup +0.054 ns flat against +0.069 ns through the
-views, hold +0.031 ns in both).
+netlist, SPEF and SDC of one corner in the same way, as the check below
+does. The unit's sign-off times the lanes through the same Liberty files in
+the same way. In run 017 the worst setup path is the same in both, from
+``scan_in[17]`` into lane 0, at +0.134 ns flat against +0.055 ns through the
+views, so the views are the more pessimistic. The worst flat hold slack,
++0.049 ns, is on a path inside lane 0 and equals the lane's own sign-off
+figure, while the top's own worst hold through the views is +0.111 ns.
 
 The SDC files hold plain commands only, with no sourced file and no helper
 procedure. Each was written from a session set up like the sign-off's (the
@@ -327,20 +336,20 @@ lane's SDC with one output delay changed by 0.2 ns. The slacks below are the
 sign-off's, and the last column is the largest of the four differences.
 
 =============== ====== ========= =============== =============== ============
-Level, run 015  Mode   Corner    Setup slack     Hold slack      Difference
+Level, run 017  Mode   Corner    Setup slack     Hold slack      Difference
 =============== ====== ========= =============== =============== ============
-``vpu_lane``    func   slow      +0.102 ns       +0.163 ns       0.0 ps
-``vpu_lane``    func   typical   +2.049 ns       +0.136 ns       0.0 ps
-``vpu_lane``    func   fast      +2.494 ns       +0.033 ns       0.0 ps
-``vpu_lane``    shift  slow      +27.616 ns      +0.163 ns       0.0 ps
-``vpu_lane``    shift  typical   +28.531 ns      +0.136 ns       0.0 ps
-``vpu_lane``    shift  fast      +28.976 ns      +0.033 ns       0.0 ps
-``vpu``         func   slow      +0.069 ns       +0.183 ns       0.0 ps
-``vpu``         func   typical   +0.698 ns       +0.135 ns       0.0 ps
-``vpu``         func   fast      +0.905 ns       +0.032 ns       0.0 ps
-``vpu``         shift  slow      +22.532 ns      +0.184 ns       0.0 ps
-``vpu``         shift  typical   +25.647 ns      +0.135 ns       0.0 ps
-``vpu``         shift  fast      +27.103 ns      +0.032 ns       0.0 ps
+``vpu_lane``    func   slow      +0.268 ns       +0.122 ns       0.0 ps
+``vpu_lane``    func   typical   +2.093 ns       +0.116 ns       0.0 ps
+``vpu_lane``    func   fast      +2.536 ns       +0.049 ns       0.0 ps
+``vpu_lane``    shift  slow      +27.632 ns      +0.122 ns       0.0 ps
+``vpu_lane``    shift  typical   +28.575 ns      +0.116 ns       0.0 ps
+``vpu_lane``    shift  fast      +29.018 ns      +0.049 ns       0.0 ps
+``vpu``         func   slow      +0.055 ns       +0.277 ns       0.0 ps
+``vpu``         func   typical   +0.629 ns       +0.208 ns       0.0 ps
+``vpu``         func   fast      +0.856 ns       +0.111 ns       0.0 ps
+``vpu``         shift  slow      +22.590 ns      +0.278 ns       0.0 ps
+``vpu``         shift  typical   +25.682 ns      +0.208 ns       0.0 ps
+``vpu``         shift  fast      +27.125 ns      +0.111 ns       0.0 ps
 =============== ====== ========= =============== =============== ============
 
 Resets
@@ -382,7 +391,7 @@ The unit has muxed-D full scan, stitched by placement. The SRAM macros are
 not on the chains, and their BIST ports are tied off.
 
 =================== ===================================================================
-Item                Value (run 015)
+Item                Value (run 017)
 =================== ===================================================================
 chains              49, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 16 are
                     the top's, and chain 17 + 8 l + k is chain k of lane l
@@ -396,7 +405,7 @@ functional mode     ``test_mode`` = 0, ``scan_en`` = 0
 Test mode opens every clock gate, makes ``clk_cfg`` equal to ``clk`` and
 bypasses the reset synchronizers. ``scan_en`` is buffered inside the unit, so
 the chip drives it like any other input. A shift simulation through every
-chain of the routed netlists passed in run 015.
+chain of the routed netlists passed in run 017.
 
 Not checked here
 ----------------
@@ -407,16 +416,16 @@ Item                               Reason
 metal fill and density rules       neither level carries fill, so fill and the kit's density
                                    rules are left to the chip
 lock (sign-off)                    the locked limits did not lie beside the clean checkout, so
-                                   they were checked in the working copy at the same commit
+                                   the clean run compared none of them
 frozen (sign-off)                  the configuration freezes nothing
 rebuilt (sign-off)                 no rebuilt view is listed
 levels (sign-off, lane only)       the lane holds no hardened block
-faults (sign-off)                  no fault is listed for the run
 record (sign-off)                  the figures were written to the run table, not compared
-clock trunk width                  98.0% (top) and 98.3% (lane) of the trunk length outside
-                                   pin access is at twice the minimum width, against the
-                                   100% that the specification asks; listed as pending
-utilization                        61.5% (spine) and 59.1% (lane) after routing, against the
-                                   planned 52%; listed as pending
+clock trunk width                  fails at both levels. Of the trunk length outside pin
+                                   access, 99.981% of 86,742 um (top, 44 segments and 16.1 um
+                                   off the rule) and 99.996% of 33,638 um (lane, 2 segments and
+                                   1.3 um) is at twice the minimum width, so both miss the 100%
+                                   that the specification asks. Pin access is as defined in its
+                                   section Clock tree. Listed as pending
 typical insertion delay            the own insertion check runs at slow and fast only
 ================================== ==========================================================
