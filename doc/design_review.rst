@@ -97,7 +97,7 @@ now part of the specification.
        ``vmacc`` streams with steals, and the latency assertion in the RTL;
        on the routed netlists of the top and all four lanes a replay costs
        at most 12 cycles over the quiet span, against 13 (own check routed
-       faults, run 015)
+       faults, runs 015 and 017)
    * - 8
      - The poison bit lay outside the SEC-DED code. An upset that sets it
        throws away a clean element, one that clears it passes a bad element
@@ -125,16 +125,16 @@ now part of the specification.
        chain, ten chains and 42 for the unit (17 and 49 as built, see B5).
      - scan chain report of the scan shift simulation, each chain's length:
        the lane's 8 chains reach 341 flops and the unit's 49 chains 450
-       (run 015)
+       (runs 015 and 017)
    * - 11
      - A lane core of 770 x 1,260 um leaves 627,980 um2 for 340,000 um2 of
        cells, which is 54%, not 52%.
      - minor
      - The lane is about 790 um wide and the die about 3,360 x 1,650 um
        (2.04 to 1).
-     - floorplan check of the placed lane, in CI; the lane is 796.32 x
-       1,288.98 um, 56.5% utilized when placed (run 005) and 59.1% on the
-       final layout (run 015)
+     - floorplan check of the placed lane, in CI, and the utilization report
+       of the final layout: sized from the final area since run 016, the lane
+       is 869.76 x 1,288.98 um and 51.8% utilized over its rows (run 017)
    * - 12
      - The aged insertion delay was taken as 3.8 x 1.07 = 4.1 ns, but the
        late derate on the clock is 1.1235, which gives 4.27 ns.
@@ -142,8 +142,8 @@ now part of the specification.
      - The budget states 4.27 ns, which leaves 0.83 ns for the top's
        balancing and the ``clk_cfg`` gate.
      - flat insertion and skew measurement on the routed design at each
-       corner: 2.48 ns of insertion and 0.58 ns of skew over every register
-       of the unit at the slow corner (runs 014 and 015)
+       corner: 2.48 ns of insertion and 0.59 ns of skew over every register
+       of the unit at the slow corner (runs 014, 015 and 017)
    * - S1
      - ``vl`` = 32, ``vadd v1,v2,v3`` then ``vadd v4,v1,v5``. The consumer is
        two frames behind and reads v1 before any producer word has

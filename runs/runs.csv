@@ -18,3 +18,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 016,vpu,route,0.055,0,0.111,0,,849618,outline 3628.32 x 1855.98 um at 51.1%; constant trees removed; trunk 99.981%
 017,vpu_lane,signoff,0.268,0,0.049,0,0,387162,clean checkout through make signoff: SIGNOFF PASS; trunk 99.996% (listed)
 017,vpu,signoff,0.055,0,0.111,0,0,849618,clean checkout through make signoff: SIGNOFF PASS; flat timing +0.134 ns setup and +0.049 ns hold; trunk 99.981% (listed)
+018,vpu_lane,release,0.268,0,0.049,0,0,387162,release 1.0 (d9f654a): signoff --release PASS; hand-off package built and its SDC checked
+018,vpu,release,0.055,0,0.111,0,0,849618,release 1.0 (d9f654a): signoff --release PASS; hand-off package built and its SDC checked
