@@ -1561,6 +1561,7 @@ module vpu_tb;
 
   task automatic test_ecc();
     int positions [8] = '{0, 17, 31, 32, 33, 34, 35, 41};
+    int pair_rows [8] = '{6, 10, 21, 25, 39, 43, 54, 58};
     logic [31:0] value;
     logic [31:0] count_before;
     logic [31:0] sweeps;
@@ -1782,6 +1783,43 @@ module vpu_tb;
     store(0, RESULT_BASE + 32'h6000);
     wait_idle();
     compare_memory("ecc: scrub write-back behind a waiting commit");
+    clear_errors_and_counters();
+
+    // A vmacc.vv stream that alternates between two rows keeps one of them
+    // waiting in each bank's write buffer. The corrected word of a stolen
+    // frame's first row (3k) takes a second entry, so the commit in that
+    // frame's slot 3 is placed in entry 2. In the next stolen frame the word
+    // of row 3k + 4 lands along with a commit to the row that entry 2 held,
+    // which is new to the buffer again. That leaves two entries free, too few
+    // for both, so the write-back is dropped and reading the row counts it
+    // again. The planted words sit in bank 2 of lane 3, at four such pairs.
+    core_reset_scrub_stopped();
+    set_vl(VLMAX);
+    for (int v = 10; v <= 13; v++) splat(v, 32'h0001_0003 * v);
+    foreach (pair_rows[r]) begin
+      plant_in_stream(pair_rows[r] / 8, 3, 32'h0000_0C00 + r, 32'(3 + r), 8 * (pair_rows[r] % 8) - 1);
+    end
+    clear_errors_and_counters();
+    csr_write(REG_SCRUB_PACE, 4);
+    set_vl(16);
+    wait_idle();
+    for (int i = 0; i < 60; i++) begin
+      dispatch(encode_op(MN_MACC, FORM_VV, 14, 10 + i % 4, 11));
+      dispatch(encode_op(MN_MACC, FORM_VV, 15, 10 + i % 4, 12));
+    end
+    repeat (10) @(negedge clk);
+    csr_write(REG_CTRL, CTRL_SCRUB_EN);
+    wait_dispatched();
+    csr_write(REG_CTRL, 0);
+    wait_idle();
+    csr_write(REG_SCRUB_PACE, 32'h40);
+    expect_csr(REG_CNT_RF_CE, 8, "ecc: pairs of rows scrubbed beside an alternating stream, CNT_RF_CE");
+    set_vl(VLMAX);
+    for (int v = 0; v < 8; v++) dispatch(vadd_vv(20 + v, v, 10));
+    wait_idle();
+    expect_csr(REG_CNT_RF_CE, 12, "ecc: write-backs dropped with two entries free, CNT_RF_CE after reading the rows");
+    for (int v = 0; v < 8; v++) splat(v, 32'h0700 + v);
+    wait_idle();
     clear_errors_and_counters();
 
     scrub_every_bank();
