@@ -94,6 +94,10 @@ proc covered {a0 a1 c0 c1 horizontal boxes {contain 0}} {
       lappend spans [list $s0 $s1]
     }
   }
+  return [union_spans $spans]
+}
+
+proc union_spans {spans} {
   set union {}
   foreach span [lsort -integer -index 0 $spans] {
     lassign $span s0 s1
@@ -104,6 +108,39 @@ proc covered {a0 a1 c0 c1 horizontal boxes {contain 0}} {
     }
   }
   return $union
+}
+
+# Parts of the interval a0..a1 where the wire's two long edges both meet boxes: a narrow
+# piece between two of the net's own wide shapes, whose merged metal is wider still.
+proc sandwiched {a0 a1 c0 c1 horizontal boxes} {
+  set sides {{} {}}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$horizontal} {
+      lassign [list $x0 $x1 $y0 $y1] b0 b1 d0 d1
+    } else {
+      lassign [list $y0 $y1 $x0 $x1] b0 b1 d0 d1
+    }
+    if {$b1 <= $a0 || $b0 >= $a1} continue
+    if {$d0 < $c0 && $d1 >= $c0} {
+      lset sides 0 [concat [lindex $sides 0] [list [list [expr {max($a0, $b0)}] [expr {min($a1, $b1)}]]]]
+    }
+    if {$d1 > $c1 && $d0 <= $c1} {
+      lset sides 1 [concat [lindex $sides 1] [list [list [expr {max($a0, $b0)}] [expr {min($a1, $b1)}]]]]
+    }
+  }
+  set unions [lmap spans $sides {union_spans $spans}]
+  set both {}
+  foreach low [lindex $unions 0] {
+    foreach high [lindex $unions 1] {
+      set s0 [expr {max([lindex $low 0], [lindex $high 0])}]
+      set s1 [expr {min([lindex $low 1], [lindex $high 1])}]
+      if {$s1 > $s0} {
+        lappend both [list $s0 $s1]
+      }
+    }
+  }
+  return $both
 }
 
 proc add_length {layer width type length} {
@@ -165,7 +202,8 @@ dict for {name type} $kind {
   }
 
   # off the rule: pin access, metal that the net's own double-width wire or via pads
-  # already cover (a narrow stub at a via inside the wide wire's end), and the rest
+  # already cover (a narrow stub at a via inside the wide wire's end) or that fills the gap
+  # between two of them, and the rest
   foreach piece $pieces {
     lassign $piece layer_name width box
     lassign $box x0 y0 x1 y1
@@ -182,7 +220,7 @@ dict for {name type} $kind {
         lappend own {*}[dict get $boxes $layer_name]
       }
     }
-    set within [covered $a0 $a1 $c0 $c1 $horizontal $own 1]
+    set within [concat [covered $a0 $a1 $c0 $c1 $horizontal $own 1] [sandwiched $a0 $a1 $c0 $c1 $horizontal $own]]
     foreach span $near {
       set in_access [expr {$in_access + ([lindex $span 1] - [lindex $span 0]) / double($unit)}]
     }
@@ -255,7 +293,7 @@ if {[llength $unloaded_nets]} {
 }
 puts $report ""
 puts $report "Trunk nets"
-puts $report "Narrow metal inside the net's own double-width wire or via pads adds no length and is shown apart."
+puts $report "Narrow metal inside the net's own double-width wire or via pads, or between two of them, adds no length and is shown apart."
 puts $report [format "%-40s %12s %12s %12s %12s" Net "On rule um" "Access um" "Inside um" "Off rule um"]
 foreach row [lsort -real -decreasing -index 4 [lsort -index 0 $net_rows]] {
   lassign $row name on access inside off state
