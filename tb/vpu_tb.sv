@@ -1566,6 +1566,7 @@ module vpu_tb;
     logic [31:0] count_before;
     logic [31:0] sweeps;
     logic [31:0] log0;
+    bit          wrong [256];
 
     seed_registers(0, 4);
     wait_idle();
@@ -1822,6 +1823,42 @@ module vpu_tb;
     wait_idle();
     clear_errors_and_counters();
 
+    // Every row of bank 2 in lane 3 is scrubbed while one other row waits
+    // alone in entry 2 of the write buffer. Each corrected word then finds two
+    // entries free, so it must be written back unless the word before it in
+    // the same stolen frame holds one of them. Reading the rows back counts
+    // nothing more. The three rows that the stream accumulates into are
+    // planted again and covered in a second run beside three other rows.
+    core_reset_scrub_stopped();
+    foreach (wrong[row]) wrong[row] = !(row inside {0, 8, 16});
+    plant_bank2_rows(3, wrong);
+    clear_errors_and_counters();
+    csr_read(REG_SCRUB_SWEEPS, count_before);
+    scrub_beside_entry2(0, 1, 2, 364);
+    csr_read(REG_SCRUB_SWEEPS, sweeps);
+    if (sweeps < count_before + 2) fail($sformatf("ecc: %0d sweeps beside entry 2, at least two expected", sweeps - count_before));
+    expect_csr(REG_CNT_RF_CE, corrections_beside_entry2(wrong),
+               "ecc: every row of bank 2 scrubbed beside a row in entry 2, CNT_RF_CE");
+    set_vl(VLMAX);
+    for (int v = 0; v < 32; v++) dispatch(vadd_vv(v, v, v));
+    wait_idle();
+    expect_csr(REG_CNT_RF_CE, corrections_beside_entry2(wrong),
+               "ecc: rows scrubbed beside entry 2 written back, CNT_RF_CE after reading them");
+
+    core_reset_scrub_stopped();
+    foreach (wrong[row]) wrong[row] = row inside {0, 8, 16};
+    plant_bank2_rows(3, wrong);
+    clear_errors_and_counters();
+    scrub_beside_entry2(29, 30, 31, 40);
+    expect_csr(REG_CNT_RF_CE, corrections_beside_entry2(wrong),
+               "ecc: accumulated rows scrubbed beside entry 2, CNT_RF_CE");
+    set_vl(16);
+    for (int v = 0; v < 3; v++) dispatch(vadd_vv(v, v, v));
+    wait_idle();
+    expect_csr(REG_CNT_RF_CE, corrections_beside_entry2(wrong),
+               "ecc: accumulated rows written back, CNT_RF_CE after reading them");
+    clear_errors_and_counters();
+
     scrub_every_bank();
     dump_and_compare("ecc");
     expect_csr(REG_CNT_RF_CE, 24, "ecc: scrubbed words read back without a correction");
@@ -1855,6 +1892,83 @@ module vpu_tb;
     wait_idle();
     csr_write(REG_SCRUB_PACE, 32'h40);
   endtask
+
+  // Plant a single-bit error in bank 2 of one lane at each marked row. An
+  // injection takes the lane's next commit, so each splat ends at the bank 2
+  // element of its quad and the injection is timed onto that element, as
+  // plant_in_stream does with delay 8 quad - 1. Quads go from 7 down, so a
+  // later, shorter splat leaves the rows already planted alone.
+  task automatic plant_bank2_rows(int lane, bit marked [256]);
+    for (int quad = 7; quad >= 0; quad--) begin
+      set_vl(4 * (4 * quad + 2) + lane + 1);
+      wait_idle();
+      for (int v = 0; v < 32; v++) begin
+        if (!marked[8 * v + quad]) continue;
+        while (cfg_edge_next !== 1'b1) @(negedge clk);
+        splat(v, 32'h5000_0000 + 256 * v + quad);
+        wait_dispatched();
+        repeat (7 + 4 * quad) @(negedge clk);
+        u_csr.random_order = 1'b0;
+        csr_write(REG_INJECT, INJECT_ECC_GO | (lane << 16) | ((8 * v + quad) % 42));
+        u_csr.random_order = 1'b1;
+        repeat (2) @(negedge clk);
+      end
+    end
+    wait_idle();
+  endtask
+
+  // One vmacc.vv each into vd, other, vd and vd, then length of them into
+  // waiting. The commits of vd and other hold entries 0 and 1 of each bank's
+  // buffer when the first commit to waiting arrives, so that one takes entry 2.
+  // It stays there, because its row is read again in slot 2 of every frame,
+  // while the other two drain. The scrubber starts at pace 4 after that and
+  // steals one frame in three.
+  task automatic scrub_beside_entry2(int vd, int other, int waiting, int unsigned length);
+    csr_write(REG_SCRUB_PACE, 4);
+    set_vl(16);
+    wait_idle();
+    dispatch(encode_op(MN_MACC, FORM_VV, vd, vd, vd));
+    dispatch(encode_op(MN_MACC, FORM_VV, other, other, other));
+    dispatch(encode_op(MN_MACC, FORM_VV, vd, vd, vd));
+    dispatch(encode_op(MN_MACC, FORM_VV, vd, vd, vd));
+    for (int i = 0; i < length; i++) dispatch(encode_op(MN_MACC, FORM_VV, waiting, waiting, waiting));
+    repeat (40) @(negedge clk);
+    csr_write(REG_CTRL, CTRL_SCRUB_EN);
+    wait_dispatched();
+    csr_write(REG_CTRL, 0);
+    wait_idle();
+    csr_write(REG_SCRUB_PACE, 32'h40);
+  endtask
+
+  // Corrections that stolen frames count from row 0 on, beside a row in entry
+  // 2, until every wrong row is written back. A frame reads rows p, p + 1 and
+  // p + 2. A wrong word of p is taken, and it drains only in the frame's slot
+  // 3, so the word of p + 1 is dropped behind it. The word of p + 2 is dropped
+  // behind a taken word of p + 1.
+  function automatic int unsigned corrections_beside_entry2(bit wrong [256]);
+    int unsigned count;
+    int unsigned left;
+    count = 0;
+    left = 0;
+    foreach (wrong[row]) left += wrong[row];
+    for (int frame = 0; left > 0; frame++) begin
+      bit taken [3];
+      for (int slot = 0; slot < 3; slot++) begin
+        int row;
+        row = (3 * frame + slot) % 256;
+        taken[slot] = 1'b0;
+        if (wrong[row]) begin
+          count++;
+          if (slot == 0 || !taken[slot - 1]) begin
+            taken[slot] = 1'b1;
+            wrong[row] = 1'b0;
+            left--;
+          end
+        end
+      end
+    end
+    return count;
+  endfunction
 
   // Arm an injection while a vl = 128 splat of vd runs, so that it lands in
   // the bank that the delay selects rather than in element 0.
