@@ -88,8 +88,20 @@ $(eval $(call level_checks,vpu_lane,vpu_lane))
 $(eval $(call level_checks,vpu,vpu_lane vpu))
 
 # Flat timing belongs to the hierarchy, so the lane alone has the other checks only.
-OWN_CHECKS += $(foreach check,clock_insertion clock_slew clock_trunk utilization topmetal2_spacing scan_shift,$(CHECKS_DIR)/vpu_lane/$(check).txt)
-OWN_CHECKS += $(foreach check,flat_timing clock_insertion clock_slew clock_trunk utilization topmetal2_spacing scan_shift reset_x routed_faults,$(CHECKS_DIR)/vpu/$(check).txt)
+OWN_CHECKS += $(foreach check,clock_insertion clock_slew clock_trunk utilization topmetal2_spacing scan_shift antenna_strict,$(CHECKS_DIR)/vpu_lane/$(check).txt)
+OWN_CHECKS += $(foreach check,flat_timing clock_insertion clock_slew clock_trunk utilization topmetal2_spacing scan_shift reset_x routed_faults antenna_strict,$(CHECKS_DIR)/vpu/$(check).txt)
+
+# stricter antenna reading of each level's GDS
+# $(1) level, $(2) log, $(3) output folder, $(4) further options
+antenna_reading = python3 flow/checks/antenna_strict.py --level $(1) --gds $(BUILD)/$(1)/final.gds --out $(3) \
+  --threads $(THREADS) $(4) > $(2) 2>&1
+
+# $(1) level
+define antenna_rule
+$(CHECKS_DIR)/$(1)/antenna_strict.txt: $(BUILD)/$(1)/final.gds flow/checks/antenna_strict.py
+	$$(call own_check,$(call antenna_reading,$(1),$(CHECKS_DIR)/$(1)/antenna_strict.log,$(CHECKS_DIR)/$(1)),$(CHECKS_DIR)/$(1)/antenna_strict.log)
+endef
+$(foreach level,vpu_lane vpu,$(eval $(call antenna_rule,$(level))))
 
 # scan shift simulation
 # Flops and gates come from the typical Liberty, since the kit's flop models update in the
@@ -208,7 +220,11 @@ bad-reset_x:
 	patch -s -d $(BAD_DIR) -p1 < tests/cases/reset_x_unreset_irq.patch
 	$(call expect_failure,reset_x,$(call reset_simulation,$(addprefix $(BAD_DIR)/,$(RTL_vpu)),$(call bad_log,reset_x)),cycles with an unknown,irq is x)
 
-BAD_CASES := flat_timing clock_insertion clock_slew clock_trunk utilization topmetal2_spacing scan_shift reset_x routed_faults
+# The lane's layout without its antenna diodes.
+bad-antenna_strict: $(BUILD)/vpu_lane/final.gds
+	$(call expect_failure,antenna_strict,$(call antenna_reading,vpu_lane,$(call bad_log,antenna_strict),$(BAD_DIR)/antenna_strict,--strip-cell sg13g2_antennanp),: [1-9][0-9]* violations,removed [1-9][0-9]* instances)
+
+BAD_CASES := flat_timing clock_insertion clock_slew clock_trunk utilization topmetal2_spacing scan_shift reset_x routed_faults antenna_strict
 own-checks-bad: $(addprefix bad-,$(BAD_CASES))
 .PHONY: own-checks-bad $(addprefix bad-,$(BAD_CASES))
 
