@@ -120,10 +120,11 @@ command = "make THREADS=1 CHECK_PARASITICS=flow own-check-vpu/clock_insertion"
 says = "CLOCK INSERTION FAIL vpu"
 needs = ["build/vpu/final.def", "build/vpu/final.v", "build/vpu/final.spef", "build/vpu_lane/final.def", "build/vpu_lane/final.v", "build/vpu_lane/final.spef"]
 
-# Clock root buffer cut down to the smallest in the routed netlist
+# Clock root buffer and the buffer after it cut down to the smallest in the routed
+# netlist. With the root buffer alone, the routed top of run 019 read 0.500 ns, at the limit.
 [[fault]]
-name = "clock_root_buffer_weak"
-build = "sed -i -f tests/cases/clock_root_buffer_weak.sed build/vpu/final.v"
+name = "clock_top_buffers_weak"
+build = "sed -i -f tests/cases/clock_top_buffers_weak.sed build/vpu/final.v"
 command = "make THREADS=1 CHECK_PARASITICS=flow own-check-vpu/clock_slew"
 says = "CLOCK SLEW FAIL vpu"
 needs = ["build/vpu/final.def", "build/vpu/final.v", "build/vpu/final.spef", "build/vpu_lane/final.def", "build/vpu_lane/final.v", "build/vpu_lane/final.spef"]
