@@ -4,19 +4,19 @@ vpu,bench_load_results_per_cycle,4
 vpu,bench_replay_extra_cycles,12
 vpu,bench_results_per_cycle,4
 vpu,bench_scrub_sweep_cycles,16650
-vpu,cell_area_um2,849618
+vpu,cell_area_um2,845320
 vpu,core_area_um2,1.94238e+06
 vpu,die_area_um2,6.73409e+06
 vpu,excepted_endpoints,8
 vpu,exceptions,8
-vpu,hold_slack_ns,0.110534
+vpu,hold_slack_ns,0.102246
 vpu,max_delays_ns,3.759
 vpu,period_ns,7.518
-vpu,power_mw,188.812
-vpu,setup_slack_ns,0.054899
+vpu,power_mw,188.619
+vpu,setup_slack_ns,0.110944
 vpu,synth_cells,28988
 vpu,timed_endpoints,35531
-vpu,wire_length_um,4.07973e+06
+vpu,wire_length_um,4.06042e+06
 vpu_lane,bench_cycles,16982
 vpu_lane,bench_load_results_per_cycle,4
 vpu_lane,bench_replay_extra_cycles,12
@@ -27,10 +27,10 @@ vpu_lane,core_area_um2,1.10223e+06
 vpu_lane,die_area_um2,1.1211e+06
 vpu_lane,excepted_endpoints,0
 vpu_lane,exceptions,4
-vpu_lane,hold_slack_ns,0.04871
+vpu_lane,hold_slack_ns,0.052718
 vpu_lane,period_ns,7.518
-vpu_lane,power_mw,39.3682
-vpu_lane,setup_slack_ns,0.267658
+vpu_lane,power_mw,39.3706
+vpu_lane,setup_slack_ns,0.343168
 vpu_lane,synth_cells,19346
 vpu_lane,timed_endpoints,12460
-vpu_lane,wire_length_um,1.72916e+06
+vpu_lane,wire_length_um,1.72882e+06
