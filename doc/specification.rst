@@ -938,8 +938,16 @@ the die edge under the 3.78 um margin row, and the router draws the wire from
 it to the root buffer at the default width, so the root buffer is placed in
 the first row over the pin. A wire that runs between two points farther than
 that from every pin of its net is never pin access, whatever its layer.
-Narrow metal that lies inside the net's own double-width wire or via pads
-adds no wire and is not counted. The trunk report
+Narrow metal that lies inside the net's own double-width wire or via pads,
+or that fills the gap between two of them, adds no wire and is not counted.
+
+The router draws a trunk's one-track Metal5 jog at the default width where
+supply metal stands within the rule's spacing: the 0.62 um pads of the rails'
+via stacks, which cut every Metal5 track through a rail each 25.2 um, and the
+ends of the straps over the memories. After the last repair, each narrow
+piece outside pin access gets a patch at the trunk width where it keeps the
+layer's spacing, and a net that still has one is routed again with routing
+blockages along those rows of supply metal, up to five times. The trunk report
 (``flow/checks/clock_trunk.tcl``) lists each trunk net with its length on
 the rule, in pin access, inside wide metal and off the rule, and the place of
 every off-rule segment, and it fails on any off-rule length outside pin
