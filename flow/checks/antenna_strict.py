@@ -66,6 +66,9 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--strip-cell", help="remove this cell's instances from the top first")
     args = parser.parse_args()
+    # The deck takes a relative report path from the GDS's folder.
+    args.out = os.path.abspath(args.out)
+    args.gds = os.path.abspath(args.gds)
     os.makedirs(args.out, exist_ok=True)
 
     kit_deck = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
