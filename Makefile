@@ -215,6 +215,7 @@ signoff:
 # Hand-off package: both levels' signed-off views, the grade set-up, parasitics at every
 # corner, plain SDC of each mode checked against the sign-off's slack, the clock and
 # supply reports, and a manifest. A build without sign-off reports is signed off first.
+# HANDOFF_SIGNOFF_RUN=release takes the release runs' reports instead.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_THREADS ?= $(THREADS)
@@ -223,10 +224,12 @@ include flow/common/handoff.mk
 
 handoff:
 	@for level in $(LEVELS); do \
-	  test -f $(BUILD)/signoff/$$level/report.json || { $(MAKE) --no-print-directory signoff || true; break; }; \
+	  test -f $(BUILD)/signoff/$$level$(if $(HANDOFF_SIGNOFF_RUN),.$(HANDOFF_SIGNOFF_RUN))/report.json || \
+	    { $(if $(HANDOFF_SIGNOFF_RUN),echo "handoff: no $(HANDOFF_SIGNOFF_RUN) run of $$level"; exit 1,$(MAKE) --no-print-directory signoff || true; break); }; \
 	done
 	$(MAKE) --no-print-directory handoff-parts
-	python3 flow/common/handoff.py package --build $(BUILD) --work $(HANDOFF_WORK) --out $(HANDOFF)
+	python3 flow/common/handoff.py package --build $(BUILD) --work $(HANDOFF_WORK) --out $(HANDOFF) \
+	  $(if $(HANDOFF_SIGNOFF_RUN),--signoff-run $(HANDOFF_SIGNOFF_RUN))
 .PHONY: handoff
 
 bench-%:

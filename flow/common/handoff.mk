@@ -5,6 +5,11 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
+# The sign-off run whose reports the package takes: the plain one, or with
+# HANDOFF_SIGNOFF_RUN=release the release run's (build/signoff/LEVEL.release).
+HANDOFF_SIGNOFF_RUN ?=
+handoff_signoff = $(BUILD)/signoff/$(1)$(if $(HANDOFF_SIGNOFF_RUN),.$(HANDOFF_SIGNOFF_RUN))
+
 # The sign-off times the slow corner on the rules' capacitance times 1.12 and the fast one
 # on 0.88 of it. Resistance stays nominal.
 HANDOFF_SCALE_slow := 1.12
@@ -45,7 +50,7 @@ $(HANDOFF_WORK)/$(1)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc flow/common/l
 	  $(call run_handoff_session,flow/common/handoff_sdc.tcl,$$(@D)/sdc.$(2).$(3).log)
 
 $(HANDOFF_WORK)/$(1)/sdc_check.$(2).$(3).txt: $(HANDOFF_WORK)/$(1)/$(1).$(2).$(3).sdc \
-  $(HANDOFF_WORK)/$(1)/$(1)_$(3).spef flow/common/handoff_check.tcl $(BUILD)/signoff/$(1)/report.json
+  $(HANDOFF_WORK)/$(1)/$(1)_$(3).spef flow/common/handoff_check.tcl $(call handoff_signoff,$(1))/report.json
 	$$(call handoff_check,$(1),$(2),$(3))
 endef
 
@@ -54,8 +59,8 @@ endef
 handoff_check_session = env HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_CORNER_NAME=$(CORNER_$(3)) \
   HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" HANDOFF_NETLIST=$(BUILD)/$(1)/final.v \
   HANDOFF_SPEF=$(HANDOFF_WORK)/$(1)/$(1)_$(3).spef HANDOFF_SDC=$(4) \
-  HANDOFF_REPORT=$(BUILD)/signoff/$(1)/report.json \
-  HANDOFF_ENDPOINTS=$(BUILD)/signoff/$(1)/timing/$(2)/$(CORNER_$(3))/sta.tsv HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+  HANDOFF_REPORT=$(call handoff_signoff,$(1))/report.json \
+  HANDOFF_ENDPOINTS=$(call handoff_signoff,$(1))/timing/$(2)/$(CORNER_$(3))/sta.tsv HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
   sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/common/handoff_check.tcl > $(5) 2>&1
 
 # The verdict is kept only on a pass, so that a failed check runs again next time.

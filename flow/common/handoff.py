@@ -72,6 +72,7 @@ def signoff_summary(level, report, checks):
 
 def package(args):
     build, work, out = args.build, args.work, args.out
+    suffix = f".{args.signoff_run}" if args.signoff_run else ""
     files = {"long_life.tcl": "flow/common/long_life.tcl"}
     for level in LEVELS:
         files[f"{level}.gds"] = f"{build}/{level}/final.gds"
@@ -93,7 +94,7 @@ def package(args):
         sys.exit("handoff: missing " + ", ".join(missing))
     reports = {}
     for level in LEVELS:
-        with open(f"{build}/signoff/{level}/report.json") as reader:
+        with open(f"{build}/signoff/{level}{suffix}/report.json") as reader:
             reports[level] = json.load(reader)
         if reports[level]["verdict"] != "PASS":
             sys.exit(f"handoff: the sign-off of {level} did not pass ({reports[level]['verdict']})")
@@ -121,6 +122,7 @@ def package(args):
     with open(os.path.join(out, "MANIFEST.txt"), "w") as writer:
         writer.write("# Knotweed-VPU hand-off\n")
         writer.write(f"# commit {commit}, working tree dirty: {dirty}\n")
+        writer.write(f"# sign-off reports of build/signoff/LEVEL{suffix}\n")
         if changed:
             writer.write("# sign-off inputs changed since the sign-off: " + ", ".join(changed) + "\n")
         else:
@@ -145,6 +147,7 @@ def main():
     build.add_argument("--build", required=True)
     build.add_argument("--work", required=True)
     build.add_argument("--out", required=True)
+    build.add_argument("--signoff-run", default="", help="take build/signoff/LEVEL.RUN, such as release")
     args = parser.parse_args()
     if args.command == "scale-spef":
         scale_spef(args.source, args.target, args.factor)
