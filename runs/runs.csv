@@ -22,3 +22,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 018,vpu,release,0.055,0,0.111,0,0,849618,release 1.0 (d9f654a): signoff --release PASS; hand-off package built and its SDC checked
 019,vpu_lane,signoff,0.343,0,0.053,0,0,387162,clean checkout through make signoff: SIGNOFF PASS; trunk 100% after walls and patches
 019,vpu,signoff,0.111,0,0.102,0,0,845320,clean checkout through make signoff: every design check passed; faults failed on its weak-root-buffer entry (mended in d32b6b9); flat +0.111 ns setup and +0.081 ns hold; trunk 100%
+020,vpu_lane,release,0.343,0,0.053,0,0,387162,release 1.1 (45dd59b; release runs at c004e43): signoff --release PASS; stricter antenna reading 0; hand-off package from the release runs
+020,vpu,release,0.111,0,0.102,0,0,845320,release 1.1 (45dd59b; release runs at c004e43): signoff --release PASS with 9 faults caught; stricter antenna reading 0; hand-off package from the release runs
