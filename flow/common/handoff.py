@@ -102,8 +102,13 @@ def package(args):
     if os.path.isdir(out):
         shutil.rmtree(out)
     os.makedirs(os.path.join(out, "reports"))
+    # The reports are the checks' logs, less the session tool's banner line.
     for name, source in files.items():
-        shutil.copyfile(source, os.path.join(out, name))
+        if name.startswith("reports/"):
+            with open(source) as reader, open(os.path.join(out, name), "w") as writer:
+                writer.writelines(line for line in reader if not line.startswith("generated-by:"))
+        else:
+            shutil.copyfile(source, os.path.join(out, name))
 
     # sign-off figures, and whether the signed-off inputs are still those of the tree
     changed = []
