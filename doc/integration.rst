@@ -10,17 +10,22 @@ south edge, next to the clock pin. The ports and registers are described in
 *Knotweed-VPU interface*, and the design behind them in *Knotweed-VPU
 specification*.
 
-Every figure below comes from run 017, the sign-off of both levels from a
-clean checkout, and is taken from that build's reports. Each group of figures
-has a table of its own, so that a later run only changes the tables.
+Every figure below comes from run 019, the build and sign-off of both levels
+from a clean checkout, and is taken from that build's reports. The release
+runs of run 020 gave SIGNOFF PASS on both levels with the same layouts, and
+the hand-off package of release 1.1 was built from their reports. Each group
+of figures has a table of its own, so that a later run only changes the
+tables.
 
 Hand-off package
 ----------------
 
 ``make handoff`` writes the package into ``build/handoff/``. On a build that
 has not been signed off it runs ``make signoff`` first, and it refuses a
-level whose sign-off did not pass. Nothing in the package is kept in the
-repository.
+level whose sign-off did not pass. With ``HANDOFF_SIGNOFF_RUN=release`` it
+takes each level's report from its release run
+(``build/signoff/LEVEL.release``) instead, and stops if a level has none.
+Nothing in the package is kept in the repository.
 
 =============================== ==============================================================
 File                            Contents
@@ -39,8 +44,15 @@ File                            Contents
 =============================== ==============================================================
 
 ``LEVEL`` is ``vpu`` or ``vpu_lane`` and ``CORNER`` is ``slow``, ``typical``
-or ``fast``. The manifest also says whether the working tree was clean and
-whether every file that the sign-off read is unchanged.
+or ``fast``. The manifest also names the sign-off runs whose reports were
+taken, and says whether the working tree was clean and whether every file
+that the sign-off read is unchanged.
+
+Release 1.1 is commit ``45dd59b``, and its package was built with
+``HANDOFF_SIGNOFF_RUN=release`` in a clean tree. The release runs ran at
+commit ``c004e43``, and the manifest records every sign-off input as
+unchanged at ``45dd59b``. The package holds 41 files and the manifest,
+382 MiB in all.
 
 The corners are the kit's:
 
@@ -66,7 +78,7 @@ Outline and placement
 ---------------------
 
 =============== ======================= ==============================
-Level           Outline (run 017)       Origin
+Level           Outline (run 019)       Origin
 =============== ======================= ==============================
 ``vpu``         3,628.32 x 1,855.98 um  lower left at (0, 0)
 ``vpu_lane``    869.76 x 1,288.98 um    lower left at (0, 0)
@@ -89,7 +101,7 @@ Instance                                         Lower left (um)       Orient
 ================================================ ===================== ======
 
 Utilization over the placement rows, as the specification counts it
-(section Floorplan), is 51.1% in the spine (849,618 um2 of cells over
+(section Floorplan), is 50.8% in the spine (845,320 um2 of cells over
 1,662,451 um2) and 51.8% in the lane (387,162 um2 over 747,838 um2), inside
 the 50% to 52% that it asks.
 
@@ -172,11 +184,11 @@ each lane (from its own TopMetal1 pins). The chip's own drop up to the unit's
 pins is not part of this budget.
 
 =============== =============== ================ ====================== ===============
-Level           Drop share      Drop (run 017)   Workload power,        Leakage
-                                                 typical (run 017)      (run 017)
+Level           Drop share      Drop (run 019)   Workload power,        Leakage
+                                                 typical (run 019)      (run 019)
 =============== =============== ================ ====================== ===============
 ``vpu_lane``    1.5%            0.030% (0.36 mV) 39.4 mW                0.006 mW
-``vpu``         1.5%            0.024% (0.29 mV) 188.8 mW               0.011 mW
+``vpu``         1.5%            0.020% (0.24 mV) 188.6 mW               0.011 mW
 =============== =============== ================ ====================== ===============
 
 The top's power includes its four lanes, each at the 39.4 mW of its own run
@@ -194,11 +206,11 @@ registers are balanced inside the unit, so the chip sees one insertion delay
 from the ``clk`` pin:
 
 =================== ================ ============== ================ ==================
-Unit, run 017       Insertion, max   Skew           Mean arrival     Worst clock slew
+Unit, run 019       Insertion, max   Skew           Mean arrival     Worst clock slew
 =================== ================ ============== ================ ==================
-slow, aged          2.481 ns         0.589 ns       2.132 ns         0.408 ns
-typical             not measured     not measured   1.344 ns         122 ps at the pins
-fast                1.110 ns         0.305 ns       0.934 ns         0.276 ns
+slow, aged          2.307 ns         0.469 ns       1.985 ns         0.277 ns
+typical             not measured     not measured   1.214 ns         114 ps at the pins
+fast                0.995 ns         0.281 ns       0.823 ns         0.187 ns
 =================== ================ ============== ================ ==================
 
 Insertion and skew are measured flat over all 18,571 register and macro
@@ -209,11 +221,11 @@ allows 150 ps there). For the lane alone, from its own ``clk``
 pin:
 
 =================== ================ ============== ================ ==================
-Lane, run 017       Insertion, max   Skew           Mean arrival     Worst clock slew
+Lane, run 019       Insertion, max   Skew           Mean arrival     Worst clock slew
 =================== ================ ============== ================ ==================
-slow, aged          1.579 ns         0.447 ns       1.243 ns         0.253 ns
-typical             not measured     not measured   0.766 ns         121 ps at the pins
-fast                0.707 ns         0.239 ns       0.521 ns         0.192 ns
+slow, aged          1.488 ns         0.356 ns       1.243 ns         0.190 ns
+typical             not measured     not measured   0.765 ns         120 ps at the pins
+fast                0.618 ns         0.150 ns       0.521 ns         0.078 ns
 =================== ================ ============== ================ ==================
 
 The specification caps the insertion at 5.1 ns and the skew at 0.7 ns, so
@@ -223,6 +235,11 @@ the unit's mean arrival above, because the port budgets count from it. The
 clock transition is limited to 0.5 ns on every clock path (1.2 ns on signal
 nets), and the chip's ``clk`` net must meet that at the pin too. The timing
 models hold the insertion in their arcs from ``clk``.
+
+All of the trunk wire outside pin access, 86,944.8 um at the top and
+33,425.5 um in the lane, is at twice the minimum width on Metal4 and Metal5
+in run 019, so both levels meet the 100% that the specification asks
+(section Clock tree).
 
 ``clk_cfg`` is made inside the unit by a clock gate on ``clk``, so the
 configuration port needs no clock pin. The chip drives ``cfg_phase`` from a
@@ -262,13 +279,13 @@ synchronizer, and the bound of 3.759 ns (half a period) is a maximum delay
 from the pin to the first stage, counted without clock latency. In shift mode
 every port has 20.0 ns late and 0.0 ns early, 40% of the 50 ns period.
 
-The reference pins of run 017 are:
+The reference pins of run 020 are:
 
 ============ ======= ===================================================================
 Mode         Clock   Reference pin, slow corner
 ============ ======= ===================================================================
-func         clk     ``u_lsu.u_read.write_word[158]$_DFFE_PP_/CLK``
-func         clk_cfg ``u_csr.log_word[1]$_DFFE_PP_/CLK``
+func         clk     ``u_issue_queue.entry_vs2[7][1]$_DFFE_PP_/CLK``
+func         clk_cfg ``u_csr.g_counter[5].value[1]$_DFF_P_/CLK``
 ============ ======= ===================================================================
 
 The register nearest the mean is chosen again at each corner and mode, so the
@@ -298,8 +315,8 @@ from the kit.
 The derate is counted exactly once, in the session that reads the views. The
 Liberty files of both levels carry no derate: they are written from the
 routed level with the tree's own latency, and their early and late arcs agree
-within 0.2% (``vpu_lane_slow.lib``, ``clk`` to ``chk_fail`` falling, 1.625
-and 1.626 ns at the smallest slew and load), where the grade would set them
+within 0.2% (``vpu_lane_slow.lib``, ``clk`` to ``chk_fail`` falling, 1.624
+and 1.625 ns at the smallest slew and load), where the grade would set them
 17% apart. The SDC files carry no ``set_timing_derate`` and no
 ``set_max_transition`` either. A chip-level session reads the unit's views
 with its own netlist, parasitics and constraints, and then sources the grade
@@ -317,11 +334,11 @@ The grade script's derates are for on-chip variation, so the session must
 time in that mode. A session that times the unit alone reads the unit's
 netlist, SPEF and SDC of one corner in the same way, as the check below
 does. The unit's sign-off times the lanes through the same Liberty files in
-the same way. In run 017 the worst setup path is the same in both, from
-``scan_in[17]`` into lane 0, at +0.134 ns flat against +0.055 ns through the
-views, so the views are the more pessimistic. The worst flat hold slack,
-+0.049 ns, is on a path inside lane 0 and equals the lane's own sign-off
-figure, while the top's own worst hold through the views is +0.111 ns.
+the same way. In run 019 the worst setup path is the same in both, from
+``cm_seq_q[26]`` to ``u_scheduler.issue_offset[3]`` in the spine, at
++0.111 ns flat and through the views. The worst flat hold slack, +0.081 ns,
+is on the output path from ``u_csr.irq`` to ``irq`` at the fast corner,
+while the top's own worst hold through the views is +0.102 ns.
 
 The SDC files hold plain commands only, with no sourced file and no helper
 procedure. Each was written from a session set up like the sign-off's (the
@@ -336,20 +353,20 @@ lane's SDC with one output delay changed by 0.2 ns. The slacks below are the
 sign-off's, and the last column is the largest of the four differences.
 
 =============== ====== ========= =============== =============== ============
-Level, run 017  Mode   Corner    Setup slack     Hold slack      Difference
+Level, run 020  Mode   Corner    Setup slack     Hold slack      Difference
 =============== ====== ========= =============== =============== ============
-``vpu_lane``    func   slow      +0.268 ns       +0.122 ns       0.0 ps
-``vpu_lane``    func   typical   +2.093 ns       +0.116 ns       0.0 ps
-``vpu_lane``    func   fast      +2.536 ns       +0.049 ns       0.0 ps
-``vpu_lane``    shift  slow      +27.632 ns      +0.122 ns       0.0 ps
-``vpu_lane``    shift  typical   +28.575 ns      +0.116 ns       0.0 ps
-``vpu_lane``    shift  fast      +29.018 ns      +0.049 ns       0.0 ps
-``vpu``         func   slow      +0.055 ns       +0.277 ns       0.0 ps
-``vpu``         func   typical   +0.629 ns       +0.208 ns       0.0 ps
-``vpu``         func   fast      +0.856 ns       +0.111 ns       0.0 ps
-``vpu``         shift  slow      +22.590 ns      +0.278 ns       0.0 ps
-``vpu``         shift  typical   +25.682 ns      +0.208 ns       0.0 ps
-``vpu``         shift  fast      +27.125 ns      +0.111 ns       0.0 ps
+``vpu_lane``    func   slow      +0.343 ns       +0.120 ns       0.0 ps
+``vpu_lane``    func   typical   +2.094 ns       +0.115 ns       0.0 ps
+``vpu_lane``    func   fast      +2.536 ns       +0.053 ns       0.0 ps
+``vpu_lane``    shift  slow      +27.633 ns      +0.120 ns       0.0 ps
+``vpu_lane``    shift  typical   +28.576 ns      +0.115 ns       0.0 ps
+``vpu_lane``    shift  fast      +29.018 ns      +0.053 ns       0.0 ps
+``vpu``         func   slow      +0.111 ns       +0.266 ns       0.0 ps
+``vpu``         func   typical   +0.666 ns       +0.202 ns       0.0 ps
+``vpu``         func   fast      +0.890 ns       +0.102 ns       0.0 ps
+``vpu``         shift  slow      +22.651 ns      +0.256 ns       0.0 ps
+``vpu``         shift  typical   +25.721 ns      +0.202 ns       0.0 ps
+``vpu``         shift  fast      +27.173 ns      +0.102 ns       0.0 ps
 =============== ====== ========= =============== =============== ============
 
 Resets
@@ -391,7 +408,7 @@ The unit has muxed-D full scan, stitched by placement. The SRAM macros are
 not on the chains, and their BIST ports are tied off.
 
 =================== ===================================================================
-Item                Value (run 017)
+Item                Value (run 019)
 =================== ===================================================================
 chains              49, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 16 are
                     the top's, and chain 17 + 8 l + k is chain k of lane l
@@ -405,7 +422,7 @@ functional mode     ``test_mode`` = 0, ``scan_en`` = 0
 Test mode opens every clock gate, makes ``clk_cfg`` equal to ``clk`` and
 bypasses the reset synchronizers. ``scan_en`` is buffered inside the unit, so
 the chip drives it like any other input. A shift simulation through every
-chain of the routed netlists passed in run 017.
+chain of the routed netlists passed in run 019.
 
 Not checked here
 ----------------
@@ -421,11 +438,5 @@ frozen (sign-off)                  the configuration freezes nothing
 rebuilt (sign-off)                 no rebuilt view is listed
 levels (sign-off, lane only)       the lane holds no hardened block
 record (sign-off)                  the figures were written to the run table, not compared
-clock trunk width                  fails at both levels. Of the trunk length outside pin
-                                   access, 99.981% of 86,742 um (top, 44 segments and 16.1 um
-                                   off the rule) and 99.996% of 33,638 um (lane, 2 segments and
-                                   1.3 um) is at twice the minimum width, so both miss the 100%
-                                   that the specification asks. Pin access is as defined in its
-                                   section Clock tree. Listed as pending
 typical insertion delay            the own insertion check runs at slow and fast only
 ================================== ==========================================================

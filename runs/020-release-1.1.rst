@@ -86,7 +86,10 @@ file):
    3981980 328ea6dda569318bef84e1181e9a57fccaf9f826ce429698f3c270e5cca0fec9 vpu_lane.v
 
 The lane's LEF and netlist are those of release 1.0 byte for byte: its cells
-and pins did not change, only its routing.
+and pins did not change, only its routing. The package's four clock
+insertion and slew reports are the own checks' logs and begin with the
+layout tool's banner line; the package script leaves that line out since
+the commit after the release.
 
 Release figures
 ---------------
