@@ -24,3 +24,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 019,vpu,signoff,0.111,0,0.102,0,0,845320,clean checkout through make signoff: every design check passed; faults failed on its weak-root-buffer entry (mended in d32b6b9); flat +0.111 ns setup and +0.081 ns hold; trunk 100%
 020,vpu_lane,release,0.343,0,0.053,0,0,387162,release 1.1 (45dd59b; release runs at c004e43): signoff --release PASS; stricter antenna reading 0; hand-off package from the release runs
 020,vpu,release,0.111,0,0.102,0,0,845320,release 1.1 (45dd59b; release runs at c004e43): signoff --release PASS with 9 faults caught; stricter antenna reading 0; hand-off package from the release runs
+021,vpu_lane,signoff,0.343,0,0.053,0,0,387162,clean checkout of 268e921 through make signoff: SIGNOFF PASS; layout of run 019 byte for byte; every own check passed
+021,vpu,signoff,0.111,0,0.102,0,0,845320,clean checkout of 268e921 through make signoff: SIGNOFF PASS; layout of run 019 byte for byte; every own check passed
