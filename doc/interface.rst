@@ -220,16 +220,17 @@ Registers
 ---------
 
 All registers are 32 bits. Reset values apply on a configuration reset. A core
-reset leaves every register as it is, except those marked core.
+reset leaves every register as it is, except those marked core. The table gives
+release 1.2; release 1.1 differs as listed after it.
 
 ======= ============= ====== =========== =================================================
 Offset  Name          Access Reset       Fields
 ======= ============= ====== =========== =================================================
-0x000   ID            RO     0x4B570001  identification
+0x000   ID            RO     0x4B570002  identification
 0x004   CTRL          RW     0x00000001  0 SCRUB_EN; 1 RESUME (write 1); 2 PERF_CLEAR (write 1)
 0x008   STATUS        RO     core        0 HARD_FAULT; 1 BUSY; 2 INIT; 15:8 VL; 16 VILL
-0x00C   IRQ_STATUS    W1C    0           0 RF_UE; 1 MEM_ERR; 2 ILLEGAL; 3 HARD_FAULT
-0x010   IRQ_ENABLE    RW     0x0000000F  3:0 enable for each IRQ_STATUS bit
+0x00C   IRQ_STATUS    W1C    0           0 RF_UE; 1 MEM_ERR; 2 ILLEGAL; 3 HARD_FAULT; 4 CE_LIMIT
+0x010   IRQ_ENABLE    RW     0x0000001F  4:0 enable for each IRQ_STATUS bit
 0x014   SCRUB_PACE    RW     0x00000040  15:0 cycles for each scrubbed row, at least 4
 0x018   SCRUB_SWEEPS  RO     core        completed sweeps
 0x01C   SCRUB_LAST    RO     core        cycles of the last completed sweep
@@ -246,7 +247,13 @@ Offset  Name          Access Reset       Fields
 0x048   PERF_FIRST    RO     core        CYCLE value at the first such commit
 0x04C   PERF_LAST     RO     core        CYCLE value at the last such commit
 0x050   CYCLE         RO     core        free-running count of clk cycles
+0x054   CE_LIMIT      RW     0           31:0 LIMIT: corrected-word count that sets IRQ_STATUS.CE_LIMIT
 ======= ============= ====== =========== =================================================
+
+Release 1.1 (ID 0x4B570001) has no CE_LIMIT: offset 0x054 reads as zero and
+ignores writes there. Its IRQ_STATUS and IRQ_ENABLE have bits 3:0 only, bit 4
+reading as zero and ignoring writes, and IRQ_ENABLE resets to 0x0000000F.
+Everything else above is the same in both releases.
 
 Counters saturate at 0xFFFFFFFF (CYCLE wraps), and a write to a counter sets
 the bytes that its strobes enable to zero.
@@ -255,6 +262,15 @@ reset.
 
 * IRQ_STATUS bits are set by their events and cleared by writing 1. ``irq`` is
   high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both.
+* IRQ_STATUS.CE_LIMIT is set in every ``clk_cfg`` cycle in which CNT_RF_CE or
+  CNT_MEM_CE counts a corrected word and that counter's value after the count
+  (0xFFFFFFFF once saturated) is at or above CE_LIMIT.LIMIT, provided LIMIT is
+  not zero. A LIMIT of zero never sets the bit. A write to a counter sets
+  nothing, and a write to CE_LIMIT sets nothing by itself: the bit is judged
+  only on an edge that counts. When both counters count in one cycle, either
+  one reaching the limit sets the bit. Writing CE_LIMIT uses the byte strobes
+  like the other registers. CE_LIMIT and the bit return to 0 on a
+  configuration reset; a core reset leaves them.
 * STATUS.BUSY is 1 while any instruction is queued or in flight, or any memory
   transfer is outstanding. STATUS.INIT is 1 while the register file is being
   initialized after a core reset.
