@@ -343,14 +343,35 @@ while the top's own worst hold through the views is +0.102 ns.
 The SDC files hold plain commands only, with no sourced file and no helper
 procedure. Each was written from a session set up like the sign-off's (the
 final layout, the corner's parasitics, the mode's constraints, clocks
-propagated) and checked by
-``make handoff-sdc-check``. That check opens a fresh timer with the level's
-netlist, the corner's Liberty files and SPEF, the hand-off SDC and the grade
-script, and compares the worst setup and hold slack, and the worst slack at
-the outputs, with the sign-off's. It fails where any of them is more than
-5 ps off, and ``make handoff-bad-case`` shows it failing on a copy of the
-lane's SDC with one output delay changed by 0.2 ns. The slacks below are the
-sign-off's, and the last column is the largest of the four differences.
+propagated) and checked by ``make handoff-sdc-check``. That check opens a
+fresh timer with the level's netlist, the corner's Liberty files and SPEF,
+the hand-off SDC and the grade script. It compares the setup and hold slack
+of every endpoint (register and macro pins and output ports) with the
+sign-off's list for the same mode and corner, about 35,500 slacks at the
+top and 12,460 at the lane. It fails where any slack is more than 5 ps off,
+or where an endpoint is timed on one side only.
+
+A path from an input port shows in that comparison only where it is the
+worst path to its endpoint. At the top, six to ten of the ``csr_araddr``
+bits are the worst path to no endpoint, depending on mode and corner, so a
+wrong input delay there would pass. The check therefore also sets the
+sign-off's own input delays and drives, which its list records, in the same
+session and compares the worst setup and hold slack of each input port
+before and after. A delay or a drive moves every path from its port alike,
+so the port's worst slack shows it. A port whose delays name another clock
+or clock edge than the sign-off's fails at once. Ports that reach no
+endpoint are left out and counted, because the timer gives them a slack
+made of the arrival alone. These are the unconnected ports at the top
+(``csr_araddr[1:0]``, ``csr_awaddr[1:0]``, ten ``csr_wdata`` bits and
+``mem_rlast``) and the ports held by a case (``scan_en`` and ``test_mode``,
+and in the shift mode ``rst_n`` and ``cfg_rst_n``).
+
+Two copies of written SDC files show the check failing.
+``make handoff-bad-case`` changes one output delay of the lane by 0.2 ns,
+and ``make handoff-bad-input`` lowers the late input delay of
+``csr_araddr[2]`` at the top by 0.5 ns, which moves no endpoint's slack.
+The slacks below are the sign-off's, and the last column is the largest
+difference over all the compared slacks of that line.
 
 =============== ====== ========= =============== =============== ============
 Level, run 020  Mode   Corner    Setup slack     Hold slack      Difference

@@ -70,6 +70,7 @@ define handoff_check
 	@$(call handoff_check_session,$(1),$(2),$(3),$<,$(basename $@).log); status=$$?; \
 	  grep -E '^HANDOFF SDC (PASS|FAIL) ' $(basename $@).log | tail -1 > $@.line; \
 	  if [ ! -s $@.line ]; then echo "HANDOFF SDC FAIL $(1) $(2) $(3): no verdict" | tee $@.line; tail -5 $(basename $@).log; fi; \
+	  grep '^Over the limit: ' $(basename $@).log | head -5; \
 	  cat $@.line; \
 	  if [ $$status -eq 0 ] && grep -q ' PASS ' $@.line; then cp $@.line $@; else exit 1; fi
 endef
@@ -93,19 +94,32 @@ handoff-parts: handoff-sdc-check \
   $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/$(level)_$(corner).spef))
 	@for level in $(LEVELS); do cat $(HANDOFF_WORK)/$$level/sdc_check.*.txt > $(HANDOFF_WORK)/$$level/sdc_check.txt; done
 
-# The check must refuse this case: the lane's functional SDC with chk_fail's early output delay
-# lowered by 0.2 ns, which takes 0.2 ns from the worst output hold slack.
+# bad cases
+# The check must refuse each copy of a written SDC, and name the changed slack first.
+# $(1) target, $(2) level, $(3) mode, $(4) corner, $(5) sed script, $(6) first slack over the limit
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
-handoff-bad-case: $(HANDOFF_WORK)/vpu_lane/vpu_lane.func.slow.sdc $(HANDOFF_WORK)/vpu_lane/vpu_lane_slow.spef
+define handoff_bad
+$(1): $(HANDOFF_WORK)/$(2)/$(2).$(3).$(4).sdc $(HANDOFF_WORK)/$(2)/$(2)_$(4).spef
 	@mkdir -p $(HANDOFF_BAD)
-	sed -f tests/cases/handoff_sdc_output_hold.sed $< > $(HANDOFF_BAD)/vpu_lane.func.slow.sdc
-	@if cmp -s $< $(HANDOFF_BAD)/vpu_lane.func.slow.sdc; then echo "handoff-bad-case: the case changed nothing"; exit 1; fi
-	@$(call handoff_check_session,vpu_lane,func,slow,$(HANDOFF_BAD)/vpu_lane.func.slow.sdc,$(HANDOFF_BAD)/sdc_check.log) || true
-	@line=$$(grep -E '^HANDOFF SDC (PASS|FAIL) ' $(HANDOFF_BAD)/sdc_check.log | tail -1); echo "$$line"; \
-	  if echo "$$line" | grep -q ' FAIL .*difference'; then \
-	    echo "handoff-bad-case: the check refused the changed delay, as it must"; \
+	sed -f $(5) $$< > $(HANDOFF_BAD)/$(1).sdc
+	@if cmp -s $$< $(HANDOFF_BAD)/$(1).sdc; then echo "$(1): the case changed nothing"; exit 1; fi
+	@$$(call handoff_check_session,$(2),$(3),$(4),$(HANDOFF_BAD)/$(1).sdc,$(HANDOFF_BAD)/$(1).log) || true
+	@grep '^Over the limit: ' $(HANDOFF_BAD)/$(1).log | head -5
+	@line=$$$$(grep -E '^HANDOFF SDC (PASS|FAIL) ' $(HANDOFF_BAD)/$(1).log | tail -1); echo "$$$$line"; \
+	  if echo "$$$$line" | grep -qF ' over the limit, first $(6)'; then \
+	    echo "$(1): the check refused the changed delay, as it must"; \
 	  else \
-	    echo "handoff-bad-case: the check did not refuse the changed delay"; exit 1; \
+	    echo "$(1): the check did not refuse the changed delay"; exit 1; \
 	  fi
+endef
 
-.PHONY: handoff-sdc-check handoff-parts handoff-bad-case
+# The lane's functional SDC with chk_fail's early output delay lowered by 0.2 ns, which
+# takes 0.2 ns from the worst output hold slack.
+$(eval $(call handoff_bad,handoff-bad-case,vpu_lane,func,slow,tests/cases/handoff_sdc_output_hold.sed,chk_fail (hold)))
+
+# The top's functional SDC with csr_araddr[2]'s late input delay lowered by 0.5 ns. No
+# endpoint's worst path starts at that port, before or after, so only the input port
+# comparison sees it.
+$(eval $(call handoff_bad,handoff-bad-input,vpu,func,slow,tests/cases/handoff_sdc_input_delay.sed,input csr_araddr[2] (setup)))
+
+.PHONY: handoff-sdc-check handoff-parts handoff-bad-case handoff-bad-input
