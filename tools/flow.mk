@@ -2,14 +2,18 @@
 
 SYNTH_SCRIPT := tools/synth.tcl
 
+# A build folder names its level, or a variant of a level that sets TOP_ and SDC_.
+design_top = $(or $(TOP_$(1)),$(1))
+design_sdc = $(or $(SDC_$(1)),constraints/$(1).func.sdc)
+
 # $(1) level
 define run_synthesis
 	@mkdir -p $(BUILD)/$(1)/logs
-	env DESIGN_TOP=$(1) SYNTH_DIR=$(BUILD)/$(1) THREADS=$(LAYOUT_THREADS_$(1)) \
+	env DESIGN_TOP=$(call design_top,$(1)) SYNTH_DIR=$(BUILD)/$(1) THREADS=$(LAYOUT_THREADS_$(1)) \
 	  LIB_FILES="$(call cell_lib,$(FLOW_CORNER)) $(call macro_lib,$(FLOW_CORNER),$(MACROS_$(1)))" \
 	  LEF_FILES="$(TECH_LEF) $(SC_LEF) $(call macro_lef,$(MACROS_$(1)))" \
 	  RTL_FILES="$(RTL_$(1))" RTL_INCLUDES="" SYNTH_BLACKBOX="$(BLACKBOX_$(1))" \
-	  SDC_FILE=constraints/$(1).func.sdc FLOW_CORNER=$(FLOW_CORNER) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  SDC_FILE=$(call design_sdc,$(1)) FLOW_CORNER=$(FLOW_CORNER) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	  gatesyn --run-record $(BUILD)/$(1)/logs/synth.record.json $(SYNTH_SCRIPT) \
 	  > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack) ' $(BUILD)/$(1)/logs/synth.log
@@ -29,7 +33,7 @@ define run_layout
 	  RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
 	  MACRO_LEFS="$(call macro_lef,$(MACROS_$(1))) $(ADDITIONAL_LEFS_$(1))" \
 	  LIB_FILES="$(call cell_lib,$(FLOW_CORNER)) $(call macro_lib,$(FLOW_CORNER),$(MACROS_$(1))) $(ADDITIONAL_LIBS_$(1))" \
-	  SDC_FILE=constraints/$(1).func.sdc MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  SDC_FILE=$(call design_sdc,$(1)) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" GLOBAL_PLACEMENT_ARGS="$(GLOBAL_PLACEMENT_ARGS)" \
 	  laypnr -no_init -no_splash -threads $(LAYOUT_THREADS_$(1)) -exit $(3) \
 	  > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
@@ -43,7 +47,7 @@ endef
 # $(1) level, $(2) netlist
 define run_equivalence
 	@rm -rf $(BUILD)/$(1)/eq && mkdir -p $(BUILD)/$(1)/eq/in $(dir $@)
-	gatesyn ref --top $(1) $(foreach lib,$(call cell_lib,$(FLOW_CORNER)) $(call macro_lib,$(FLOW_CORNER),$(MACROS_$(1))),--lib $(lib)) \
+	gatesyn ref --top $(call design_top,$(1)) $(foreach lib,$(call cell_lib,$(FLOW_CORNER)) $(call macro_lib,$(FLOW_CORNER),$(MACROS_$(1))),--lib $(lib)) \
 	  --remove-port scan_out --threads $(THREADS) -o $(BUILD)/$(1)/eq/in/ref.v $(RTL_$(1)) \
 	  > $(BUILD)/$(1)/logs/eq_ref.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/eq_ref.log; exit 1; }
 	tclsh tools/drop_port.tcl scan_out $(2) $(BUILD)/$(1)/eq/in/net.v
@@ -51,8 +55,8 @@ define run_equivalence
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(1)'"; \
-	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "verilog_design1_top: '$(call design_top,$(1))'"; \
+	  echo "verilog_design2_top: '$(call design_top,$(1))'"; \
 	  echo "liberty_files: [$(call quoted_list,$(call cell_lib,$(FLOW_CORNER)) $(call macro_lib,$(FLOW_CORNER),$(MACROS_$(1))))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
