@@ -181,7 +181,7 @@ check-bad-case: $(CI_LANE)
 # flow through placement with its checks, equivalence and the early sign-off. Every step
 # runs, and the last line counts them.
 CI_JOBS ?= 12
-CI_STEPS := bench-vpu bench-vpu_lane ci
+CI_STEPS := bench-vpu bench-vpu_lane ci bench-vpu_ce_limit eco-proof eco-proof-bad
 
 ci-all:
 	@passed=0; failed=0; \
@@ -193,11 +193,13 @@ ci-all:
 	test $$failed -eq 0
 
 # Sign-off of the whole unit: each level built from its sources to GDS and views, the
-# sign-off command on each, then the own checks on the signed-off layouts. Every step
-# runs, the last line counts them, and only SIGNOFF PASS on both levels signs off.
+# sign-off command on each, release 1.2's ECO on release 1.1's routed top and the
+# sign-off of its configuration, then the own checks on every signed-off layout. Every
+# step runs, the last line counts them, and only SIGNOFF PASS on the lane and both tops
+# signs off.
 # SIGNOFF_ARGS=--record adds the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := lane-final signoff-vpu_lane top-final signoff-vpu own-checks
+SIGNOFF_STEPS := lane-final signoff-vpu_lane top-final signoff-vpu eco-final signoff-vpu_ce_limit own-checks
 
 signoff:
 	@passed=0; failed=0; \
@@ -205,7 +207,7 @@ signoff:
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff step failed: $$step"; fi; \
 	done; \
-	for level in vpu_lane vpu; do \
+	for level in vpu_lane vpu vpu_ce_limit; do \
 	  echo "$$level: $$(tail -1 $(BUILD)/signoff/$$level.txt 2>/dev/null || echo 'no verdict')"; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
@@ -220,16 +222,18 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_THREADS ?= $(THREADS)
 HANDOFF_TOLERANCE_PS ?= 5
+HANDOFF_LEVELS ?= $(LEVELS)
 include flow/common/handoff.mk
 
+# HANDOFF_LEVELS="vpu_lane vpu_ce_limit" packages release 1.2.
 handoff:
-	@for level in $(LEVELS); do \
+	@for level in $(HANDOFF_LEVELS); do \
 	  test -f $(BUILD)/signoff/$$level$(if $(HANDOFF_SIGNOFF_RUN),.$(HANDOFF_SIGNOFF_RUN))/report.json || \
 	    { $(if $(HANDOFF_SIGNOFF_RUN),echo "handoff: no $(HANDOFF_SIGNOFF_RUN) run of $$level"; exit 1,$(MAKE) --no-print-directory signoff || true; break); }; \
 	done
 	$(MAKE) --no-print-directory handoff-parts
 	python3 flow/common/handoff.py package --build $(BUILD) --work $(HANDOFF_WORK) --out $(HANDOFF) \
-	  $(if $(HANDOFF_SIGNOFF_RUN),--signoff-run $(HANDOFF_SIGNOFF_RUN))
+	  --levels $(HANDOFF_LEVELS) $(if $(HANDOFF_SIGNOFF_RUN),--signoff-run $(HANDOFF_SIGNOFF_RUN))
 .PHONY: handoff
 
 bench-%:
@@ -239,3 +243,6 @@ clean:
 	rm -rf $(BUILD)/vpu_lane $(BUILD)/vpu
 
 FORCE:
+
+# release 1.2
+include eco/ce_limit/eco.mk
