@@ -61,6 +61,7 @@ def strip_cells(gds, cell_name, out):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
+    parser.add_argument("--top", help="the GDS's top cell, if not the level's name")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
@@ -91,7 +92,7 @@ def main():
     report = os.path.join(args.out, "antenna_strict.lyrdb")
     if os.path.exists(report):
         os.remove(report)
-    command = ["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd", f"topcell={args.level}",
+    command = ["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd", f"topcell={args.top or args.level}",
                "-rd", f"report={report}", "-rd", f"threads={args.threads}"]
     print(" ".join(command), flush=True)
     if subprocess.run(command).returncode != 0:

@@ -47,7 +47,7 @@ $(foreach level,vpu_lane vpu,$(eval $(call estimate_rule,$(level))))
 
 # environment of the layout scripts
 # $(1) level, $(2) levels whose netlists are linked
-check_environment = CHECK_LEVEL=$(1) CHECK_OUT=$(CHECKS_DIR)/$(1) THREADS=$(THREADS) \
+check_environment = CHECK_LEVEL=$(1) CHECK_TOP=$(call design_top,$(1)) CHECK_OUT=$(CHECKS_DIR)/$(1) THREADS=$(THREADS) \
   CHECK_DEF=$(call check_def,$(1)) CHECK_LEFS="$(call check_lefs,$(1))" CHECK_PARTITIONS=vpu_lane \
   CHECK_NETLISTS="$(foreach level,$(2),$(call check_netlist,$(level)))" \
   CHECK_LIBS_slow="$(call check_libs,slow)" CHECK_LIBS_fast="$(call check_libs,fast)" \
@@ -93,7 +93,7 @@ OWN_CHECKS += $(foreach check,flat_timing clock_insertion clock_slew clock_trunk
 
 # stricter antenna reading of each level's GDS
 # $(1) level, $(2) log, $(3) output folder, $(4) further options
-antenna_reading = python3 flow/checks/antenna_strict.py --level $(1) --gds $(BUILD)/$(1)/final.gds --out $(3) \
+antenna_reading = python3 flow/checks/antenna_strict.py --level $(1) --top $(call design_top,$(1)) --gds $(BUILD)/$(1)/final.gds --out $(3) \
   --threads $(THREADS) $(4) > $(2) 2>&1
 
 # $(1) level
@@ -118,9 +118,9 @@ scan_chains = $(shell echo $$(( $$(sed -n 's/^ *input \[\([0-9]*\):0\] scan_in;/
 
 # $(1) top, $(2) netlists, $(3) log
 scan_simulation = $(call run_check_simulation,scan_shift_tb,$(CHECKS_DIR)/cells.v flow/checks/scan_clock_gate.v \
-  $(SRAM_MODELS) $(2) flow/checks/scan_shift_tb.sv $(call check_define,SCAN_TOP=$(1)) \
+  $(SRAM_MODELS) $(2) flow/checks/scan_shift_tb.sv $(call check_define,SCAN_TOP=$(call design_top,$(1))) \
   $(call check_define,SCAN_CHAINS=$(call scan_chains,$(lastword $(2)))) \
-  $(if $(filter vpu,$(1)),$(call check_define,SCAN_CONFIG_RESET)),$(3))
+  $(if $(filter vpu,$(call design_top,$(1))),$(call check_define,SCAN_CONFIG_RESET)),$(3))
 
 scan_netlist_vpu_lane = $(basename $(call check_def,vpu_lane)).v
 scan_netlist_vpu = $(scan_netlist_vpu_lane) $(basename $(call check_def,vpu)).v

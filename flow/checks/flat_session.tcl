@@ -2,6 +2,7 @@
 
 lassign $::env(CHECK_SESSION) mode corner
 set level $::env(CHECK_LEVEL)
+set top $::env(CHECK_TOP)
 set final [expr {$::env(CHECK_FINAL) eq "1"}]
 
 # The long-life set-up picks its derates by this name.
@@ -13,13 +14,13 @@ foreach lib $::env(CHECK_LIBS_$corner) {
 foreach netlist $::env(CHECK_NETLISTS) {
   read_verilog $netlist
 }
-link_design $level
+link_design $top
 
 # parasitics
 # Every hardened lane takes the lane's own file under its instance name.
 proc read_parasitics {level corner} {
   read_spef $::env(CHECK_SPEF_${level}_$corner)
-  if {$level eq "vpu"} {
+  if {$::top eq "vpu"} {
     foreach lane [get_cells -filter "ref_name == vpu_lane" *] {
       read_spef -path [get_full_name $lane] $::env(CHECK_SPEF_vpu_lane_$corner)
     }
@@ -33,7 +34,7 @@ read_parasitics $level $corner
 if {$final || [info exists ::env(CHECK_PROPAGATED)]} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/$level.$mode.sdc
+read_sdc constraints/$top.$mode.sdc
 if {[info exists ::env(CHECK_EXTRA_SDC)] && $::env(CHECK_EXTRA_SDC) ne ""} {
   read_sdc $::env(CHECK_EXTRA_SDC)
 }

@@ -15,12 +15,12 @@ ROUTED_FAULTS_SECONDS := 1200
 
 # Each start state is a seed of the unit's random two-state start, which the bench's reset
 # must clear. A run takes about half a minute, so a time-out means a hung simulation.
-# $(1) netlists, $(2) log, $(3) start states
+# $(1) netlists, $(2) log, $(3) start states, $(4) bench files if not the release's
 routed_faults_log = $(basename $(1)).start$(2).log
 routed_faults = rm -f $(basename $(2)).start*.log; \
   $(foreach start,$(3),began=$$(date +%s); \
   timeout $(ROUTED_FAULTS_SECONDS) $(call run_check_netlist_bench,vpu_tb,$(ROUTED_FAULTS_SOURCES) $(1) \
-  $(ROUTED_FAULTS_BENCH) +test=faults,vpu,$(start),$(call routed_faults_log,$(2),$(start))); \
+  $(or $(4),$(ROUTED_FAULTS_BENCH)) +test=faults,vpu,$(start),$(call routed_faults_log,$(2),$(start))); \
   echo "run exit $$? after $$(( $$(date +%s) - began )) s" >> $(call routed_faults_log,$(2),$(start));) \
   python3 flow/checks/routed_faults_verdict.py --level vpu --limit $(ROUTED_FAULTS_LIMIT) --netlists "$(1)" \
   $(foreach start,$(3),$(call routed_faults_log,$(2),$(start))) > $(2) 2>&1
