@@ -18,7 +18,7 @@ HANDOFF_SCALE_fast := 0.88
 
 handoff_lefs = $(TECH_LEF) $(SC_LEF) $(call macro_lef,$(MACROS_$(1))) $(ADDITIONAL_LEFS_$(1))
 handoff_libs = $(call cell_lib,$(2)) $(call macro_lib,$(2),$(MACROS_$(1))) \
-  $(if $(filter vpu,$(1)),$(BUILD)/vpu_lane/views/vpu_lane_$(2).lib)
+  $(if $(filter vpu,$(call design_top,$(1))),$(BUILD)/vpu_lane/views/vpu_lane_$(2).lib)
 
 # $(1) script, $(2) log
 run_handoff_session = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(1) > $(2) 2>&1 \
@@ -42,7 +42,7 @@ endef
 # constraints pick on the routed tree at each corner, so every corner has its own file.
 # $(1) level, $(2) mode, $(3) corner
 define handoff_constraints
-$(HANDOFF_WORK)/$(1)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc flow/common/long_life.tcl \
+$(HANDOFF_WORK)/$(1)/$(1).$(2).$(3).sdc: constraints/$(call design_top,$(1)).$(2).sdc flow/common/long_life.tcl \
   flow/common/handoff_sdc.tcl $(HANDOFF_WORK)/$(1)/$(1)_$(3).spef
 	env HANDOFF_CORNER=$(3) HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" HANDOFF_LEFS="$(call handoff_lefs,$(1))" \
 	  HANDOFF_DEF=$(BUILD)/$(1)/final.def HANDOFF_SPEF=$(HANDOFF_WORK)/$(1)/$(1)_$(3).spef \
@@ -56,7 +56,7 @@ endef
 
 # Check of one written SDC, or of a bad copy of it.
 # $(1) level, $(2) mode, $(3) corner, $(4) SDC, $(5) log
-handoff_check_session = env HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_CORNER_NAME=$(CORNER_$(3)) \
+handoff_check_session = env HANDOFF_LEVEL=$(1) HANDOFF_TOP=$(call design_top,$(1)) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_CORNER_NAME=$(CORNER_$(3)) \
   HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" HANDOFF_NETLIST=$(BUILD)/$(1)/final.v \
   HANDOFF_SPEF=$(HANDOFF_WORK)/$(1)/$(1)_$(3).spef HANDOFF_SDC=$(4) \
   HANDOFF_REPORT=$(call handoff_signoff,$(1))/report.json \
@@ -75,11 +75,16 @@ define handoff_check
 	  if [ $$status -eq 0 ] && grep -q ' PASS ' $@.line; then cp $@.line $@; else exit 1; fi
 endef
 
-HANDOFF_CHECKS :=
-$(foreach level,$(LEVELS),$(eval $(call handoff_parasitics,$(level)))\
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-    $(eval $(call handoff_constraints,$(level),$(mode),$(corner)))\
-    $(eval HANDOFF_CHECKS += $(HANDOFF_WORK)/$(level)/sdc_check.$(mode).$(corner).txt))))
+# $(1) level
+define handoff_level
+$(eval $(call handoff_parasitics,$(1)))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_constraints,$(1),$(mode),$(corner)))))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+HANDOFF_CHECKS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_WORK)/$(level)/sdc_check.$(mode).$(corner).txt)))
 
 # Every check runs, and the summary lists their verdicts.
 handoff-sdc-check:
@@ -90,9 +95,9 @@ handoff-sdc-check:
 	  exit $$status
 
 # everything that the package takes from this folder
-handoff-parts: handoff-sdc-check \
-  $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/$(level)_$(corner).spef))
-	@for level in $(LEVELS); do cat $(HANDOFF_WORK)/$$level/sdc_check.*.txt > $(HANDOFF_WORK)/$$level/sdc_check.txt; done
+handoff-parts: handoff-sdc-check
+	@$(MAKE) --no-print-directory $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/$(level)_$(corner).spef))
+	@for level in $(HANDOFF_LEVELS); do cat $(HANDOFF_WORK)/$$level/sdc_check.*.txt > $(HANDOFF_WORK)/$$level/sdc_check.txt; done
 
 # bad cases
 # The check must refuse each copy of a written SDC, and name the changed slack first.

@@ -74,7 +74,7 @@ def package(args):
     build, work, out = args.build, args.work, args.out
     suffix = f".{args.signoff_run}" if args.signoff_run else ""
     files = {"long_life.tcl": "flow/common/long_life.tcl"}
-    for level in LEVELS:
+    for level in args.levels:
         files[f"{level}.gds"] = f"{build}/{level}/final.gds"
         files[f"{level}.lef"] = f"{build}/{level}/views/{level}.lef"
         files[f"{level}.v"] = f"{build}/{level}/final.v"
@@ -93,7 +93,7 @@ def package(args):
     if missing:
         sys.exit("handoff: missing " + ", ".join(missing))
     reports = {}
-    for level in LEVELS:
+    for level in args.levels:
         with open(f"{build}/signoff/{level}{suffix}/report.json") as reader:
             reports[level] = json.load(reader)
         if reports[level]["verdict"] != "PASS":
@@ -153,6 +153,7 @@ def main():
     build.add_argument("--work", required=True)
     build.add_argument("--out", required=True)
     build.add_argument("--signoff-run", default="", help="take build/signoff/LEVEL.RUN, such as release")
+    build.add_argument("--levels", nargs="+", default=LEVELS, help="build folders of the levels to package")
     args = parser.parse_args()
     if args.command == "scale-spef":
         scale_spef(args.source, args.target, args.factor)

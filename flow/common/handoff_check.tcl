@@ -67,7 +67,7 @@ foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(HANDOFF_NETLIST)
-link_design $level
+link_design $::env(HANDOFF_TOP)
 read_spef $::env(HANDOFF_SPEF)
 read_sdc $::env(HANDOFF_SDC)
 set ::SIGNOFF_ROLE $corner
