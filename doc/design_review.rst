@@ -311,3 +311,155 @@ in the spine), about 430 memory port pins on about 1,250 tracks in the 300 um
 window, 32 cycles for a 128-element ``vadd``, the 16,384-cycle sweep, eight
 lane chains of about 310 flops, the 1.5% plus 1.5% drop split and the SRAM
 read path at about 6.3 ns aged.
+
+Release 1.2
+-----------
+
+The interface text of release 1.2 and the ECO plan (*Release 1.2: the
+correctable-error limit as an ECO*) were reviewed from those two documents
+alone, after the RTL change had been written and before the ECO had been laid
+out. Rows E1 to E14 are the review's findings. Rows that ask for a test name
+the check or case that now covers them. Where the review's fear did not hold
+for the layout, the row says what was measured instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The rule "cells that then drive nothing are removed" would also take
+       cells that have no output by design, such as the release's antenna
+       diodes, and a held long net would then break the antenna rule.
+     - moderate
+     - The plan now states the rule as built: removal starts from the nets
+       that lost a load through the change and repeats on the inputs of each
+       removed cell. A diode goes only with a net that goes. Fill is taken
+       out and placed again by the finish stage.
+     - The derivation's count (573 removed, no diode), the goal on
+       cells_removed, the sign-off's antenna check and the stricter antenna
+       reading of the whole GDS
+   * - E2
+     - A new leaf buffer on a net above the leaves adds load there and delays
+       the held sibling leaves, which repair cannot touch; if every such net
+       were full at 8 loads, no net near the block would have room.
+     - moderate
+     - The six new leaf buffers hang only from nets above the leaves that had
+       fewer than 8 loads. Insertion and skew are measured again on the whole
+       tree at every corner.
+     - Own clock insertion and skew check on the changed top, the sign-off's
+       clocks and slack checks in both modes at every corner
+   * - E3
+     - The pending counts and the counters' kept values gain loads from the
+       compare. Their drivers are held, so the counter's own path could lose
+       its slack.
+     - moderate
+     - A net that gains a load is a changed net, which repair may buffer;
+       only its driver stays as it was. The limit compare takes the pending
+       count without the adder.
+     - The sign-off's slack on every endpoint, the run record's worst paths
+       through the new logic
+   * - E4
+     - Points and reused nets are accepted on random patterns, so a
+       difference that only a rare value shows slips through. The first
+       derivation took the new ``take && pending != 0`` for the released
+       ``take``, which agree unless a 32-bit count is zero, and the sign-off's
+       equivalence check found IRQ_STATUS.CE_LIMIT's next state wrong.
+     - serious
+     - Each block of patterns now draws its bits with its own chance of a 1,
+       so words are all 0 or all 1 in some patterns, and a net is taken by its
+       values only where its registers and ports are the same. The sign-off's
+       equivalence check proves the final netlist against the new synthesis.
+     - The sign-off's equivalence check (every register and output), run on
+       every layout of the ECO
+   * - E5
+     - Equivalence is checked with scan off, so a wrong scan connection or a
+       shift-mode hold miss in the inserted run would pass.
+     - moderate
+     - The run goes into chain 0 between ``u_csr.u_slave.address_q[7]`` on
+       ``clk_cfg`` and ``u_csr.u_perf.cycle[21]`` on ``clk``, where the
+       release's chain already passed from one clock to the other. In the
+       shift mode ``clk_cfg`` is ``clk`` through the open gate, and the step is
+       timed for hold at every corner, so no lockup is added. The chains are
+       shifted in simulation.
+     - Own scan shift check on the changed netlist (49 chains, chain 0 of
+       494), the sign-off's slack in the shift mode, the fault that cuts the
+       chain at a new register
+   * - E6
+     - Rerouting whole changed nets rips up high-fanout nets that only gained
+       one load, including nets of the clock tree, and a net that lost a load
+       could keep a stub.
+     - minor
+     - Changed nets are those with a pin added or removed. Each loses all its
+       wires and is routed again, so no stub stays; the clock trunks are
+       checked and mended as in the release's route stage.
+     - The sign-off's routing, DRC and antenna checks, the own trunk check at
+       100%, the goal on nets_rerouted
+   * - E7
+     - Placing each new cell at the mean of its neighbours pulls it toward
+       drivers of clock, scan enable and reset, and the west end might lack
+       room.
+     - minor
+     - New cells start from their signal nets' placed pins only (the clock
+       and scan pins are joined later), and the legalizer takes the nearest
+       free sites with every released cell held.
+     - The sign-off's slack on the ``csr_wdata`` inputs and the new logic,
+       utilization at 50 to 52%
+   * - E8
+     - The compare's width was not stated. The sign of kept + count - LIMIT
+       needs 34 bits, and no bench can bring a counter near saturation.
+     - moderate
+     - The compare is 34 bits wide, as the specification now states, and is
+       proved over every value.
+     - ``make eco-proof`` (Yosys SAT proof of the set condition against the
+       interface's rule), and ``make eco-proof-bad`` refusing the compare off
+       by one
+   * - E9
+     - A counter write and a count on one edge could be read as the whole
+       counter cleared or as only the enabled bytes cleared.
+     - moderate
+     - The interface now says that the value after the count is the counter
+       with its enabled bytes cleared, plus the count.
+     - +test=ce_limit, the proof above
+   * - E10
+     - The text did not say whether a count on the edge of a CE_LIMIT write
+       is judged against the old LIMIT or the new one.
+     - moderate
+     - The interface now says the LIMIT from before the write.
+     - +test=ce_limit, the proof above
+   * - E11
+     - While a counter stays at or above LIMIT every count sets the bit
+       again, so a clear alone does not quiet it, and no latency to ``irq``
+       was given.
+     - minor
+     - The interface now says both: software also raises LIMIT or clears the
+       counter, and ``irq`` follows one ``clk`` cycle after the setting edge.
+     - +test=ce_limit
+   * - E12
+     - Putting the released fill back would overlap the new cells.
+     - minor
+     - The plan now says that the fill is taken out and the finish stage
+       fills the free sites afresh.
+     - The sign-off's placement, DRC and LVS checks
+   * - E13
+     - Bounds taken from the run itself catch nothing, and cells_moved = 0
+       says nothing of resizing.
+     - minor
+     - The plan gives the rule for each bound from the derivation's counts,
+       and the sign-off reports cells_resized beside cells_moved.
+     - The goals on cells_added, cells_removed, cells_moved and
+       nets_rerouted, and the run record
+   * - E14
+     - Only data inputs were named as points, so the new registers' clock,
+       reset and scan pins might go unchecked, and inferred clock gates could
+       differ between reference and layout.
+     - minor
+     - Every input of a register is a point, and a new register is built
+       with all its pins from the new netlist. Synthesis infers no clock gate
+       for the new registers.
+     - The sign-off's equivalence check (clocks and resets of every
+       register), the own scan shift check

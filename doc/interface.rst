@@ -267,10 +267,18 @@ reset.
   (0xFFFFFFFF once saturated) is at or above CE_LIMIT.LIMIT, provided LIMIT is
   not zero. A LIMIT of zero never sets the bit. A write to a counter sets
   nothing, and a write to CE_LIMIT sets nothing by itself: the bit is judged
-  only on an edge that counts. When both counters count in one cycle, either
-  one reaching the limit sets the bit. Writing CE_LIMIT uses the byte strobes
-  like the other registers. CE_LIMIT and the bit return to 0 on a
-  configuration reset; a core reset leaves them.
+  only on an edge that counts. When a counter write and a count meet in one
+  cycle, the value after the count is the counter with its enabled bytes
+  cleared, plus the count. When a CE_LIMIT write and a count meet in one
+  cycle, the count is judged against the LIMIT from before the write. When
+  both counters count in one cycle, either one reaching the limit sets the
+  bit. Writing CE_LIMIT uses the byte strobes like the other registers.
+  CE_LIMIT and the bit return to 0 on a configuration reset; a core reset
+  leaves them.
+* While a counter stays at or above LIMIT, each word that it counts sets the
+  bit again, so software that clears the bit also raises LIMIT or clears the
+  counter. ``irq`` follows the bit one ``clk`` cycle after the ``clk_cfg`` edge
+  that sets it.
 * STATUS.BUSY is 1 while any instruction is queued or in flight, or any memory
   transfer is outstanding. STATUS.INIT is 1 while the register file is being
   initialized after a core reset.

@@ -678,6 +678,23 @@ added after the clear. The error counters and PERF_COMMITS saturate, while
 CYCLE wraps at 2^32 like any free-running cycle count. The first sweep in
 SCRUB_LAST is timed from the last cycle of the core reset.
 
+Release 1.2 adds the correctable-error limit (CE_LIMIT) to the configuration
+block, on ``clk_cfg`` like the counters that it watches. The 32-bit limit
+register, bit 4 of IRQ_STATUS and bit 4 of IRQ_ENABLE are configuration
+registers, cleared (IRQ_ENABLE bit 4 set) by the configuration reset only. On
+a take edge the block decides, for CNT_RF_CE and CNT_MEM_CE, whether the
+counter's kept value plus its pending count reaches the limit. The pending
+count is launched on ``clk`` one ``clk`` period before that edge, which leaves
+no time for the counter's own adder and a compare behind it, so the decision
+is the sign of kept + pending - LIMIT: one row of full adders takes the three
+words to two, and a tree of generate and propagate pairs gives the carry into
+the sign bit. A sum past 32 bits saturates the counter, and the sign shows it
+reaching any limit. ``irq`` is the register on ``clk`` at the block's west end
+that holds whether any bit of IRQ_STATUS and IRQ_ENABLE is set in both, so it
+rises one ``clk`` cycle after the take edge that sets the bit. Release 1.2 is
+laid out as an ECO on release 1.1's routed top (*Release 1.2: the
+correctable-error limit as an ECO*), and ID reads 0x4B570002.
+
 Clocks
 ------
 
@@ -807,6 +824,14 @@ vpu_lane, each     8      2,727            340 or 341   lane ``scan_in[7:0]``
 vpu, own flops     17     7,641            at most 450  ``scan_in[16:0]``
 unit               49     18,549                        ``scan_in[48:0]``
 ================== ====== ================ ============ ========================
+
+Release 1.2 adds 44 flops to the top, all on chain 0, which then holds 494
+flops: its first three as before (``u_csr.u_slave.address_q[4]``, ``[6]`` and
+``[7]``), then the 44 new flops in the order that the ECO's scan stage chose,
+then the other 447 as before. The
+order of every chain is in ``reports/scan_chains.txt`` of each top's build
+(``build/vpu`` and ``build/vpu_ce_limit``). The top's own flops are then
+7,685, and the unit's 18,593.
 
 Chain 17 + 8 l + k of the unit is chain k of lane l. The top's chain count
 follows its flop count at 450 a chain, which leaves 10% below the limit for
