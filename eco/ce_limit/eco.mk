@@ -122,13 +122,15 @@ eco-handoff: $(ECO_TOP)/6_finish.odb
 	$(MAKE) FLOW_CORNER=typical $(ECO_TOP)/views/$(ECO_LEVEL)_typical.lib
 	$(MAKE) FLOW_CORNER=fast $(ECO_TOP)/views/$(ECO_LEVEL)_fast.lib
 
-# picture of the changed top, with the lane's own layout in each lane's place
+# picture of the changed top, with the lane's own layout in each lane's place and the
+# change's cells in black: the derived cells, leaf buffers and ties, and the new registers
+ECO_CELLS := ^(eco_|u_csr\.ce_limit|u_csr\.irq_(status|enable).?\[4|u_csr\.u_slave\.data_q.?\[(18|19|23|2[5-9]|3[01]).?\])
 doc/images/$(ECO_LEVEL).png: $(ECO_TOP)/final.def $(BUILD)/vpu_lane/final.def flow/common/picture.py
 	@mkdir -p $(@D)
 	env QT_QPA_PLATFORM=offscreen klayout -b -r flow/common/picture.py -rd def_file=$< \
 	  -rd block_defs=$(BUILD)/vpu_lane/final.def \
 	  -rd lef_files="$(SC_LEF) $(call macro_lef,$(MACROS_vpu) $(MACROS_vpu_lane))" \
-	  -rd png=$@ -rd width=1000
+	  -rd highlight='$(ECO_CELLS)' -rd highlight_label="release 1.2 change" -rd png=$@ -rd width=1000
 
 # release 1.1's top through to its layout, then the change to GDS, views and picture
 eco-final: top-final

@@ -1,7 +1,7 @@
 # Layout picture of a level from its DEF: macros, standard cells and clock trunks, no grid
 #
 # klayout -b -r flow/common/picture.py -rd def_file=DEF -rd block_defs="..." -rd lef_files="..."
-#   -rd png=PNG -rd width=PIXELS
+#   -rd png=PNG -rd width=PIXELS [-rd highlight=REGEX -rd highlight_label=TEXT]
 
 import re
 
@@ -34,6 +34,11 @@ MACRO_COLOR = 0x4A5563
 OUTLINE_COLOR = 0x1F2933
 TRUNK_COLOR = 0xE0201B
 TEXT_COLOR = 0x1F2933
+HIGHLIGHT_COLOR = 0x000000
+
+# cells of the top drawn apart, such as those of an ECO
+HIGHLIGHT = re.compile(globals().get("highlight", "") or "(?!)")
+HIGHLIGHT_LABEL = globals().get("highlight_label", "") or "highlighted"
 
 SKIPPED_CELLS = re.compile(r"^sg13g2_(fill|decap)")
 FLOP_CELLS = re.compile(r"^sg13g2_s?dfr")
@@ -221,6 +226,9 @@ class Picture:
                 self.draw(block, trans * shift * inner, {}, nested=True)
             elif min(self.sizes[master]) > 20:
                 self.insert("macro", box)
+            elif not nested and HIGHLIGHT.match(cell["name"]):
+                self.legend.setdefault(design["name"], {})[HIGHLIGHT_LABEL] = HIGHLIGHT_COLOR
+                self.insert(("flop", HIGHLIGHT_COLOR), box)
             elif FLOP_CELLS.match(master):
                 label, color = unit_of(cell["name"], units)
                 if label:
@@ -247,7 +255,8 @@ class Picture:
         for level, entries in self.legend.items():
             y -= 2 * size
             x = left
-            entries = [(label, ("flop", color)) for label, _, color in UNITS[level] if label in entries]
+            extra = [(label, ("flop", color)) for label, color in entries.items() if label == HIGHLIGHT_LABEL]
+            entries = [(label, ("flop", color)) for label, _, color in UNITS[level] if label in entries] + extra
             if level == list(self.legend)[-1]:
                 entries.append(("clock trunk", "trunk"))
             for label, key in [(LEVEL_NAMES.get(level, level) + ":", None)] + entries:

@@ -135,6 +135,7 @@ puts "eco scan: [llength $ordered] registers into chain $port after [lindex $mem
 
 set report [open $::env(RESULTS_DIR)/reports/scan_chains.txt w]
 dict for {port members} $chains {
+  set members [lmap name $members {string map {\\ {}} $name}]
   puts $report "chain $port length [llength $members] first [lindex $members 0] last [lindex $members end]"
   foreach name $members {
     puts $report "  $name"
