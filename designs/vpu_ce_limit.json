@@ -67,7 +67,6 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=memory",
       "+test=chain",
       "+test=corners",

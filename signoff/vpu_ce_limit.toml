@@ -127,12 +127,24 @@ max = 0
 figure = "nets_rerouted"
 max = 3944
 
-# IRQ_STATUS.CE_LIMIT set only past the limit: the compare without its +1
+# IRQ_STATUS.CE_LIMIT set only past the limit: the compare without its +1, which the
+# bench's limit of 1 and the proof of the compare each refuse
 [[fault]]
 name = "ce_limit_compare_above"
 build = "sed -i -f tests/cases/ce_limit_compare_above.sed build/eco/ce_limit/src/rtl/top/vpu_csr.sv"
+fails = "bench:run/test=ce_limit"
+
+[[fault]]
+name = "ce_limit_compare_above_proof"
+build = "sed -i -f tests/cases/ce_limit_compare_above.sed build/eco/ce_limit/src/rtl/top/vpu_csr.sv"
 command = "make eco-proof"
 says = "LIMIT PROOF FAIL"
+
+# A limit of zero judged like any other, so every corrected word raises the interrupt
+[[fault]]
+name = "ce_limit_zero_limit_sets"
+build = "sed -i -f tests/cases/ce_limit_zero_limit_sets.sed build/eco/ce_limit/src/rtl/top/vpu_csr.sv"
+fails = "bench:run/test=ce_limit"
 
 # Chain 0 cut at a new register's scan input in the routed netlist
 [[fault]]
