@@ -3,6 +3,8 @@
 # The released sources stay as they are. The patches make a copy of them under
 # build/eco/ce_limit/src, which the ECO's synthesis, bench and sign-off read.
 
+include tools/eco.mk
+
 ECO := $(BUILD)/eco/ce_limit
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/ce_limit/rtl.patch $(wildcard eco/ce_limit/bench.patch)
@@ -72,7 +74,7 @@ STAGES_vpu_ce_limit := 1_apply:flow/eco/apply.tcl 2_clock:flow/eco/clock.tcl 3_s
 define eco_stage
 $(BUILD)/$(ECO_LEVEL)/$(1).sig: FORCE | $(3)
 	$$(call write_signature,$(2) $(COMMON_TCL) $(ECO_SCRIPTS) $(SDC_vpu_ce_limit) $(basename $(3)).def $(ECO_CHANGE) $(BUILD)/vpu/reports/scan_chains.txt \
-	  $$(ADDITIONAL_LEFS_vpu) $$(ADDITIONAL_LIBS_vpu) $(TOP_BACKEND_TOOL_FILES),$(MACROS_vpu) $(PLATFORM_DIR) $(FLOW_CORNER) $(LAYOUT_THREADS_vpu) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS))
+	  $$(ADDITIONAL_LEFS_vpu) $$(ADDITIONAL_LIBS_vpu) $(TOP_BACKEND_TOOL_FILES) $(ECO_TOOL_FILES),$(MACROS_vpu) $(PLATFORM_DIR) $(FLOW_CORNER) $(LAYOUT_THREADS_vpu) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS))
 
 $(BUILD)/$(ECO_LEVEL)/$(1).odb: $(BUILD)/$(ECO_LEVEL)/$(1).sig $(ECO_CHANGE)
 	$$(call run_layout,$(ECO_LEVEL),$(1),$(2),$(3))

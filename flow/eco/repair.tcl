@@ -37,8 +37,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 45
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.4 -max_passes 50 -skip_placing_again
-repair_timing -hold -hold_margin 0.05 -max_passes 50 -skip_placing_again
+repair_changed_timing 0.4 0.05
 
 set added {}
 foreach inst [$block getInsts] {

@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 source flow/vpu/output_margin.tcl
 source flow/common/open.tcl
 source $::env(TOP_BACKEND_HOOKS)
+source $::env(ECO_HOOKS)
 source flow/eco/eco.tcl
 set_propagated_clock [all_clocks]
 
