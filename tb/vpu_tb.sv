@@ -903,6 +903,38 @@ module vpu_tb;
     dump_and_compare("random");
   endtask
 
+  // First handshakes at the dispatch and memory ports after watch_ports, in
+  // clk edges. Sampled at the rising edge, where each handshake completes.
+  bit     port_watch;
+  longint port_edges;
+  longint watched_dispatch;
+  longint watched_read_address;
+  longint watched_read_beat;
+  longint watched_write_beat;
+
+  initial begin
+    port_watch = 1'b0;
+    port_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    port_edges++;
+    if (port_watch) begin
+      if (watched_dispatch < 0 && disp_valid === 1'b1 && disp_ready === 1'b1) watched_dispatch = port_edges;
+      if (watched_read_address < 0 && mem_arvalid === 1'b1 && mem_arready === 1'b1) watched_read_address = port_edges;
+      if (watched_read_beat < 0 && mem_rvalid === 1'b1 && mem_rready === 1'b1) watched_read_beat = port_edges;
+      if (watched_write_beat < 0 && mem_wvalid === 1'b1 && mem_wready === 1'b1) watched_write_beat = port_edges;
+    end
+  end
+
+  function automatic void watch_ports();
+    watched_dispatch = -1;
+    watched_read_address = -1;
+    watched_read_beat = -1;
+    watched_write_beat = -1;
+    port_watch = 1'b1;
+  endfunction
+
   task automatic test_memory();
     logic [31:0] offsets [4] = '{0, 4, 8, 12};
     int unsigned lengths [5] = '{1, 5, 16, 127, 128};
@@ -1137,21 +1169,63 @@ module vpu_tb;
     // a frame six or seven cycles ahead of the load frame, must not replace it.
     // The read latency sets that gap behind an eight-frame vadd, so the
     // latencies around it are all tried.
-    for (int latency = 20; latency <= 31; latency++) begin
-      u_memory.read_latency_min = latency;
-      u_memory.read_latency_max = latency;
-      set_vl(VLMAX);
-      wait_idle();
-      dispatch(vadd_vv(12, 1, 2));
-      set_vl(16);
-      dispatch(vadd_vv(14, 3, 14));
-      load(15, 32'h0004_A000 + 32'h40 * latency);
-      store(15, 32'h0004_E000 + 32'h40 * latency);
+    //
+    // The gap is measured at the ports. While the data comes early, the load
+    // frame follows the vadd.vv frame at the least spacing of four cycles and
+    // the store's first write beat stands still. Beyond that point each cycle
+    // of latency moves the load frame, and the write beat, one cycle later.
+    begin
+      longint write_delay [int];
+      longint read_delay [int];
+      string  gaps;
+      bit     six;
+      bit     seven;
+      for (int latency = 20; latency <= 31; latency++) begin
+        u_memory.read_latency_min = latency;
+        u_memory.read_latency_max = latency;
+        set_vl(VLMAX);
+        wait_idle();
+        watch_ports();
+        dispatch(vadd_vv(12, 1, 2));
+        set_vl(16);
+        dispatch(vadd_vv(14, 3, 14));
+        load(15, 32'h0004_A000 + 32'h40 * latency);
+        store(15, 32'h0004_E000 + 32'h40 * latency);
+        wait_idle();
+        port_watch = 1'b0;
+        read_delay[latency] = watched_read_beat - watched_read_address;
+        write_delay[latency] = watched_write_beat - watched_dispatch;
+      end
+      u_memory.read_latency_min = 2;
+      u_memory.read_latency_max = 2;
+      compare_memory("load behind a commit to the row of its B read");
+
+      gaps = "";
+      six = 1'b0;
+      seven = 1'b0;
+      for (int latency = 20; latency <= 31; latency++) begin
+        longint gap;
+        gap = 4 + write_delay[latency] - write_delay[20];
+        gaps = {gaps, $sformatf(" %0d", gap)};
+        six |= gap == 6;
+        seven |= gap == 7;
+        if (latency > 20 && read_delay[latency] != read_delay[latency - 1] + 1) begin
+          fail($sformatf("load behind a commit: read data %0d cycles after the address at latency %0d, %0d at latency %0d",
+                         read_delay[latency], latency, read_delay[latency - 1], latency - 1));
+        end
+        if (latency > 20 && !(write_delay[latency] - write_delay[latency - 1] inside {0, 1})) begin
+          fail($sformatf("load behind a commit: store's first write beat moved %0d cycles from latency %0d to %0d",
+                         write_delay[latency] - write_delay[latency - 1], latency - 1, latency));
+        end
+      end
+      note($sformatf("load behind a commit: load frame gaps%s for latencies 20 to 31", gaps));
+      if (write_delay[21] != write_delay[20]) begin
+        fail("load behind a commit: the load frame already waits for its data at latency 20, so no gap is known");
+      end
+      if (!six || !seven) begin
+        fail($sformatf("load behind a commit: no load frame six and seven cycles behind the vadd.vv frame (gaps%s)", gaps));
+      end
     end
-    wait_idle();
-    u_memory.read_latency_min = 2;
-    u_memory.read_latency_max = 2;
-    compare_memory("load behind a commit to the row of its B read");
 
     dump_and_compare("memory");
   endtask
@@ -1762,7 +1836,7 @@ module vpu_tb;
     for (int v = 1; v <= 4; v++) splat(v, 32'h0001_0003 * v);
     plant_rf_error(0, 0, 32'h0000_0A00, 32'd3);
     clear_errors_and_counters();
-    scrub_in_accumulation(30, 16, 16);
+    scrub_in_accumulation(30, 16, 16, "ecc: row 0 of bank 0 in lane 0");
     expect_csr(REG_CNT_RF_CE, 1, "ecc: row 0 scrubbed in a stolen frame, CNT_RF_CE");
     set_vl(VLMAX);
     dispatch(vadd_vv(5, 0, 1));
@@ -1770,7 +1844,8 @@ module vpu_tb;
     expect_csr(REG_CNT_RF_CE, 1, "ecc: row 0 written back by the scrubber, CNT_RF_CE after reading it");
 
     // The same with the stream accumulating into row 0 itself. The injection
-    // with delay 0 lands in element 14 (bank 3 of lane 2). The first vmacc, at
+    // with delay 0 lands in element 14 (bank 3 of lane 2), where a first try
+    // with two bits must be logged. The first vmacc, at
     // vl = 16, commits a new word there, which waits in the buffer until the
     // stolen frame has read the row, and the later ones at vl = 12 leave bank 3
     // alone. The write-back must be dropped, or it would drain after the commit
@@ -1778,8 +1853,10 @@ module vpu_tb;
     core_reset_scrub_stopped();
     set_vl(VLMAX);
     for (int v = 1; v <= 4; v++) splat(v, 32'h0001_0003 * v);
+    plant_in_stream(0, 2, 32'h0000_0B00, INJECT_TWO | (40 << 8) | 3, 0);
+    expect_landing(0, 2, 3, 0, "ecc: injection with delay 0 before a waiting commit");
     plant_in_stream(0, 2, 32'h0000_0B00, 32'd3, 0);
-    scrub_in_accumulation(0, 16, 12);
+    scrub_in_accumulation(0, 16, 12, "ecc: row 0 of bank 3 in lane 2 behind a waiting commit");
     set_vl(16);
     store(0, RESULT_BASE + 32'h6000);
     wait_idle();
@@ -1877,7 +1954,16 @@ module vpu_tb;
 
   // One vmacc.vv into vd at first_vl and a vadd.vv, then 40 vmacc.vv into vd at
   // vl, with the scrubber started at pace 4 once the stream runs.
-  task automatic scrub_in_accumulation(int vd, int unsigned first_vl, int unsigned vl);
+  //
+  // The planted word of row 0 must be corrected in a frame stolen from the
+  // stream, so CNT_RF_CE is read just before the scrubber starts and again
+  // once it is stopped, with the stream still busy. The first read fits in
+  // the 30 cycles before the start, which keeps the start where it was.
+  task automatic scrub_in_accumulation(int vd, int unsigned first_vl, int unsigned vl, string what);
+    logic [31:0] count_before;
+    logic [31:0] count;
+    logic [31:0] status;
+    longint      started;
     csr_write(REG_SCRUB_PACE, 4);
     set_vl(first_vl);
     wait_idle();
@@ -1885,10 +1971,19 @@ module vpu_tb;
     dispatch(vadd_vv(29, 3, 4));
     set_vl(vl);
     for (int i = 0; i < 40; i++) dispatch(encode_op(MN_MACC, FORM_VV, vd, 1 + i % 4, 2));
-    repeat (30) @(negedge clk);
+    started = cycle;
+    repeat (24) @(negedge clk);
+    csr_read(REG_CNT_RF_CE, count_before);
+    while (cycle - started < 30) @(negedge clk);
     csr_write(REG_CTRL, CTRL_SCRUB_EN);
     wait_dispatched();
     csr_write(REG_CTRL, 0);
+    csr_read(REG_CNT_RF_CE, count);
+    csr_read(REG_STATUS, status);
+    if (count != count_before + 1 || status[1] !== 1'b1) begin
+      fail($sformatf("%s: not scrubbed in a stolen frame (CNT_RF_CE %0d before the scrubber, %0d after it, stream %s)",
+                     what, count_before, count, status[1] ? "still busy" : "already done"));
+    end
     wait_idle();
     csr_write(REG_SCRUB_PACE, 32'h40);
   endtask
@@ -1898,23 +1993,57 @@ module vpu_tb;
   // element of its quad and the injection is timed onto that element, as
   // plant_in_stream does with delay 8 quad - 1. Quads go from 7 down, so a
   // later, shorter splat leaves the rows already planted alone.
+  //
+  // Every plant starts from an idle unit, so a probe with two bits at the
+  // first marked row of each quad, read back through ERR_LOG0, shows where
+  // all of that quad's plants land.
   task automatic plant_bank2_rows(int lane, bit marked [256]);
     for (int quad = 7; quad >= 0; quad--) begin
+      bit probed;
+      probed = 1'b0;
       set_vl(4 * (4 * quad + 2) + lane + 1);
-      wait_idle();
       for (int v = 0; v < 32; v++) begin
-        if (!marked[8 * v + quad]) continue;
-        while (cfg_edge_next !== 1'b1) @(negedge clk);
-        splat(v, 32'h5000_0000 + 256 * v + quad);
-        wait_dispatched();
-        repeat (7 + 4 * quad) @(negedge clk);
-        u_csr.random_order = 1'b0;
-        csr_write(REG_INJECT, INJECT_ECC_GO | (lane << 16) | ((8 * v + quad) % 42));
-        u_csr.random_order = 1'b1;
-        repeat (2) @(negedge clk);
+        int row;
+        row = 8 * v + quad;
+        if (!marked[row]) continue;
+        if (!probed) begin
+          plant_bank2_row(lane, v, quad, INJECT_TWO | (((row + 21) % 42) << 8) | (row % 42));
+          expect_landing(v, lane, 2, row, $sformatf("ecc: plant in bank 2, quad %0d", quad));
+          probed = 1'b1;
+        end
+        plant_bank2_row(lane, v, quad, row % 42);
       end
     end
     wait_idle();
+  endtask
+
+  task automatic plant_bank2_row(int lane, int v, int quad, logic [31:0] bits);
+    wait_idle();
+    while (cfg_edge_next !== 1'b1) @(negedge clk);
+    splat(v, 32'h5000_0000 + 256 * v + quad);
+    wait_dispatched();
+    repeat (7 + 4 * quad) @(negedge clk);
+    u_csr.random_order = 1'b0;
+    csr_write(REG_INJECT, INJECT_ECC_GO | (lane << 16) | bits);
+    u_csr.random_order = 1'b1;
+  endtask
+
+  // Read vd back after a probe with two bits planted: the uncorrectable word
+  // must be logged in the lane, bank and row that the plant aimed at.
+  task automatic expect_landing(int vd, int lane, int bank, int row, string what);
+    logic [31:0] log0;
+    csr_write(REG_ERR_LOG0, 0);
+    dispatch(vadd_vv(vd, vd, vd));
+    wait_idle();
+    csr_read(REG_ERR_LOG0, log0);
+    if (log0[31] !== 1'b1 || log0[27:24] !== 4'd1) begin
+      fail($sformatf("%s: probe logged nothing uncorrectable (ERR_LOG0 0x%08x), expected lane %0d, bank %0d, row %0d",
+                     what, log0, lane, bank, row));
+    end else if (log0[21:20] !== 2'(lane) || log0[17:16] !== 2'(bank) || log0[15:8] !== 8'(row)) begin
+      fail($sformatf("%s: probe landed in lane %0d, bank %0d, row %0d, expected lane %0d, bank %0d, row %0d",
+                     what, log0[21:20], log0[17:16], log0[15:8], lane, bank, row));
+    end
+    clear_errors_and_counters();
   endtask
 
   // One vmacc.vv each into vd, other, vd and vd, then length of them into
