@@ -47,7 +47,7 @@
        fail($sformatf("%s: irq %b with IRQ_STATUS 0x%x and IRQ_ENABLE 0x%x", what, irq, status, enable));
      end
    endtask
-@@ -2163,7 +2166,7 @@
+@@ -2176,7 +2179,7 @@
      wait_idle();
      read_counter(REG_CNT_REPLAY, count_before);
      csr_write(REG_ERR_LOG0, 0);
@@ -56,7 +56,7 @@
      u_memory.check_beats = 1'b0;
      sres_strict = 1'b0;
      if (store_in_flight) begin
-@@ -2596,7 +2599,7 @@
+@@ -2609,7 +2612,7 @@
            begin
              repeat (6) @(negedge clk);
              dispatch(32'h0000_0000);
@@ -65,7 +65,7 @@
            end
          join
        end
-@@ -2617,7 +2620,7 @@
+@@ -2630,7 +2633,7 @@
      // both resets together at minimum length
      csr_write(REG_IRQ_ENABLE, 32'h3);
      core_reset_in_traffic(1);
@@ -74,7 +74,7 @@
      expect_csr(REG_CTRL, 32'h1, "resets: CTRL after both resets");
      expect_csr(REG_CNT_ILLEGAL, 0, "resets: CNT_ILLEGAL after both resets");
      expect_csr(REG_ERR_LOG0, 0, "resets: ERR_LOG0 after both resets");
-@@ -2696,7 +2699,7 @@
+@@ -2709,7 +2712,7 @@
      expect_csr(REG_SCRUB_PACE, 32'h0000_AB34, "config port: SCRUB_PACE after a second-byte write");
      csr_write(12'h0FC, 32'hFFFF_FFFF);
      expect_csr(12'h0FC, 32'h0, "config port: unmapped address");
@@ -83,7 +83,7 @@
      csr_write(REG_INJECT, 32'h0002_4905);
      expect_csr(REG_INJECT, 32'h0002_4905, "config port: INJECT fields read back");
      csr_write(REG_INJECT, 0);
-@@ -2737,15 +2740,15 @@
+@@ -2750,15 +2753,15 @@
      dispatch(32'h0000_0000);
      wait_idle();
      check_irq("config port: illegal instruction");
@@ -103,7 +103,7 @@
      expect_csr(REG_IRQ_STATUS, 0, "config port: W1C with its byte enabled", IRQ_ILLEGAL);
      csr_write(REG_CNT_ILLEGAL, 0);
      model.clear_events();
-@@ -2940,6 +2943,537 @@
+@@ -2953,6 +2956,537 @@
    endtask
  
    // ---------------------------------------------------------------------
@@ -641,7 +641,7 @@
    // run
  
    initial begin
-@@ -2979,6 +3513,7 @@
+@@ -2992,6 +3526,7 @@
        "resets":    test_resets();
        "order":     test_order();
        "operand":   begin irq_quiet = 1'b1; test_operand(); end
