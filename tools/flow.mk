@@ -2,9 +2,6 @@
 
 SYNTH_SCRIPT := tools/synth.tcl
 
-# A build folder names its level, or a variant of a level that sets TOP_ and SDC_.
-design_top = $(or $(TOP_$(1)),$(1))
-design_sdc = $(or $(SDC_$(1)),constraints/$(1).func.sdc)
 
 # $(1) level
 define run_synthesis
