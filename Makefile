@@ -71,6 +71,10 @@ STAGES_vpu :=
 ADDITIONAL_LEFS_vpu := $(BUILD)/vpu_lane/views/vpu_lane.lef
 ADDITIONAL_LIBS_vpu = $(BUILD)/vpu_lane/views/vpu_lane_$(FLOW_CORNER).lib
 
+# A build folder names its level, or a variant of a level that sets TOP_ and SDC_.
+design_top = $(or $(TOP_$(1)),$(1))
+design_sdc = $(or $(SDC_$(1)),constraints/$(1).func.sdc)
+
 # the top's own stages, views and reports
 include flow/vpu/vpu.mk
 include flow/vpu_lane/backend.mk
