@@ -53,7 +53,7 @@ synth-$(ECO_LEVEL): $(BUILD)/$(ECO_LEVEL)/synth.v
 
 # netlist change
 # Derived from the released netlists (synthesized and routed) and the new synthesis.
-ECO_LIBERTY = $(call cell_lib,$(FLOW_CORNER)) $(call macro_lib,$(FLOW_CORNER),$(MACROS_vpu)) $(ADDITIONAL_LIBS_vpu)
+ECO_LIBERTY = $(call cell_lib,slow) $(call macro_lib,slow,$(MACROS_vpu)) $(BUILD)/vpu_lane/views/vpu_lane_slow.lib
 ECO_CHANGE := $(BUILD)/$(ECO_LEVEL)/change.json
 
 $(BUILD)/$(ECO_LEVEL)/change.sig: FORCE | $(BUILD)/$(ECO_LEVEL)/synth.v $(BUILD)/vpu/final.v
@@ -99,8 +99,9 @@ $(ECO_ODBS): export ECO_SCAN_CHAINS := $(BUILD)/vpu/reports/scan_chains.txt
 $(ECO_ODBS): export ECO_CHAIN_LIMIT := 500
 
 # The finish stage writes the final database, DEF, netlist, SDC and SPEF beside its own.
+# They have no rule of their own, so that a view at another corner, whose session
+# changes every stage's signature, reads them as they are and starts no stage.
 ECO_TOP := $(BUILD)/$(ECO_LEVEL)
-$(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef: $(ECO_TOP)/6_finish.odb
 
 # GDS, merged with the lanes as in the release
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(BUILD)/vpu_lane/final.gds flow/common/merge_gds.py
