@@ -17,6 +17,39 @@ the hand-off package of release 1.1 was built from their reports. Each group
 of figures has a table of its own, so that a later run only changes the
 tables.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the correctable-error limit to the
+configuration registers. Software sees three changes (*Knotweed-VPU
+interface*, Registers):
+
+============== ============== ======================================================
+Register       Release 1.1    Release 1.2
+============== ============== ======================================================
+ID (0x000)     0x4B570001     0x4B570002
+IRQ_STATUS     bits 3:0       bit 4 CE_LIMIT added, cleared by writing 1
+IRQ_ENABLE     0x0000000F     0x0000001F at reset, bit 4 enables CE_LIMIT
+CE_LIMIT       (reads 0)      0x054, RW, reset 0: a nonzero LIMIT sets IRQ_STATUS
+                              bit 4 when CNT_RF_CE or CNT_MEM_CE counts to it
+============== ============== ======================================================
+
+With LIMIT at its reset value of 0 nothing is set, so software written for
+release 1.1 sees release 1.2 behave the same apart from ID and IRQ_ENABLE.
+
+The block was changed as an ECO on release 1.1's routed top, so its outline,
+pins, pin order, blockages, power grid, lane placement and clock tree are
+those of release 1.1; the sign-off's frozen check holds ports, pins, pin
+order, outline and release 1.1's clock tree. Release 1.2's package is built
+with ``make handoff HANDOFF_LEVELS="vpu_lane vpu_ce_limit"``. Its files of the
+top are named after the build folder (``vpu_ce_limit.gds``, ``.lef``, ``.v``,
+the Liberty, SPEF and SDC of each corner and mode), and the cell inside each
+is ``vpu`` as before. The lane's views are unchanged. The timing views of the
+top are new, since the configuration registers' logic changed, and the scan
+description gains 44 flops on chain 0 (494 flops, order in the build's
+``reports/scan_chains.txt``). The tables below give release 1.1's figures;
+release 1.2's are in run 022 (``runs/022-release-1.2-eco.rst``).
+
 Hand-off package
 ----------------
 

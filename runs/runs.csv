@@ -26,3 +26,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 020,vpu,release,0.111,0,0.102,0,0,845320,release 1.1 (45dd59b; release runs at c004e43): signoff --release PASS with 9 faults caught; stricter antenna reading 0; hand-off package from the release runs
 021,vpu_lane,signoff,0.343,0,0.053,0,0,387162,clean checkout of 268e921 through make signoff: SIGNOFF PASS; layout of run 019 byte for byte; every own check passed
 021,vpu,signoff,0.111,0,0.102,0,0,845320,clean checkout of 268e921 through make signoff: SIGNOFF PASS; layout of run 019 byte for byte; every own check passed
+022,vpu_lane,signoff,0.343,0,0.053,0,0,387162,clean checkout of dde8b33 through make signoff: SIGNOFF PASS; layout of run 019 byte for byte
+022,vpu,signoff,0.111,0,0.102,0,0,845320,clean checkout of dde8b33 through make signoff: SIGNOFF PASS (release 1.1); layout of run 019 byte for byte
+022,vpu_ce_limit,signoff,0.111,0,0.090,0,0,858482,release 1.2 ECO on release 1.1's routed top: SIGNOFF PASS; 1732 cells added 573 removed 0 moved 3637 nets rerouted; flat +0.111/+0.085 ns; trunks 100%; own checks passed
+023,vpu_ce_limit,release,0.111,0,0.090,0,0,858482,release 1.2: signoff --release PASS (32) with 4 faults caught; hand-off package of vpu_lane and vpu_ce_limit, 12 SDC checks at 0.0 ps

@@ -17,6 +17,24 @@ vpu,setup_slack_ns,0.110944
 vpu,synth_cells,28988
 vpu,timed_endpoints,35531
 vpu,wire_length_um,4.06042e+06
+vpu_ce_limit,bench_cycles,16982
+vpu_ce_limit,bench_load_results_per_cycle,4
+vpu_ce_limit,bench_replay_extra_cycles,12
+vpu_ce_limit,bench_results_per_cycle,4
+vpu_ce_limit,bench_scrub_sweep_cycles,16650
+vpu_ce_limit,cell_area_um2,858482
+vpu_ce_limit,core_area_um2,1.94238e+06
+vpu_ce_limit,die_area_um2,6.73409e+06
+vpu_ce_limit,excepted_endpoints,10
+vpu_ce_limit,exceptions,8
+vpu_ce_limit,hold_slack_ns,0.090023
+vpu_ce_limit,max_delays_ns,3.759
+vpu_ce_limit,period_ns,7.518
+vpu_ce_limit,power_mw,188.866
+vpu_ce_limit,setup_slack_ns,0.111085
+vpu_ce_limit,synth_cells,29762
+vpu_ce_limit,timed_endpoints,35708
+vpu_ce_limit,wire_length_um,4.20564e+06
 vpu_lane,bench_cycles,16982
 vpu_lane,bench_load_results_per_cycle,4
 vpu_lane,bench_replay_extra_cycles,12
