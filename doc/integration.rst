@@ -20,7 +20,7 @@ tables.
 Release 1.2
 -----------
 
-Release 1.2 adds the correctable-error limit to the
+Release 1.2 (commit ``97e1508``) adds the correctable-error limit to the
 configuration registers. Software sees three changes (*Knotweed-VPU
 interface*, Registers):
 

@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is the commit that adds this record: the ECO of run 022 (commit ``dde8b33``),
+Release 1.2 is commit ``97e1508``, the commit that adds this record: the ECO of run 022 (commit ``dde8b33``),
 the fix of the ECO's views at the typical and fast corners (``100683e``), and
 the run records and documents. No sign-off input changed after ``18f7c5b``
 other than the Makefile's and the make includes' rules.
