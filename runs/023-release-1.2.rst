@@ -60,5 +60,7 @@ Liberty, SPEF and SDC), the lane's views as in release 1.1, the grade set-up,
 and the sign-off, clock and SDC reports of both levels.
 
 Release 1.1 still builds and signs off from the same tree: run 022 rebuilt its
-layouts byte for byte and signed both levels off, and ``make handoff`` without
-``HANDOFF_LEVELS`` packages it as before.
+layouts byte for byte and signed both levels off. In the same checkout,
+brought to ``d6802c3``, ``make handoff`` without ``HANDOFF_LEVELS`` packaged
+release 1.1 as before: 41 files, 12 of 12 SDC checks at 0.0 ps, a clean tree
+and every sign-off input unchanged.
