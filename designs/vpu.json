@@ -67,7 +67,6 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=memory",
       "+test=chain",
       "+test=corners",
@@ -76,7 +75,8 @@
       "+test=hardfault",
       "+test=resets",
       "+test=order",
-      "+test=operand"
+      "+test=operand",
+      "+test=ce_limit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -106,3 +106,9 @@ max = 20000
 [[goal]]
 figure = "die_area_um2"
 max = 6800000
+
+# Workload power at the typical corner, the lanes' own figures included: release 2.0
+# spends about 11% less than release 1.2's 188.9 mW
+[[goal]]
+figure = "power_mw"
+max = 168.0

@@ -73,13 +73,13 @@ what = "constant_output"
 names = ["csr_bresp", "csr_rresp"]
 reason = "the configuration slave has no error response: every access is answered OKAY"
 
-# Address bits 1:0 select a byte of a word register and are ignored; the write data bits
-# that no register field holds are dropped; the read side counts each burst's beats itself
-# and checks RLAST only by an assertion.
+# Address bits 1:0 select a byte of a word register and are ignored, and the read side
+# counts each burst's beats itself and checks RLAST only by an assertion. CE_LIMIT holds
+# every write data bit.
 [[allow]]
 what = "unread_input"
-names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[23]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "mem_rlast"]
-reason = "word addresses ignore their byte bits, write data bits outside every register field are dropped, and read bursts end by the unit's own beat count"
+names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]", "mem_rlast"]
+reason = "word addresses ignore their byte bits, and read bursts end by the unit's own beat count"
 
 # Outline renewed in run 016 (runs/016-outline-52.rst): the die that the floorplan sizes
 # for 51.5% utilization of the final layout

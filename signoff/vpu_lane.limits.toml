@@ -32,3 +32,9 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "die_area_um2"
 max = 1140000
+
+# Workload power at the typical corner: release 2.0 spends about 11% less than the
+# first releases' 39.4 mW
+[[goal]]
+figure = "power_mw"
+max = 35.0
