@@ -1017,6 +1017,141 @@ pitch, 10 um apart. The drops estimated at placement, with the timer's default
 activity and no clock tree, are 0.30% (VDD) and 0.41% (VSS) in the lane and
 0.46% and 0.86% in the top. These are estimates, not the sign-off figures.
 
+Power
+-----
+
+Release 2.0 keeps release 1.2's function, ports, cycle timing and targets and
+spends about 11% less: at most 35.0 mW for a lane and 168.0 mW for the unit,
+with the lanes' own figures, on the workload at the typical corner. The
+figures here are those of the sign-off's power check on release 1.2 (run
+022), which runs ``+test=workload`` (a chained ``vadd.vv`` stream at
+``vl`` = 128 with the scrubber on) on the routed netlists with extracted
+parasitics. Each instance's power is split by cell kind, and logic is given
+to the registers that its output reaches. Note that the power of a flop's
+clock pin is counted with the flops, and that of a clock net with the buffer
+or gate that drives it.
+
+======================= =============== =============== ================
+Class, release 1.2      Lane            Spine (own)     Unit
+======================= =============== =============== ================
+clock gates             2.32 mW (510)   3.25 mW (1,247)  12.53 mW
+clock buffers           4.80 mW (344)   9.73 mW (861)    28.93 mW
+flops                   10.86 mW        15.44 mW         58.88 mW
+                        (2,727)         (7,687)
+other logic             11.65 mW        2.95 mW          49.55 mW
+SRAM macros             9.73 mW (4)     0.01 mW (4)      38.93 mW
+total                   39.37 mW        31.38 mW         188.87 mW
+======================= =============== =============== ================
+
+Four findings drive the plan:
+
+- The workload issues no multiply, but the multiplier's partial-product rows
+  switch with every element. The logic whose only loads are the MAC's EX2
+  row registers (``u_mac.ex2_rows``) takes 3.3 mW in each lane. The row
+  registers themselves are gated and stand still.
+- A gate drives four or five flops, about half the fanout that the kit's
+  limit of eight allows, so there are about twice as many gates as needed.
+  In the lane 191 gates, and in the spine 338, drive a single tree buffer
+  (mostly ``sg13g2_buf_16``) that drives their flops. Those buffers take
+  1.70 mW in a lane and 0.53 mW in the spine, although each gate could
+  drive its flops itself.
+- The leaf buffers, which drive the flops and gates of the main tree, are
+  ``sg13g2_buf_8`` and ``sg13g2_buf_16`` for the most part: 2.60 mW in a
+  lane and 7.88 mW in the spine, of which about 40% is the buffers' own
+  internal power and the rest the clock pins and wires that they drive.
+- Some registers load in every cycle although their value is used only
+  with a rare valid bit. Each lane's ``res_data`` loads with every commit
+  (clock activity 0.9), and the spine's ``res_data_q`` in every cycle
+  (128 flops, 1.30 mW), while ``res_valid`` is high in 5% of the cycles.
+  Operand C (``x1_c`` and ``x2_c``, 67 flops and their input logic,
+  0.62 mW a lane) loads for every element, although only the four
+  multiply-adds read it.
+
+The banks were looked at too. Under the workload a bank is enabled in 68%
+of the cycles: two reads a frame for operands A and B (45%) and one write
+(23%). Slot 2 is read only for operand C or for a scrub row, and the
+scrubber reads one row in 64 cycles, so no unused read was found. The banks
+stay as they are.
+
+The spine's other free-running registers are left as they are in this
+release. The largest groups are the event counters' pending sums in
+``u_csr`` (192 flops, 1.09 mW), which move with the commits, and the load/store
+unit's read and write data registers (424 flops, 2.39 mW).
+
+Measures
+~~~~~~~~
+
+Savings are estimated from the figures above and the workload's activity,
+for the unit, and each is counted once against the figure that it removes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 16 36
+
+   * - Measure
+     - What changes
+     - Saving
+     - Cost and test
+   * - P-MAC: multiplier operand isolation
+     - The MAC's factors and addend are held at zero unless EX1 holds a
+       multiply (``x1_mac``). The residues into its prediction, the ALU and
+       the operand recheck are not touched.
+     - 3.0 mW a lane of the 3.3 mW, 12.0 mW
+     - 96 AND gates. One gate delay on the EX1 multiplier path, which had
+       0.40 ns of setup slack. A wrong isolation gives a product that the
+       residue check refuses, and every multiply of the bench tests it.
+   * - P-RES: result registers load with an output
+     - A lane's ``res_data`` loads only with ``res_valid``'s own condition
+       (an output element in CM), and the spine's ``res_data_q`` of each
+       lane only with that lane's ``res_valid``.
+     - 0.2 mW a lane, 1.2 mW in the spine, 2.0 mW
+     - 16 more gates in the spine. The spine reads ``res_data_q`` only
+       beside ``res_valid_q`` (store beats and the scalar return).
+   * - P-OPC: operand C loads only when used
+     - ``x1_c`` loads only for an element that reads C, and ``x2_c`` only
+       behind such an element.
+     - 0.5 mW a lane, 2.0 mW
+     - Enable logic only. C is read only where ``x1_use_c`` and
+       ``x2_check_c`` say so, and the poison and recheck terms are gated by
+       the same bits.
+   * - P-GRAIN: gates of up to eight flops
+     - Synthesis puts up to eight flops behind a gate, the kit's fanout limit,
+       in place of four or five.
+     - about 200 of 510 gates a lane (0.9 mW) and 450 of 1,247 in the spine
+       (1.1 mW), 4.7 mW
+     - A gate's output then carries eight clock pins. The slew at them is
+       read by the clock slew script at every corner (limit 0.5 ns).
+   * - P-LEAF: gates as the tree's leaves
+     - The tree is built on the root nets only (``clk`` and, at the top, the
+       ``clk_cfg`` gate's output), so no buffer stands behind a gate.
+     - 1.2 mW a lane of the 1.70 mW, 0.35 mW in the spine, 5.2 mW
+     - The builder balances the gated branches against the rest. Their
+       flops lose a buffer delay, which the skew and hold figures show.
+   * - P-SIZE: smaller leaf buffers
+     - Leaf clusters are driven by ``sg13g2_buf_4`` and the trunk keeps the
+       larger buffers and its double-width rule.
+     - 0.45 mW a lane, 1.1 mW in the spine, 2.9 mW
+     - Slower edges and a longer insertion, within 0.5 ns of slew and
+       5.1 ns of insertion.
+   * - P-RECOVER: sizing after repair
+     - Once setup and hold are repaired, cells on paths with spare slack
+       are made smaller, keeping a setup margin, before routing.
+     - about 4% of the lanes' logic and repair buffers, 1.7 mW
+     - Setup slack is spent down to the margin. Hold only gains.
+
+Together the measures come to about 30 mW for the unit: a lane at about
+32.7 mW and the spine at about 27.5 mW, 158 mW in all, against the goals of
+35.0 mW and 168.0 mW. P-MAC is the largest, and it saves nothing in a
+multiply stream, which the workload does not run. The other measures hold in
+any stream.
+
+None of the measures changes what is seen at the ports, the registers or
+their cycle timing, and the ID stays 0x4B570002. In the scan modes every gate
+is held open by its test enable, as before, and the isolation gates are
+ordinary logic on the chains' capture paths. Each measure is judged on a
+placed or routed layout with the sign-off's power check before the next is
+built on it, and each such run has its record.
+
 Timing budget
 -------------
 
