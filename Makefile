@@ -185,7 +185,7 @@ check-bad-case: $(CI_LANE)
 # flow through placement with its checks, equivalence and the early sign-off. Every step
 # runs, and the last line counts them.
 CI_JOBS ?= 12
-CI_STEPS := bench-vpu bench-vpu_lane ci bench-vpu_ce_limit eco-proof eco-proof-bad
+CI_STEPS := bench-vpu bench-vpu_lane ci limit-proof limit-proof-bad
 
 ci-all:
 	@passed=0; failed=0; \
@@ -197,13 +197,11 @@ ci-all:
 	test $$failed -eq 0
 
 # Sign-off of the whole unit: each level built from its sources to GDS and views, the
-# sign-off command on each, release 1.2's ECO on release 1.1's routed top and the
-# sign-off of its configuration, then the own checks on every signed-off layout. Every
-# step runs, the last line counts them, and only SIGNOFF PASS on the lane and both tops
-# signs off.
+# sign-off command on each, then the own checks on both signed-off layouts. Every step
+# runs, the last line counts them, and only SIGNOFF PASS on both levels signs off.
 # SIGNOFF_ARGS=--record adds the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := lane-final signoff-vpu_lane top-final signoff-vpu eco-final signoff-vpu_ce_limit own-checks
+SIGNOFF_STEPS := lane-final signoff-vpu_lane top-final signoff-vpu own-checks
 
 signoff:
 	@passed=0; failed=0; \
@@ -211,7 +209,7 @@ signoff:
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff step failed: $$step"; fi; \
 	done; \
-	for level in vpu_lane vpu vpu_ce_limit; do \
+	for level in vpu_lane vpu; do \
 	  echo "$$level: $$(tail -1 $(BUILD)/signoff/$$level.txt 2>/dev/null || echo 'no verdict')"; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
@@ -229,7 +227,6 @@ HANDOFF_TOLERANCE_PS ?= 5
 HANDOFF_LEVELS ?= $(LEVELS)
 include flow/common/handoff.mk
 
-# HANDOFF_LEVELS="vpu_lane vpu_ce_limit" packages release 1.2.
 handoff:
 	@for level in $(HANDOFF_LEVELS); do \
 	  test -f $(BUILD)/signoff/$$level$(if $(HANDOFF_SIGNOFF_RUN),.$(HANDOFF_SIGNOFF_RUN))/report.json || \
@@ -248,5 +245,35 @@ clean:
 
 FORCE:
 
-# release 1.2
-include eco/ce_limit/eco.mk
+# proof of the correctable-error limit
+# The set condition of IRQ_STATUS.CE_LIMIT, over every value of the registers and inputs,
+# against the interface's rule in plain arithmetic. Counters can't be preloaded, so no
+# bench reaches the words near saturation.
+LIMIT_PROOF := $(BUILD)/proofs/ce_limit
+CSR_SOURCES = $(filter rtl/top/vpu_csr%,$(RTL_vpu_listed))
+LIMIT_PROOF_SCRIPT = prep -top vpu_csr; flatten; chformal -lower; async2sync; dffunmap; expose -evert-dff; opt_clean; sat -prove-asserts -verify
+
+limit-proof:
+	@mkdir -p $(LIMIT_PROOF)
+	@yosys -p "read_slang rtl/common/vpu_pkg.sv $(CSR_SOURCES) tests/proofs/ce_limit_check.sv --top vpu_csr; $(LIMIT_PROOF_SCRIPT)" \
+	  > $(LIMIT_PROOF)/proof.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q 'SAT proof finished - no model found: SUCCESS' $(LIMIT_PROOF)/proof.log; then \
+	    echo "LIMIT PROOF PASS: IRQ_STATUS.CE_LIMIT is set exactly as the interface states"; \
+	  else \
+	    echo "LIMIT PROOF FAIL: see $(LIMIT_PROOF)/proof.log"; exit 1; \
+	  fi
+
+# The proof must refuse the compare without the one that makes it at or above.
+limit-proof-bad:
+	@rm -rf $(LIMIT_PROOF)/bad && mkdir -p $(LIMIT_PROOF)/bad
+	@sed -f tests/cases/ce_limit_compare_above.sed rtl/top/vpu_csr.sv > $(LIMIT_PROOF)/bad/vpu_csr.sv
+	@if cmp -s rtl/top/vpu_csr.sv $(LIMIT_PROOF)/bad/vpu_csr.sv; then echo "limit-proof-bad: the case changed nothing"; exit 1; fi
+	@yosys -p "read_slang rtl/common/vpu_pkg.sv $(LIMIT_PROOF)/bad/vpu_csr.sv $(filter-out %/vpu_csr.sv,$(CSR_SOURCES)) \
+	  tests/proofs/ce_limit_check.sv --top vpu_csr; $(LIMIT_PROOF_SCRIPT)" > $(LIMIT_PROOF)/bad/proof.log 2>&1; \
+	  if grep -q 'SAT proof finished - model found: FAIL' $(LIMIT_PROOF)/bad/proof.log; then \
+	    echo "limit-proof-bad: the proof refused the compare off by one, as it must"; \
+	  else \
+	    echo "limit-proof-bad: the proof did not refuse the compare off by one"; exit 1; \
+	  fi
+
+.PHONY: limit-proof limit-proof-bad

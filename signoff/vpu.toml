@@ -98,6 +98,25 @@ max = 1855.99
 patch = "tests/cases/spine_hard_fault_burst_open.patch"
 fails = "bench:run/test=hardfault"
 
+# IRQ_STATUS.CE_LIMIT set only past the limit: the compare without its +1, which the
+# bench's limit of 1 and the proof of the compare each refuse
+[[fault]]
+name = "ce_limit_compare_above"
+build = "sed -i -f tests/cases/ce_limit_compare_above.sed rtl/top/vpu_csr.sv"
+fails = "bench:run/test=ce_limit"
+
+[[fault]]
+name = "ce_limit_compare_above_proof"
+build = "sed -i -f tests/cases/ce_limit_compare_above.sed rtl/top/vpu_csr.sv"
+command = "make limit-proof"
+says = "LIMIT PROOF FAIL"
+
+# A limit of zero judged like any other, so every corrected word raises the interrupt
+[[fault]]
+name = "ce_limit_zero_limit_sets"
+build = "sed -i -f tests/cases/ce_limit_zero_limit_sets.sed rtl/top/vpu_csr.sv"
+fails = "bench:run/test=ce_limit"
+
 # Interrupt status without its reset, leaving irq unknown
 [[fault]]
 patch = "tests/cases/reset_x_unreset_irq.patch"

@@ -1,4 +1,4 @@
-// IRQ_STATUS.CE_LIMIT's set condition of the patched configuration registers, against the
+// IRQ_STATUS.CE_LIMIT's set condition in the configuration registers, against the
 // interface's rule written plainly: the counter's value after the count, saturated, at or
 // above a nonzero limit
 module vpu_csr_limit_check (
