@@ -230,3 +230,25 @@ own-checks-bad: $(addprefix bad-,$(BAD_CASES))
 
 # replay latency on the routed netlists of the whole unit
 include flow/checks/routed_faults.mk
+
+# power by cell class, unit and register group (power-breakdown-vpu)
+# A sign-off run of another name is given as POWER_SIGNOFF_vpu=$(BUILD)/signoff/NAME, with its
+# netlist as POWER_NETLIST_vpu.
+POWER_SIGNOFF_vpu_lane ?= $(BUILD)/signoff/vpu_lane
+POWER_SIGNOFF_vpu ?= $(BUILD)/signoff/vpu
+POWER_NETLIST_vpu_lane ?= $(BUILD)/vpu_lane/final.v
+POWER_NETLIST_vpu ?= $(BUILD)/vpu/final.v
+POWER_PARTITIONS_vpu := $(BUILD)/vpu_lane/final.v
+
+# $(1) level
+define power_breakdown_rule
+$(BUILD)/$(1)/power_breakdown.rst: flow/common/power_breakdown.py $(POWER_NETLIST_$(1)) $(POWER_PARTITIONS_$(1)) \
+  $(POWER_SIGNOFF_$(1))/power/instances.tsv $(POWER_SIGNOFF_$(1))/activity/activity.tcl $(RTL_$(1))
+	@mkdir -p $$(@D)
+	python3 flow/common/power_breakdown.py --level $(1) --signoff $(POWER_SIGNOFF_$(1)) --netlist $(POWER_NETLIST_$(1)) \
+	  $(addprefix --partition ,$(POWER_PARTITIONS_$(1))) $(addprefix --rtl ,$(RTL_$(1))) --out $$(basename $$@)
+
+power-breakdown-$(1): $(BUILD)/$(1)/power_breakdown.rst
+.PHONY: power-breakdown-$(1)
+endef
+$(foreach level,vpu_lane vpu,$(eval $(call power_breakdown_rule,$(level))))
