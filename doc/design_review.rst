@@ -463,3 +463,100 @@ for the layout, the row says what was measured instead.
        for the new registers.
      - The sign-off's equivalence check (clocks and resets of every
        register), the own scan shift check
+
+Release 2.0
+-----------
+
+The power plan of release 2.0 (*Knotweed-VPU specification*, section Power)
+was reviewed from the requirements and the specification alone, before any
+measure was built. Rows P1 to P8 are the review's findings. Rows that ask for
+a test name the case, own check or sign-off check that covers them. The bench
+is locked for this release, so no row adds a bench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The isolation took its enable from the operation's own decode, and
+       the operand recheck reads the operands ahead of the isolation. An
+       upset that closes the isolation during ``vmul.vv`` of 3 and 5 gives
+       a product of zero, whose residue 0 equals the prediction from the
+       operands' residues (0 times 2), so 0 commits in place of 15 with no
+       replay. Any product with a factor divisible by 3 escapes in this way.
+     - serious
+     - The isolation has a register of its own (``x1_multiply``), loaded
+       beside the operation. EX2 compares its copy with the operation's
+       multiply bit, and a difference fails the element at CK like an
+       operand recheck, so it is replayed.
+     - The bench runs every multiply form through the isolation. No bench
+       case can upset the isolation register, since the bench is locked, so
+       the new compare is not reached by any test. This is listed as a
+       weakness.
+   * - P2
+     - Gates as leaves move the clock of the banks' capture registers,
+       whose read path binds (+0.268 ns in an earlier run), and smaller
+       leaf buffers slow the banks' clock edge. Neither was costed.
+     - moderate
+     - No fix in the plan: the builder balances the gates' flops with the
+       rest, and repair works on the routed read paths. The run records
+       give the read path's slack before and after.
+     - The sign-off's slack check at the slow corner with the aging
+       derate, and the flat timing check
+   * - P3
+     - A fixed ``sg13g2_buf_4`` on leaf clusters sized for larger buffers
+       would take the clock slew from 0.253 ns to about 1 ns.
+     - moderate
+     - The builder sizes its leaf clusters for its own slew aim (0.22 ns at
+       register pins) with ``sg13g2_buf_4`` as the cluster driver, so
+       clusters get smaller where the buffer is weaker. The saving is read
+       from the layout, not estimated from release 1.2's clusters.
+     - The own clock slew script at every corner and mode, the sign-off's
+       clocks check
+   * - P4
+     - With eight flops a gate and no buffer behind it, a gate whose flops
+       lie apart has no remedy. The first trial showed it: gates whose
+       flops spread over up to 800 um gave 1.79 ns of slew at the banks'
+       capture registers.
+     - serious
+     - Before the tree is built, each enable's flops are split by place
+       into clusters of at most eight within a span of a few tens of
+       microns, and each cluster gets a copy of the gate at its centre
+       (``flow/common/gate_clusters.tcl``). The gates of one enable share
+       its clock, enable and test enable nets.
+     - The own clock slew script, the sign-off's equivalence check on the
+       copied gates
+   * - P5
+     - Removing hundreds of buffers and gates takes the lane and the spine
+       below the 50% floor of the utilization report, whose outlines were
+       set for release 1.2's cells.
+     - moderate
+     - The floorplans derive the outline from the synthesized area and a
+       growth factor. The growth is measured again on release 2.0's layout
+       and set so that the final layout lands between 50% and 52%.
+     - The own utilization report on both levels
+   * - P6
+     - Making a cell smaller lightens its driver, which can speed a hold
+       path beside it. Sizing after hold repair can therefore leave a hold
+       miss until routing.
+     - minor
+     - The recovery runs after setup repair and before hold repair, and it
+       keeps 0.4 ns of setup margin for the routed wires.
+     - The sign-off's hold check at both corners
+   * - P7
+     - The recovery's 1.7 mW was estimated on all of the lanes' logic,
+       including the multiplier's, which P-MAC already stills.
+     - minor
+     - The estimate is now taken on the logic that still switches.
+     - The run records' breakdown before and after
+   * - P8
+     - "The other measures hold in any stream" is false: operand C and the
+       result registers save nothing in a multiply-add or a store stream.
+     - minor
+     - The plan says in which streams each measure saves.
+     - None needed (text)

@@ -1094,12 +1094,17 @@ for the unit, and each is counted once against the figure that it removes.
      - Cost and test
    * - P-MAC: multiplier operand isolation
      - The MAC's factors and addend are held at zero unless EX1 holds a
-       multiply (``x1_mac``). The residues into its prediction, the ALU and
-       the operand recheck are not touched.
+       multiply. The isolation has a register of its own (``x1_multiply``),
+       loaded beside the operation, and EX2 compares its copy with the
+       operation's multiply bit. A difference fails the element at CK like
+       an operand recheck, so it is replayed. The residues into the
+       prediction, the ALU and the operand recheck are not touched.
      - 3.0 mW a lane of the 3.3 mW, 12.0 mW
-     - 96 AND gates. One gate delay on the EX1 multiplier path, which had
-       0.40 ns of setup slack. A wrong isolation gives a product that the
-       residue check refuses, and every multiply of the bench tests it.
+     - 96 AND gates, two flops and a compare. One gate delay on the EX1
+       multiplier path, which had 0.40 ns of setup slack. The compare is
+       needed because a product of zero has residue 0, so an isolation
+       closed by an upset passes the residue check whenever a factor is
+       divisible by 3.
    * - P-RES: result registers load with an output
      - A lane's ``res_data`` loads only with ``res_valid``'s own condition
        (an output element in CM), and the spine's ``res_data_q`` of each
@@ -1122,28 +1127,38 @@ for the unit, and each is counted once against the figure that it removes.
      - A gate's output then carries eight clock pins. The slew at them is
        read by the clock slew script at every corner (limit 0.5 ns).
    * - P-LEAF: gates as the tree's leaves
-     - The tree is built on the root nets only (``clk`` and, at the top, the
-       ``clk_cfg`` gate's output), so no buffer stands behind a gate.
-     - 1.2 mW a lane of the 1.70 mW, 0.35 mW in the spine, 5.2 mW
-     - The builder balances the gated branches against the rest. Their
-       flops lose a buffer delay, which the skew and hold figures show.
+     - Before the tree is built, each enable's flops are split by place into
+       clusters of at most eight within a span of 120 um, and each cluster
+       gets a copy of the gate at its centre. The tree is then built on the
+       root nets only (``clk`` and, at the top, the ``clk_cfg`` gate's
+       output), so no buffer stands behind a gate.
+     - 1.2 mW a lane of the 1.70 mW, 0.35 mW in the spine, 5.2 mW, less the
+       copied gates
+     - Gated flops lose a buffer delay and are not balanced against the
+       others by the builder, which the skew, hold and read path figures
+       show. The copies cost about 4 uW each, since a gate's clock pin
+       switches in every cycle.
    * - P-SIZE: smaller leaf buffers
-     - Leaf clusters are driven by ``sg13g2_buf_4`` and the trunk keeps the
+     - Leaf clusters are driven by ``sg13g2_buf_4``, and the builder sizes
+       them for its slew aim of 0.22 ns at register pins. The trunk keeps the
        larger buffers and its double-width rule.
-     - 0.45 mW a lane, 1.1 mW in the spine, 2.9 mW
-     - Slower edges and a longer insertion, within 0.5 ns of slew and
-       5.1 ns of insertion.
+     - 0.45 mW a lane, 1.1 mW in the spine, 2.9 mW, where clusters need not
+       be split
+     - Slower edges, smaller clusters where the buffer is weaker, and a
+       longer insertion, within 0.5 ns of slew and 5.1 ns of insertion.
    * - P-RECOVER: sizing after repair
-     - Once setup and hold are repaired, cells on paths with spare slack
-       are made smaller, keeping a setup margin, before routing.
-     - about 4% of the lanes' logic and repair buffers, 1.7 mW
-     - Setup slack is spent down to the margin. Hold only gains.
+     - Once setup is repaired, cells on paths with spare slack are made
+       smaller down to a setup margin of 0.4 ns, which leaves room for the
+       routed wires. Hold repair follows, since a smaller cell lightens its
+       driver and can speed a hold path beside it.
+     - about 4% of the logic that still switches after P-MAC, 1.3 mW
+     - Setup slack is spent down to the margin.
 
 Together the measures come to about 30 mW for the unit: a lane at about
 32.7 mW and the spine at about 27.5 mW, 158 mW in all, against the goals of
-35.0 mW and 168.0 mW. P-MAC is the largest, and it saves nothing in a
-multiply stream, which the workload does not run. The other measures hold in
-any stream.
+35.0 mW and 168.0 mW. The savings hold for the workload. P-MAC saves nothing
+in a multiply stream, P-OPC nothing in a multiply-add stream and P-RES
+nothing in a store stream, while the clock measures hold in any stream.
 
 None of the measures changes what is seen at the ports, the registers or
 their cycle timing, and the ID stays 0x4B570002. In the scan modes every gate
