@@ -631,6 +631,7 @@ module vpu_lane (
   logic        x1_flip_a;
   logic        x1_flip_c;
   logic [4:0]  x1_flip_bit;
+  logic        x1_multiply;
 
   always_ff @(posedge clk) begin
     if (reset || mismatch) begin
@@ -674,7 +675,6 @@ module vpu_lane (
       x1_output   <= ec_op inside {OP_STORE, OP_MVXS};
       x1_a        <= madd_form ? source_b : source_a;
       x1_b        <= madd_form ? source_c : source_b;
-      x1_c        <= madd_form ? source_a : source_c;
       x1_use_a    <= madd_form ? ec_use_b : ec_use_a;
       x1_use_b    <= madd_form ? ec_use_c : ec_use_b;
       x1_use_c    <= madd_form ? ec_use_a : ec_use_c;
@@ -685,6 +685,14 @@ module vpu_lane (
       x1_flip_c   <= ec_active && opd_pending && madd_form;
       x1_flip_bit <= opd_bit;
       x1_invert   <= ec_active && res_pending;
+      x1_multiply <= op_is_mac(ec_op);
+    end
+  end
+
+  // Operand C loads only for an element that reads it, which only the multiply-adds do.
+  always_ff @(posedge clk) begin
+    if (accept && (madd_form ? ec_use_a : ec_use_c)) begin
+      x1_c <= madd_form ? source_a : source_c;
     end
   end
 
@@ -753,6 +761,7 @@ module vpu_lane (
   logic        x2_writes;
   logic        x2_output;
   logic        x2_mac;
+  logic        x2_multiply;
   logic        x2_poison;
   logic        x2_invert;
   logic [31:0] x2_result;
@@ -786,6 +795,7 @@ module vpu_lane (
       x2_writes    <= x1_writes;
       x2_output    <= x1_output;
       x2_mac       <= x1_mac;
+      x2_multiply  <= x1_multiply;
       x2_poison    <= x1_poison;
       x2_invert    <= x1_invert || (x1_active && pin_inj_stuck);
       x2_result    <= alu_result;
@@ -793,29 +803,45 @@ module vpu_lane (
       x2_less      <= alu_less;
       x2_a         <= used_a;
       x2_b         <= ex_b[31:0];
-      x2_c         <= ex_c[31:0];
       x2_a_residue <= ex_a[33:32];
       x2_b_residue <= ex_b[33:32];
-      x2_c_residue <= ex_c[33:32];
       x2_check_a   <= x1_use_a;
       x2_check_b   <= x1_use_b;
       x2_check_c   <= x1_use_c;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (x1_valid && x1_use_c) begin
+      x2_c         <= ex_c[31:0];
+      x2_c_residue <= ex_c[33:32];
+    end
+  end
+
   logic [31:0] mac_result;
   logic [1:0]  mac_residue;
+  logic [31:0] mac_a;
+  logic [31:0] mac_b;
+  logic [31:0] mac_c;
+
+  // Operand isolation: the multiplier's inputs stand at zero unless EX1 holds a
+  // multiply, so that its rows do not switch under ALU work. The isolation has a
+  // register of its own, which EX2 compares with the operation, because a product of
+  // zero can pass the residue check.
+  assign mac_a = used_a & {32{x1_multiply}};
+  assign mac_b = ex_b[31:0] & {32{x1_multiply}};
+  assign mac_c = ex_c[31:0] & {32{x1_multiply}};
 
   vpu_lane_mac u_mac (
     .clk           (clk),
     .ex1_enable    (x1_valid && x1_mac),
     .ex2_enable    (x2_valid && x2_mac),
     .op            (x1_op),
-    .a             (used_a),
+    .a             (mac_a),
     .a_residue     (ex_a[33:32]),
-    .b             (ex_b[31:0]),
+    .b             (mac_b),
     .b_residue     (ex_b[33:32]),
-    .c             (ex_c[31:0]),
+    .c             (mac_c),
     .c_residue     (ex_c[33:32]),
     .result        (mac_result),
     .result_residue(mac_residue)
@@ -827,6 +853,7 @@ module vpu_lane (
   logic [1:0] used_residue_c;
   logic       operand_fault;
   logic       compare_fault;
+  logic       isolation_fault;
   logic       second_less;
 
   vpu_lane_residue u_used_a (
@@ -851,6 +878,7 @@ module vpu_lane (
   // second comparator for min and max, on the registered operands
   assign second_less = x2_op inside {OP_MIN, OP_MAX} ? $signed(x2_a) < $signed(x2_b) : x2_a < x2_b;
   assign compare_fault = x2_op inside {OP_MIN, OP_MINU, OP_MAX, OP_MAXU} && second_less != x2_less;
+  assign isolation_fault = x2_multiply != x2_mac;
 
   // ---------------------------------------------------------------- EX3
   logic        x3_valid;
@@ -886,7 +914,7 @@ module vpu_lane (
       x3_mac     <= x2_mac;
       x3_poison  <= x2_poison;
       x3_invert  <= x2_invert;
-      x3_fault   <= operand_fault || compare_fault;
+      x3_fault   <= operand_fault || compare_fault || isolation_fault;
       x3_result  <= x2_result;
       x3_residue <= x2_residue;
     end
@@ -1067,6 +1095,8 @@ module vpu_lane (
     if (cm_valid) begin
       res_seq    <= cm_seq_q;
       res_bank   <= cm_bank_q;
+    end
+    if (cm_valid && cm_active && cm_output) begin
       res_data   <= cm_word[31:0];
       res_poison <= cm_word[34];
     end

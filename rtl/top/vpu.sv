@@ -159,10 +159,18 @@ module vpu
     chk_bank_q    <= lane_chk_bank;
     res_seq_q     <= lane_res_seq;
     res_bank_q    <= lane_res_bank;
-    res_data_q    <= lane_res_data;
-    res_poison_q  <= lane_res_poison;
     ecc_ue_bank_q <= lane_ecc_ue_bank;
     ecc_ue_row_q  <= lane_ecc_ue_row;
+  end
+
+  // A lane's result word is read only beside its valid bit, so it loads only with it.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_res_valid[lane]) begin
+        res_data_q[lane]   <= lane_res_data[lane];
+        res_poison_q[lane] <= lane_res_poison[lane];
+      end
+    end
   end
 
   // configuration block
