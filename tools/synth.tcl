@@ -32,7 +32,9 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 unset_dont_use sg13g2_slgcp_1
-set_clock_gating -cells sg13g2_slgcp_1
+# Up to eight flops a gate, the kit's fanout limit. The layout regroups them by place and
+# puts no buffer behind a gate.
+set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # constraints
