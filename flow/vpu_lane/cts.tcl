@@ -22,11 +22,19 @@ foreach port [get_ports -filter "direction == input"] {
 detailed_placement
 estimate_parasitics -placement
 
+# gates at their flops
+set ::gate_span_um 120
+source flow/common/gate_clusters.tcl
+estimate_parasitics -placement
+
 # tree
-# Leaves take at most 8 sinks, the kit's fanout limit, which binds clock nets too. Only
-# the larger buffers drive the tree, so that the slew at the clock pins stays well under
-# the limit at every corner. The trunk gets its wire rule below, once repair is done.
+# Leaves take at most 8 sinks, the kit's fanout limit, which binds clock nets too. The
+# tree is built on the clk net alone, so the clock gates are its leaves and drive their
+# own flops with no buffer behind them. The leaf clusters get the smallest buffer that
+# holds the slew, and the larger ones stay on the trunk, which gets its wire rule below,
+# once repair is done.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_buffer sg13g2_buf_4 -clk_nets clk \
   -sink_clustering_size 8 -apply_ndr none {*}$::env(CLOCK_TREE_ARGS)
 source flow/common/root_buffer.tcl
 
@@ -49,6 +57,11 @@ set_clock_uncertainty -hold 0.15 $bank_clock_pins
 # against 0.66 ns round the banks), so the design repair keeps 40% of the limit in hand.
 repair_design -slew_margin 40
 repair_timing -setup
+
+# power recovery
+# Cells on paths with slack to spare are made smaller, down to a setup margin that
+# leaves room for the routed wires. The slew and hold repairs below come after it.
+repair_timing -recover_power 100 -setup_margin 0.4
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 40
 set_case_analysis 0 [get_ports {scan_en test_mode}]
