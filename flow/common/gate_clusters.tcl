@@ -2,15 +2,36 @@
 #
 # Synthesis hangs up to eight flops of one enable on a gate, whatever their place, so a
 # gate's flops can lie hundreds of microns apart. The tree is built on the root nets
-# only, with every gate as a leaf that drives its flops unbuffered, so each enable's
-# flops are split here into clusters of at most eight within a short span, and each
-# cluster gets a gate of its own at its centre. The gates of one cluster set share the
-# clock, enable and test enable nets, so every flop keeps the same gated clock.
+# only, with every gate as a leaf, so each enable's flops are split here into clusters
+# that a gate can drive, and each cluster gets a gate of its own at its centre. The
+# gates of one set share the clock, enable and test enable nets, so every flop keeps the
+# same gated clock.
+#
+# A cluster holds at most eight flops. A gate drives its flops itself while their
+# estimated load stays within ::gate_load_ff: 2.9 fF for each flop's clock pin (typical
+# corner) and 0.17 fF/um of wire over 1.3 times the cluster's half perimeter. The
+# sign-off wants 150 ps at the clock pins at the typical corner, which the gate gives at
+# about 34 fF. Where ::gate_buffer names a cell, a cluster may span up to ::gate_span_um
+# instead, and one that is over the load gets that buffer behind its gate. The buffer
+# switches only while its gate is open, where a further gate would switch in every cycle.
 
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set ::gate_limit 8
-set ::gate_span [ord::microns_to_dbu $::gate_span_um]
+set ::sink_ff 2.9
+set ::wire_ff_per_um [expr {0.17 * 1.3}]
+if {![info exists ::gate_buffer]} {
+  set ::gate_buffer ""
+  set ::gate_span_um 0
+}
+
+proc cluster_load {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  return [list [expr {[llength $sinks] * $::sink_ff + $::wire_ff_per_um * $span}] $span]
+}
 
 proc sink_clusters {sinks} {
   set count [llength $sinks]
@@ -18,7 +39,11 @@ proc sink_clusters {sinks} {
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$count <= $::gate_limit && $width + $height <= $::gate_span} {
+  lassign [cluster_load $sinks] load span
+  if {$count <= $::gate_limit && ($load <= $::gate_load_ff || ($::gate_buffer ne "" && $span <= $::gate_span_um))} {
+    return [list $sinks]
+  }
+  if {$count == 1} {
     return [list $sinks]
   }
 
@@ -36,15 +61,26 @@ proc sink_clusters {sinks} {
 }
 
 # gates by their input nets
+# A gate whose output is the source of a clock of its own, such as the configuration
+# clock's, stays as it is.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
 set sets [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $gate_master} continue
+  if {"[$inst getName]/GCLK" in $clock_sources} continue
   set key [lmap pin {CLK GATE SCE} {[[$inst findITerm $pin] getNet] getName}]
   dict lappend sets $key $inst
 }
 
+set buffer_master [expr {$::gate_buffer eq "" ? "NULL" : [[ord::get_db] findMaster $::gate_buffer]}]
 set kept 0
 set added 0
+set buffered 0
 set removed 0
 set skipped 0
 foreach {key gates} $sets {
@@ -91,16 +127,27 @@ foreach {key gates} $sets {
       [$gate findITerm GCLK] connect $net
       incr added
     }
-    set x 0
-    set y 0
+    set count [llength $cluster]
+    set x [expr {[::tcl::mathop::+ 0 {*}[lmap sink $cluster {lindex $sink 1}]] / $count}]
+    set y [expr {[::tcl::mathop::+ 0 {*}[lmap sink $cluster {lindex $sink 2}]] / $count}]
+    $gate setLocation [expr {$x - [$gate_master getWidth] / 2}] $y
+    $gate setPlacementStatus PLACED
+
+    # buffer behind a gate whose cluster is over its load
+    if {[lindex [cluster_load $cluster] 0] > $::gate_load_ff} {
+      set buffer [odb::dbInst_create $block $buffer_master "[$gate getName]_leaf"]
+      set leaf_net [odb::dbNet_create $block "[$gate getName]_leaf_clk"]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $leaf_net
+      set net $leaf_net
+      $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
+      $buffer setPlacementStatus PLACED
+      incr buffered
+    }
     foreach sink $cluster {
       [lindex $sink 0] connect $net
-      set x [expr {$x + [lindex $sink 1]}]
-      set y [expr {$y + [lindex $sink 2]}]
     }
-    set count [llength $cluster]
-    $gate setLocation [expr {$x / $count - [$gate_master getWidth] / 2}] [expr {$y / $count}]
-    $gate setPlacementStatus PLACED
     incr index
   }
 
@@ -116,4 +163,4 @@ foreach {key gates} $sets {
   }
 }
 detailed_placement
-puts "gate clusters: $kept gates kept, $added added, $removed removed, $skipped sets left as they were (span $::gate_span_um um)"
+puts "gate clusters: $kept gates kept, $added added, $removed removed, $buffered buffered, $skipped sets left as they were (load $::gate_load_ff fF)"

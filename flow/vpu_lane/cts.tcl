@@ -23,6 +23,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # gates at their flops
+set ::gate_load_ff 28
+set ::gate_buffer sg13g2_buf_2
 set ::gate_span_um 120
 source flow/common/gate_clusters.tcl
 estimate_parasitics -placement
