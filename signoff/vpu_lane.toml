@@ -68,6 +68,12 @@ fails = "bench"
 patch = "tests/cases/lane_operand_snoop_removed.patch"
 fails = "bench:run/test=chain"
 
+# Power measure P-OPC with an enable that misses the multiply-add forms: operand C keeps
+# a stale word, whose residue the prediction takes along, so only the bench sees it
+[[fault]]
+patch = "tests/cases/power_operand_c_madd_missed.patch"
+fails = "bench:run/test=random,seed=1"
+
 # Clock reaching the lane 20 ns late
 [[fault]]
 name = "clock_insertion_late_source"
