@@ -45,12 +45,27 @@ foreach pin [[[$block findBTerm clk] getNet] getITerms] {
   lappend clock_diodes $pin $nearest
 }
 
+# gates at their flops
+set ::gate_load_ff 28
+set ::gate_buffer sg13g2_buf_2
+set ::gate_span_um 120
+source flow/common/gate_clusters.tcl
+estimate_parasitics -placement
+
 # tree
-# Leaves take at most 8 sinks, the kit's fanout limit. Only the larger buffers drive the
-# tree, which spans 3.3 mm from the pin to the outer lanes. The spine's sinks are balanced
-# against the lanes' own insertion, which the builder reads from the lane's timing view.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8 -apply_ndr none {*}$::env(TOP_CLOCK_TREE_ARGS)
+# Leaves take at most 8 sinks, the kit's fanout limit. The larger buffers drive the
+# trunk, which spans 3.3 mm from the pin to the outer lanes, and the leaf clusters get
+# the smallest buffer that holds the slew. The trees are built on clk_cfg, the
+# configuration gate's output, and then on clk, so every other gate is a leaf that
+# drives its own flops. The spine's sinks are balanced against the lanes' own
+# insertion, which the builder reads from the lane's timing view.
+set config_gate [$block findInst u_cfg_gate.u_gate]
+set config_clock [[$config_gate findITerm GCLK] getNet]
+foreach root [list [$config_clock getName] clk] {
+  clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_buffer sg13g2_buf_4 -clk_nets $root \
+    -sink_clustering_size 8 -apply_ndr none {*}$::env(TOP_CLOCK_TREE_ARGS)
+}
 source flow/common/root_buffer.tcl
 
 foreach {pin lane_pin} $clock_diodes {
@@ -115,6 +130,48 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# configuration clock ahead
+# The builder gives the configuration gate's pin too little lead for the tree behind it
+# (about 0.8 ns), so the configuration flops came 1.1 ns after the core's latest. The
+# gate's pin moves up the clk tree a level at a time until they come no later.
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+set config_pins [all_registers -clock clk_cfg -clock_pins]
+set config_names [lmap pin $config_pins {get_full_name $pin}]
+set core_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[get_full_name $pin] ni $config_names} {
+    lappend core_pins $pin
+  }
+}
+set core_latest [latest_arrival $core_pins]
+set config_pin [$config_gate findITerm CLK]
+for {set level 0} {$level < 6} {incr level} {
+  set config_latest [latest_arrival $config_pins]
+  puts [format "cts: configuration clock at %.3f ns, core clock at %.3f ns" $config_latest $core_latest]
+  if {$config_latest <= $core_latest} break
+  set net [$config_pin getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+  $config_pin disconnect
+  $config_pin connect [[$driver findITerm A] getNet]
+  puts "cts: configuration gate clocked ahead of [$driver getName]"
+  if {[llength [$net getITerms]] == 1} {
+    puts "cts: [$driver getName] removed, its only load moved up"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  estimate_parasitics -placement
+}
+
 report_clock_skew -digits 3
 
 # hold margin into the load buffers
@@ -142,6 +199,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length 500 -slew_margin 45
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.2
+
+# power recovery
+# Cells on paths with slack to spare are made smaller, down to a setup margin that
+# leaves room for the routed wires. Hold repair comes after it.
+repair_timing -recover_power 100 -setup_margin 0.4
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement
