@@ -1129,9 +1129,12 @@ for the unit, and each is counted once against the figure that it removes.
    * - P-LEAF: gates as the tree's leaves
      - Before the tree is built, each enable's flops are split by place into
        clusters of at most eight within a span of 120 um, and each cluster
-       gets a copy of the gate at its centre. The tree is then built on the
+       gets a copy of the gate at its centre. A gate drives its cluster
+       itself up to an estimated 28 fF, about 120 ps at the typical corner.
+       A larger cluster gets an ``sg13g2_buf_2`` behind its gate, which
+       switches only while the gate is open. The tree is then built on the
        root nets only (``clk`` and, at the top, the ``clk_cfg`` gate's
-       output), so no buffer stands behind a gate.
+       output), so the builder puts no buffer behind a gate.
      - 1.2 mW a lane of the 1.70 mW, 0.35 mW in the spine, 5.2 mW, less the
        copied gates
      - Gated flops lose a buffer delay and are not balanced against the

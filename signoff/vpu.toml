@@ -81,12 +81,12 @@ what = "unread_input"
 names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]", "mem_rlast"]
 reason = "word addresses ignore their byte bits, and read bursts end by the unit's own beat count"
 
-# Outline renewed in run 016 (runs/016-outline-52.rst): the die that the floorplan sizes
-# for 51.5% utilization of the final layout
+# Outline of release 2.0 (runs/025-power-top-trials.rst): the die that the floorplan
+# sizes for 51.5% utilization of the final layout
 [[goal]]
 figure = "die_width_um"
-min = 3628.31
-max = 3628.33
+min = 3597.59
+max = 3597.61
 
 [[goal]]
 figure = "die_height_um"

@@ -46,12 +46,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the test pins of inferred clock gates are put in by the layout flow"
 
-# Outline renewed in run 016 (runs/016-outline-52.rst): the die that the floorplan sizes
-# for 51.5% utilization of the final layout
+# Outline of release 2.0 (runs/025-power-top-trials.rst): the die that the floorplan
+# sizes for 51.5% utilization of the final layout
 [[goal]]
 figure = "die_width_um"
-min = 869.75
-max = 869.77
+min = 862.07
+max = 862.09
 
 [[goal]]
 figure = "die_height_um"
