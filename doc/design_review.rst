@@ -316,7 +316,8 @@ Release 1.2
 -----------
 
 The interface text of release 1.2 and the ECO plan (*Release 1.2: the
-correctable-error limit as an ECO*) were reviewed from those two documents
+correctable-error limit as an ECO*, kept with release 1.2 at commit
+``97e1508``) were reviewed from those two documents
 alone, after the RTL change had been written and before the ECO had been laid
 out. Rows E1 to E14 are the review's findings. Rows that ask for a test name
 the check or case that now covers them. Where the review's fear did not hold

@@ -691,9 +691,9 @@ words to two, and a tree of generate and propagate pairs gives the carry into
 the sign bit. A sum past 32 bits saturates the counter, and the sign shows it
 reaching any limit. ``irq`` is the register on ``clk`` at the block's west end
 that holds whether any bit of IRQ_STATUS and IRQ_ENABLE is set in both, so it
-rises one ``clk`` cycle after the take edge that sets the bit. Release 1.2 is
-laid out as an ECO on release 1.1's routed top (*Release 1.2: the
-correctable-error limit as an ECO*), and ID reads 0x4B570002.
+rises one ``clk`` cycle after the take edge that sets the bit. Release 1.2
+was laid out as an ECO on release 1.1's routed top, and release 2.0 builds
+the same function from the RTL. ID reads 0x4B570002 in both.
 
 Clocks
 ------
@@ -711,9 +711,11 @@ The gate passes every second ``clk`` pulse. Its enable is ``cfg_phase``,
 registered on ``clk`` next to its pin. The integrator drives ``cfg_phase`` so
 that ``clk_cfg`` has the phase of the control core's 66.5 MHz clock. In test
 mode the gate is held open and ``clk_cfg`` equals ``clk``. The gate sits at
-the west end beside the configuration block, on a branch of the spine's clock
-trunk, so that the enable comes straight from the ``cfg_phase`` register and
-``clk_cfg`` stays local.
+the west end beside the configuration block, so that the enable comes
+straight from the ``cfg_phase`` register and ``clk_cfg`` stays local. Its
+clock pin hangs from the spine's trunk a few levels above the leaves, since
+the ``clk_cfg`` tree behind it takes about 0.8 ns and its flops must come no
+later than the rest of the spine's.
 
 Both clocks come from one source, and every ``clk_cfg`` edge is also a
 ``clk`` edge. Paths between the two are therefore timed as ordinary paths of
@@ -740,9 +742,12 @@ Both flops are reset by the core reset only, so a configuration reset can
 neither raise a pulse nor cut one short.
 
 Clock gating is used throughout. Synthesis infers the gates from register
-enables, and all gates are held open in test mode. A synchronous reset is
-written ahead of the enable, so an inferred gate opens while reset is held
-and the gated registers see their reset.
+enables, with up to eight flops a gate, and all gates are held open in test
+mode. A synchronous reset is written ahead of the enable, so an inferred gate
+opens while reset is held and the gated registers see their reset. Before the
+clock tree is built, the layout splits each enable's flops by place into
+clusters that one gate can drive and gives each cluster a copy of the gate
+(section Clock tree).
 
 Resets
 ------
@@ -994,6 +999,24 @@ The cap is 5.1 ns, which leaves 0.83 ns for the top's balancing delay and the
 measured flat, and the clock transition to 0.5 ns, which the tree must meet at
 the slow corner. The bank clocks may be placed early within the skew limit to
 help the read path. These figures are estimates until the first clock tree.
+
+The gates are the tree's leaves. Before the tree is built, the flops of each
+enable are split by place into clusters of at most eight within 120 um, and
+each cluster gets its own copy of the gate at its centre, with the same
+clock, enable and test enable. A gate drives its cluster itself while the
+estimated load stays within 28 fF (2.9 fF a clock pin and 0.17 fF/um of
+wire over 1.3 times the cluster's half perimeter), which keeps the edge near
+120 ps at the typical corner, against the sign-off's 150 ps. A larger cluster
+gets an ``sg13g2_buf_2`` behind its gate, which switches only while the gate
+is open. The tree is then built on the root nets only (``clk``, and at the
+top ``clk_cfg`` first), with ``sg13g2_buf_4`` on the leaf clusters and the
+larger buffers on the trunk, so the builder adds no buffer behind a gate.
+A gated flop comes one gate delay after its leaf buffer, and the builder does
+not balance that, which the skew figures include. At the top the builder also
+leaves the ``clk_cfg`` gate too little lead for the 0.8 ns tree behind it, so
+the gate's clock pin is moved up the ``clk`` tree after it is built, a level
+at a time, until the configuration flops come no later than the core's
+latest register.
 
 Power grid
 ----------
