@@ -221,7 +221,8 @@ Registers
 
 All registers are 32 bits. Reset values apply on a configuration reset. A core
 reset leaves every register as it is, except those marked core. The table gives
-release 1.2; release 1.1 differs as listed after it.
+release 2.0, whose registers are those of release 1.2; release 1.1 differs as
+listed after it.
 
 ======= ============= ====== =========== =================================================
 Offset  Name          Access Reset       Fields
@@ -253,7 +254,7 @@ Offset  Name          Access Reset       Fields
 Release 1.1 (ID 0x4B570001) has no CE_LIMIT: offset 0x054 reads as zero and
 ignores writes there. Its IRQ_STATUS and IRQ_ENABLE have bits 3:0 only, bit 4
 reading as zero and ignoring writes, and IRQ_ENABLE resets to 0x0000000F.
-Everything else above is the same in both releases.
+Everything else above is the same in all three releases.
 
 Counters saturate at 0xFFFFFFFF (CYCLE wraps), and a write to a counter sets
 the bytes that its strobes enable to zero.

@@ -825,18 +825,15 @@ placement. No chain ends on the first stage of a synchronizer.
 Level              Chains Flops            Flops a      Port bits
                                            chain
 ================== ====== ================ ============ ========================
-vpu_lane, each     8      2,727            340 or 341   lane ``scan_in[7:0]``
-vpu, own flops     17     7,641            at most 450  ``scan_in[16:0]``
-unit               49     18,549                        ``scan_in[48:0]``
+vpu_lane, each     8      2,729            335 to 342   lane ``scan_in[7:0]``
+vpu, own flops     17     7,687            439 to 453   ``scan_in[16:0]``
+unit               49     18,603                        ``scan_in[48:0]``
 ================== ====== ================ ============ ========================
 
-Release 1.2 adds 44 flops to the top, all on chain 0, which then holds 494
-flops: its first three as before (``u_csr.u_slave.address_q[4]``, ``[6]`` and
-``[7]``), then the 44 new flops in the order that the ECO's scan stage chose,
-then the other 447 as before. The
-order of every chain is in ``reports/scan_chains.txt`` of each top's build
-(``build/vpu`` and ``build/vpu_ce_limit``). The top's own flops are then
-7,685, and the unit's 18,593.
+These are release 2.0's counts (run 026). The lane's two new flops hold the
+multiplier's isolation and its copy in EX2. The order of every chain is in
+``reports/scan_chains.txt`` of each level's build. Release 1.2's top, made as
+an ECO, had 7,685 flops with 494 on chain 0.
 
 Chain 17 + 8 l + k of the unit is chain k of lane l. The top's chain count
 follows its flop count at 450 a chain, which leaves 10% below the limit for
@@ -1186,6 +1183,15 @@ Together the measures come to about 30 mW for the unit: a lane at about
 in a multiply stream, P-OPC nothing in a multiply-add stream and P-RES
 nothing in a store stream, while the clock measures hold in any stream.
 
+As built (run 026), a lane spends 32.36 mW and the unit 154.42 mW, 18% below
+release 1.2. The multiplier's logic fell from 3.52 to 0.40 mW a lane, the
+clock network from 7.12 to 5.27 mW a lane and from 12.98 to 11.25 mW in the
+spine, and the spine in all from 31.38 to 24.97 mW, most of it in the store
+buffers behind ``res_data_q``, whose words now change only with an output.
+The spine's ``res_data_q`` itself kept a multiplexer and a free-running
+clock, because its enable comes from the lanes' ports, which synthesis does
+not time. Runs 024 to 026 give the trials and the breakdown before and after.
+
 None of the measures changes what is seen at the ports, the registers or
 their cycle timing, and the ID stays 0x4B570002. In the scan modes every gate
 is held open by its test enable, as before, and the isolation gates are
@@ -1282,6 +1288,13 @@ tie cells and 1,028 antenna diodes in the top, and its counts leave out fill,
 decap and tap cells. Utilization is the cell area over the placement rows,
 387,162 / 747,838 um2 in the lane and 849,618 / 1,662,451 um2 in the spine
 (see Floorplan). The synthesized netlists are the same as in run 015.
+
+Release 2.0 (run 026) synthesizes to 19,200 cells with 2,729 flops in the
+lane and 29,589 cells with 7,687 flops in the top, and lays out to 23,735
+and 44,295 cells, at 51.7% utilization at both levels (381,200 / 737,996 um2
+and 850,202 / 1,645,962 um2). The lane's outline is 862.08 um wide, and the
+top's 3,597.60 um, since the floorplans size the lane from its cells and
+the top from four lanes and their channels.
 
 The tables below count the synthesized netlists of run 015 (commit 83aed8a)
 by unit. Flops carry the instance prefix of their unit (``u_lsu.``,
@@ -1488,35 +1501,35 @@ Targets
      - slow corner, 1.08 V, 125 C, 7% aging derate on late cell and clock
        delays, 0.23 ns uncertainty
      - sign-off timing
-     - +0.268 ns lane, +0.055 ns top, +0.134 ns flat (run 017)
+     - +0.304 ns lane, +0.113 ns top, +0.182 ns flat (run 026)
    * - hold
      - unaged at the fast and slow corners, 50 ps uncertainty
      - sign-off timing
-     - +0.049 ns lane, +0.111 ns top, +0.049 ns flat (run 017)
+     - +0.088 ns lane, +0.109 ns top, +0.088 ns flat (run 026)
    * - port budgets
      - as in the table under Timing budget
      - sign-off timing
-     - met in every mode and corner (run 017)
+     - met in every mode and corner (run 026)
    * - maximum transition
      - 1.2 ns on signal nets, 0.5 ns on clock nets
      - sign-off, clock slew script
-     - met; clock pins at most 0.253 ns lane and 0.408 ns unit (run 017)
+     - met; clock tree pins at most 0.215 ns lane and 0.271 ns unit (run 026)
    * - clock insertion
      - at most 5.1 ns from the ``clk`` pin
      - flat insertion script
-     - 2.481 ns over every register of the unit (run 017)
+     - 2.457 ns over every register of the unit (run 026)
    * - clock skew
      - at most 0.7 ns
      - flat insertion script
-     - 0.589 ns (run 017)
+     - 0.463 ns (run 026)
    * - clock trunks
      - Metal4 and Metal5 at twice the minimum width, 100% outside pin access
      - trunk report
-     - 99.996% lane and 99.981% top (run 017), missed
+     - 100% lane and top (run 026)
    * - partition utilization
      - 52%
      - utilization report
-     - 51.8% lane and 51.1% spine over the placement rows (run 017)
+     - 51.7% lane and 51.7% spine over the placement rows (run 026)
    * - channels between partitions
      - at most 40 um
      - floorplan check
@@ -1524,11 +1537,11 @@ Targets
    * - static IR drop
      - 3% per rail, 1.5% in each level
      - sign-off
-     - 0.030% lane, 0.024% top (run 017)
+     - 0.039% lane, 0.022% top (run 026)
    * - TopMetal2 spacing
      - 5 um beside straps wider than 5 um over 50 um
      - spacing script
-     - no pair under the spacing, closest 10 um (run 017)
+     - no pair under the spacing, closest 10 um (run 026)
    * - throughput
      - 4 element results a cycle on chained ``vadd.vv`` at ``vl`` = 128
      - +test=workload
@@ -1545,4 +1558,8 @@ Targets
    * - scan
      - chains of at most 500 flops, 49 chains
      - scan shift simulation
-     - 49 chains, the longest 450 flops (runs 005 and 006)
+     - 49 chains, the longest 453 flops (run 026)
+   * - workload power
+     - at most 35.0 mW a lane and 168.0 mW for the unit, typical corner
+     - sign-off power check and goals
+     - 32.36 mW a lane, 154.42 mW for the unit (run 026)
