@@ -10,22 +10,46 @@ south edge, next to the clock pin. The ports and registers are described in
 *Knotweed-VPU interface*, and the design behind them in *Knotweed-VPU
 specification*.
 
-Every figure below comes from run 019, the build and sign-off of both levels
-from a clean checkout, and is taken from that build's reports. The release
-runs of run 020 gave SIGNOFF PASS on both levels with the same layouts, and
-the hand-off package of release 1.1 was built from their reports. Each group
-of figures has a table of its own, so that a later run only changes the
-tables.
+Every figure below comes from run 026, the build and sign-off of both levels
+of release 2.0 from a clean checkout, and is taken from that build's reports.
+Each group of figures has a table of its own, so that a later run only
+changes the tables.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 (commit ``97e1508``) adds the correctable-error limit to the
-configuration registers. Software sees three changes (*Knotweed-VPU
-interface*, Registers):
+Release 2.0 is the first full build of the unit from RTL with release 1.2's
+function. Ports, pin order, registers (ID 0x4B570002), cycle timing, routing
+layers, blockages and the supply scheme are release 1.2's. The power measures
+of the specification (section Power) cut the unit's workload power by about
+18%, and the layouts of both levels are new. For the chip, the changes are
+these:
+
+- The lane is 862.08 um wide (869.76 um before) and the unit 3,597.60 um
+  (3,628.32 um), at the same heights. Since the channels between the lanes
+  keep their width, ``u_lane1`` to ``u_lane3`` sit 7.68, 15.36 and 23.04 um
+  further west, and the load-buffer macros 15.36 um.
+- The south edge's pins move 15.36 um west with the middle of the edge, and
+  the east edge's pins move with the edge. The west edge does not change.
+  The supply straps end 30.72 um further west.
+- The timing views, parasitics, power and clock figures are new. The lane
+  has 2,729 flops (two more) and the top 7,687, and the top's scan chains are
+  balanced again (longest 453 flops).
+
+Release 2.0's package is built with ``make handoff`` and no level list,
+which hands off the levels ``vpu_lane`` and ``vpu`` under the file names
+``vpu_lane.*`` and ``vpu.*``.
+
+Earlier releases build from their own commits. Release 1.2 (commit
+``97e1508``) was an ECO on release 1.1's routed top, and its package is built
+there with ``make handoff HANDOFF_LEVELS="vpu_lane vpu_ce_limit"``, which
+names the top's files ``vpu_ce_limit.*`` although the cell inside is still
+``vpu``. Release 1.1 is commit ``45dd59b``, and its package is described
+below. Release 2.0's registers are release 1.2's, which differ from release
+1.1's as follows (*Knotweed-VPU interface*, Registers):
 
 ============== ============== ======================================================
-Register       Release 1.1    Release 1.2
+Register       Release 1.1    Release 1.2 and 2.0
 ============== ============== ======================================================
 ID (0x000)     0x4B570001     0x4B570002
 IRQ_STATUS     bits 3:0       bit 4 CE_LIMIT added, cleared by writing 1
@@ -35,20 +59,8 @@ CE_LIMIT       (reads 0)      0x054, RW, reset 0: a nonzero LIMIT sets IRQ_STATU
 ============== ============== ======================================================
 
 With LIMIT at its reset value of 0 nothing is set, so software written for
-release 1.1 sees release 1.2 behave the same apart from ID and IRQ_ENABLE.
-
-The block was changed as an ECO on release 1.1's routed top, so its outline,
-pins, pin order, blockages, power grid, lane placement and clock tree are
-those of release 1.1; the sign-off's frozen check holds ports, pins, pin
-order, outline and release 1.1's clock tree. Release 1.2's package is built
-with ``make handoff HANDOFF_LEVELS="vpu_lane vpu_ce_limit"``. Its files of the
-top are named after the build folder (``vpu_ce_limit.gds``, ``.lef``, ``.v``,
-the Liberty, SPEF and SDC of each corner and mode), and the cell inside each
-is ``vpu`` as before. The lane's views are unchanged. The timing views of the
-top are new, since the configuration registers' logic changed, and the scan
-description gains 44 flops on chain 0 (494 flops, order in the build's
-``reports/scan_chains.txt``). The tables below give release 1.1's figures;
-release 1.2's are in run 022 (``runs/022-release-1.2-eco.rst``).
+release 1.1 sees the later releases behave the same apart from ID and
+IRQ_ENABLE.
 
 Hand-off package
 ----------------
@@ -81,11 +93,14 @@ or ``fast``. The manifest also names the sign-off runs whose reports were
 taken, and says whether the working tree was clean and whether every file
 that the sign-off read is unchanged.
 
-Release 1.1 is commit ``45dd59b``, and its package was built with
-``HANDOFF_SIGNOFF_RUN=release`` in a clean tree. The release runs ran at
-commit ``c004e43``, and the manifest records every sign-off input as
-unchanged at ``45dd59b``. The package holds 41 files and the manifest,
-382 MiB in all.
+Release 2.0's package was built with ``HANDOFF_SIGNOFF_RUN=release`` in the
+clean checkout of run 026, at commit ``82c3e82``, from the release runs of
+run 027. Its manifest records a working tree that was not clean, since the
+sign-off had redrawn the two pictures and recorded its figures, and every
+sign-off input as unchanged. The package holds 41 files and the manifest,
+386 MiB in all, and its SDC check passed in both modes at every corner with
+the largest difference 0.0 ps. Release 1.1's package (commit ``45dd59b``)
+held the same 41 files, 382 MiB in all.
 
 The corners are the kit's:
 
@@ -104,17 +119,17 @@ values are exactly those that the sign-off timed. The corner scale is written
 in each file's ``*C_UNIT`` line, so a reader that honours the unit gets the
 scaled values. Resistance is nominal at every corner. The router's own
 extraction of the final layout is not handed off, because it reads more
-net capacitance than the kit's rules (2.7% at the top and 2.9% in the lane)
-and would not reproduce the sign-off's slack.
+net capacitance than the kit's rules (2.9% at the top and 2.0% in the
+lane) and would not reproduce the sign-off's slack.
 
 Outline and placement
 ---------------------
 
 =============== ======================= ==============================
-Level           Outline (run 019)       Origin
+Level           Outline (run 026)       Origin
 =============== ======================= ==============================
-``vpu``         3,628.32 x 1,855.98 um  lower left at (0, 0)
-``vpu_lane``    869.76 x 1,288.98 um    lower left at (0, 0)
+``vpu``         3,597.60 x 1,855.98 um  lower left at (0, 0)
+``vpu_lane``    862.08 x 1,288.98 um    lower left at (0, 0)
 =============== ======================= ==============================
 
 The lanes are placed unrotated (N) at y = 551.88 um, and each load-buffer
@@ -124,18 +139,18 @@ macro is mirrored (FS) so that its pins face the channel or the spine:
 Instance                                         Lower left (um)       Orient
 ================================================ ===================== ======
 ``u_lane0``                                      14.88, 551.88         N
-``u_lane1``                                      924.48, 551.88        N
-``u_lane2``                                      1,834.08, 551.88      N
-``u_lane3``                                      2,743.68, 551.88      N
-``u_lsu.u_buffer.g_lane[0].u_sram.u_macro``      865.44, 15.12         FS
-``u_lsu.u_buffer.g_lane[1].u_sram.u_macro``      865.44, 139.86        FS
-``u_lsu.u_buffer.g_lane[2].u_sram.u_macro``      1,978.08, 15.12       FS
-``u_lsu.u_buffer.g_lane[3].u_sram.u_macro``      1,978.08, 139.86      FS
+``u_lane1``                                      916.80, 551.88        N
+``u_lane2``                                      1,818.72, 551.88      N
+``u_lane3``                                      2,720.64, 551.88      N
+``u_lsu.u_buffer.g_lane[0].u_sram.u_macro``      850.08, 15.12         FS
+``u_lsu.u_buffer.g_lane[1].u_sram.u_macro``      850.08, 139.86        FS
+``u_lsu.u_buffer.g_lane[2].u_sram.u_macro``      1,962.72, 15.12       FS
+``u_lsu.u_buffer.g_lane[3].u_sram.u_macro``      1,962.72, 139.86      FS
 ================================================ ===================== ======
 
 Utilization over the placement rows, as the specification counts it
-(section Floorplan), is 50.8% in the spine (845,320 um2 of cells over
-1,662,451 um2) and 51.8% in the lane (387,162 um2 over 747,838 um2), inside
+(section Floorplan), is 51.7% in the spine (850,202 um2 of cells over
+1,645,962 um2) and 51.7% in the lane (381,200 um2 over 737,996 um2), inside
 the 50% to 52% that it asks.
 
 Pins
@@ -151,9 +166,9 @@ between groups. Positions are in um from the lower left corner of ``vpu``.
 ========================================================== ==== ===== ============== ========================
 Interface                                                  Pins Edge  Layer          Span
 ========================================================== ==== ===== ============== ========================
-memory write (``mem_aw*``, ``mem_w*``, ``mem_b*``)         224  south Metal2, Metal4 x = 1,693.82 to 1,809.70
-clock (``clk``)                                            1    south Metal4         x = 1,813.72 to 1,814.12
-memory read (``mem_ar*``, ``mem_r*``)                      206  south Metal2, Metal4 x = 1,817.66 to 1,920.58
+memory write (``mem_aw*``, ``mem_w*``, ``mem_b*``)         224  south Metal2, Metal4 x = 1,678.46 to 1,794.34
+clock (``clk``)                                            1    south Metal4         x = 1,798.36 to 1,798.76
+memory read (``mem_ar*``, ``mem_r*``)                      206  south Metal2, Metal4 x = 1,802.30 to 1,905.22
 resets and phase (``rst_n``, ``cfg_rst_n``, ``cfg_phase``) 3    west  Metal3         y = 11.24 to 13.96
 interrupt (``irq``)                                        1    west  Metal3         y = 18.80 to 19.00
 configuration write (``csr_aw*``, ``csr_w*``, ``csr_b*``)  56   west  Metal3         y = 23.84 to 93.34
@@ -168,7 +183,7 @@ scan outputs (``scan_out[48:0]``)                          49   east  Metal3    
 Within a group the pins follow the order of the floorplan script
 (``flow/vpu/floorplan.tcl``), and the exact shapes are in ``vpu.lef``. The
 north edge has no pins. Every lane port is on the lane's south edge on Metal4
-(x = 90.62 to 643.78 um of the lane), facing the spine, and none of them is a
+(x = 87.26 to 640.42 um of the lane), facing the spine, and none of them is a
 pin of ``vpu``.
 
 Blockages and routing layers
@@ -195,7 +210,7 @@ Power
 The unit has one supply, ``VDD`` with ``VSS``, at 1.2 V nominal. The supply
 pins are horizontal TopMetal2 straps across the whole width. The chip's grid
 connects to them at the east and west ends of each strap (x = 4.80 um and
-x = 3,623.52 um).
+x = 3,592.80 um).
 
 =========== ================= ======= ======== =========== ======================
 Net         Layer             Straps  Width    Pitch       First to last strap
@@ -205,10 +220,10 @@ Net         Layer             Straps  Width    Pitch       First to last strap
 =========== ================= ======= ======== =========== ======================
 
 Inside, the top's TopMetal2 straps drop onto the spine's TopMetal1 straps and
-onto each lane's supply pins, which are vertical TopMetal1 straps (34 for
-each net, 3.2 um wide at 25.2 um). A chip strap on TopMetal2 wider than 5 um
-must keep 5 um from any TopMetal2 strap of the unit that it runs beside for
-more than 50 um (the unit keeps 10 um between its own).
+onto each lane's supply pins, which are vertical TopMetal1 straps (34 of
+``VDD`` and 33 of ``VSS``, 3.2 um wide at 25.2 um). A chip strap on TopMetal2
+wider than 5 um must keep 5 um from any TopMetal2 strap of the unit that it
+runs beside for more than 50 um (the unit keeps 10 um between its own).
 
 The static drop is limited to 3% of the supply per rail, counted from the
 unit's TopMetal2 pins. Because the drops of the two levels add, 1.5% is given
@@ -217,17 +232,18 @@ each lane (from its own TopMetal1 pins). The chip's own drop up to the unit's
 pins is not part of this budget.
 
 =============== =============== ================ ====================== ===============
-Level           Drop share      Drop (run 019)   Workload power,        Leakage
-                                                 typical (run 019)      (run 019)
+Level           Drop share      Drop (run 026)   Workload power,        Leakage
+                                                 typical (run 026)      (run 026)
 =============== =============== ================ ====================== ===============
-``vpu_lane``    1.5%            0.030% (0.36 mV) 39.4 mW                0.006 mW
-``vpu``         1.5%            0.020% (0.24 mV) 188.6 mW               0.011 mW
+``vpu_lane``    1.5%            0.039% (0.47 mV) 32.4 mW                0.005 mW
+``vpu``         1.5%            0.022% (0.26 mV) 154.4 mW               0.011 mW
 =============== =============== ================ ====================== ===============
 
-The top's power includes its four lanes, each at the 39.4 mW of its own run
-(157.5 mW in macros altogether, the load buffers included). The drops are
-static, with ideal supplies at every pin shape, at the power of the
-testbench's workload run (149.6 us). Glitch power is not counted.
+The top's power includes its four lanes, each at the 32.4 mW of its own run
+(129.5 mW in macros altogether, the load buffers included), so the spine
+itself takes 25.0 mW. The drops are static, with ideal supplies at every pin
+shape, at the power of the testbench's workload run (149.6 us). Glitch power
+is not counted.
 
 Clock
 -----
@@ -239,14 +255,14 @@ registers are balanced inside the unit, so the chip sees one insertion delay
 from the ``clk`` pin:
 
 =================== ================ ============== ================ ==================
-Unit, run 019       Insertion, max   Skew           Mean arrival     Worst clock slew
+Unit, run 026       Insertion, max   Skew           Mean arrival     Worst clock slew
 =================== ================ ============== ================ ==================
-slow, aged          2.307 ns         0.469 ns       1.985 ns         0.277 ns
-typical             not measured     not measured   1.214 ns         114 ps at the pins
-fast                0.995 ns         0.281 ns       0.823 ns         0.187 ns
+slow, aged          2.457 ns         0.463 ns       2.101 ns         0.271 ns
+typical             not measured     not measured   1.291 ns         130 ps at the pins
+fast                1.042 ns         0.222 ns       0.866 ns         0.177 ns
 =================== ================ ============== ================ ==================
 
-Insertion and skew are measured flat over all 18,571 register and macro
+Insertion and skew are measured flat over all 18,623 register and macro
 clock pins of the unit, from the ``clk`` pin, and the worst slew over every
 pin of the tree. The mean arrivals are the sign-off's, over the top's own
 flops, and the typical slew is the sign-off's at the flops' clock pins (it
@@ -254,11 +270,11 @@ allows 150 ps there). For the lane alone, from its own ``clk``
 pin:
 
 =================== ================ ============== ================ ==================
-Lane, run 019       Insertion, max   Skew           Mean arrival     Worst clock slew
+Lane, run 026       Insertion, max   Skew           Mean arrival     Worst clock slew
 =================== ================ ============== ================ ==================
-slow, aged          1.488 ns         0.356 ns       1.243 ns         0.190 ns
-typical             not measured     not measured   0.765 ns         120 ps at the pins
-fast                0.618 ns         0.150 ns       0.521 ns         0.078 ns
+slow, aged          1.316 ns         0.200 ns       1.103 ns         0.215 ns
+typical             not measured     not measured   0.684 ns         132 ps at the pins
+fast                0.570 ns         0.119 ns       0.467 ns         0.084 ns
 =================== ================ ============== ================ ==================
 
 The specification caps the insertion at 5.1 ns and the skew at 0.7 ns, so
@@ -269,9 +285,9 @@ clock transition is limited to 0.5 ns on every clock path (1.2 ns on signal
 nets), and the chip's ``clk`` net must meet that at the pin too. The timing
 models hold the insertion in their arcs from ``clk``.
 
-All of the trunk wire outside pin access, 86,944.8 um at the top and
-33,425.5 um in the lane, is at twice the minimum width on Metal4 and Metal5
-in run 019, so both levels meet the 100% that the specification asks
+All of the trunk wire outside pin access, 77,708.6 um at the top and
+32,621.3 um in the lane, is at twice the minimum width on Metal4 and Metal5
+in run 026, so both levels meet the 100% that the specification asks
 (section Clock tree).
 
 ``clk_cfg`` is made inside the unit by a clock gate on ``clk``, so the
@@ -312,19 +328,11 @@ synchronizer, and the bound of 3.759 ns (half a period) is a maximum delay
 from the pin to the first stage, counted without clock latency. In shift mode
 every port has 20.0 ns late and 0.0 ns early, 40% of the 50 ns period.
 
-The reference pins of run 020 are:
-
-============ ======= ===================================================================
-Mode         Clock   Reference pin, slow corner
-============ ======= ===================================================================
-func         clk     ``u_issue_queue.entry_vs2[7][1]$_DFFE_PP_/CLK``
-func         clk_cfg ``u_csr.g_counter[5].value[1]$_DFF_P_/CLK``
-============ ======= ===================================================================
-
-The register nearest the mean is chosen again at each corner and mode, so the
-pin differs between the SDC files of one mode. That is why each corner has a
-file of its own. In run 015, with the slow file's pin at the fast corner,
-the top's worst setup slack (an output path) read 17 ps off the sign-off's.
+The register nearest the mean is chosen again at each corner and mode, and
+each SDC file names its own pins in its delay commands, so the pin differs
+between the SDC files of one mode. That is why each corner has a file of its
+own. In run 015, with the slow file's pin at the fast corner, the top's worst
+setup slack (an output path) read 17 ps off the sign-off's.
 
 The lane's own budgets are 4.0 ns late and 0.0 ns early on every port toward
 the spine in the functional mode, and 20.0 ns in shift, against the lane's
@@ -348,8 +356,8 @@ from the kit.
 The derate is counted exactly once, in the session that reads the views. The
 Liberty files of both levels carry no derate: they are written from the
 routed level with the tree's own latency, and their early and late arcs agree
-within 0.2% (``vpu_lane_slow.lib``, ``clk`` to ``chk_fail`` falling, 1.624
-and 1.625 ns at the smallest slew and load), where the grade would set them
+within 0.2% (``vpu_lane_slow.lib``, ``clk`` to ``chk_fail`` falling, 1.532
+and 1.533 ns at the smallest slew and load), where the grade would set them
 17% apart. The SDC files carry no ``set_timing_derate`` and no
 ``set_max_transition`` either. A chip-level session reads the unit's views
 with its own netlist, parasitics and constraints, and then sources the grade
@@ -367,11 +375,15 @@ The grade script's derates are for on-chip variation, so the session must
 time in that mode. A session that times the unit alone reads the unit's
 netlist, SPEF and SDC of one corner in the same way, as the check below
 does. The unit's sign-off times the lanes through the same Liberty files in
-the same way. In run 019 the worst setup path is the same in both, from
-``cm_seq_q[26]`` to ``u_scheduler.issue_offset[3]`` in the spine, at
-+0.111 ns flat and through the views. The worst flat hold slack, +0.081 ns,
-is on the output path from ``u_csr.irq`` to ``irq`` at the fast corner,
-while the top's own worst hold through the views is +0.102 ns.
+the same way. In run 026 the worst setup path is the same in both, the
+input path from ``cfg_phase`` to ``cfg_phase_q``, at +0.182 ns flat and
++0.113 ns through the views. The two differ in the input delay's reference
+pin. The flat check takes the mean arrival over every register of the unit,
+the lanes' included, and the register nearest that mean clocks 0.07 ns
+earlier than the one that the views' session picks among the top's own
+registers. The worst flat hold slack, +0.088 ns, is on a path inside
+``u_lane0`` at the fast corner, while the top's own worst hold through the
+views is +0.109 ns.
 
 The SDC files hold plain commands only, with no sourced file and no helper
 procedure. Each was written from a session set up like the sign-off's (the
@@ -380,14 +392,14 @@ propagated) and checked by ``make handoff-sdc-check``. That check opens a
 fresh timer with the level's netlist, the corner's Liberty files and SPEF,
 the hand-off SDC and the grade script. It compares the setup and hold slack
 of every endpoint (register and macro pins and output ports) with the
-sign-off's list for the same mode and corner, about 35,500 slacks at the
-top and 12,460 at the lane. It fails where any slack is more than 5 ps off,
+sign-off's list for the same mode and corner, about 35,400 slacks at the
+top and 12,368 at the lane. It fails where any slack is more than 5 ps off,
 or where an endpoint is timed on one side only.
 
 A path from an input port shows in that comparison only where it is the
-worst path to its endpoint. At the top, six to ten of the ``csr_araddr``
-bits are the worst path to no endpoint, depending on mode and corner, so a
-wrong input delay there would pass. The check therefore also sets the
+worst path to its endpoint. At the top, some of the ``csr_araddr`` bits
+are the worst path to no endpoint, depending on mode and corner, so a wrong
+input delay there would pass. The check therefore also sets the
 sign-off's own input delays and drives, which its list records, in the same
 session and compares the worst setup and hold slack of each input port
 before and after. A delay or a drive moves every path from its port alike,
@@ -395,33 +407,34 @@ so the port's worst slack shows it. A port whose delays name another clock
 or clock edge than the sign-off's fails at once. Ports that reach no
 endpoint are left out and counted, because the timer gives them a slack
 made of the arrival alone. These are the unconnected ports at the top
-(``csr_araddr[1:0]``, ``csr_awaddr[1:0]``, ten ``csr_wdata`` bits and
-``mem_rlast``) and the ports held by a case (``scan_en`` and ``test_mode``,
-and in the shift mode ``rst_n`` and ``cfg_rst_n``).
+(``csr_araddr[1:0]``, ``csr_awaddr[1:0]`` and ``mem_rlast``) and the ports
+held by a case (``scan_en`` and ``test_mode``, and in the shift mode
+``rst_n`` and ``cfg_rst_n``).
 
 Two copies of written SDC files show the check failing.
 ``make handoff-bad-case`` changes one output delay of the lane by 0.2 ns,
 and ``make handoff-bad-input`` lowers the late input delay of
 ``csr_araddr[2]`` at the top by 0.5 ns, which moves no endpoint's slack.
-The slacks below are the sign-off's, and the last column is the largest
-difference over all the compared slacks of that line.
+The check writes one line for each level, mode and corner, with the largest
+difference over all the compared slacks of that line. The sign-off's worst
+slacks, which the lines repeat, are:
 
-=============== ====== ========= =============== =============== ============
-Level, run 020  Mode   Corner    Setup slack     Hold slack      Difference
-=============== ====== ========= =============== =============== ============
-``vpu_lane``    func   slow      +0.343 ns       +0.120 ns       0.0 ps
-``vpu_lane``    func   typical   +2.094 ns       +0.115 ns       0.0 ps
-``vpu_lane``    func   fast      +2.536 ns       +0.053 ns       0.0 ps
-``vpu_lane``    shift  slow      +27.633 ns      +0.120 ns       0.0 ps
-``vpu_lane``    shift  typical   +28.576 ns      +0.115 ns       0.0 ps
-``vpu_lane``    shift  fast      +29.018 ns      +0.053 ns       0.0 ps
-``vpu``         func   slow      +0.111 ns       +0.266 ns       0.0 ps
-``vpu``         func   typical   +0.666 ns       +0.202 ns       0.0 ps
-``vpu``         func   fast      +0.890 ns       +0.102 ns       0.0 ps
-``vpu``         shift  slow      +22.651 ns      +0.256 ns       0.0 ps
-``vpu``         shift  typical   +25.721 ns      +0.202 ns       0.0 ps
-``vpu``         shift  fast      +27.173 ns      +0.102 ns       0.0 ps
-=============== ====== ========= =============== =============== ============
+=============== ====== ========= =============== ===============
+Level, run 026  Mode   Corner    Setup slack     Hold slack
+=============== ====== ========= =============== ===============
+``vpu_lane``    func   slow      +0.304 ns       +0.206 ns
+``vpu_lane``    func   typical   +2.316 ns       +0.168 ns
+``vpu_lane``    func   fast      +2.670 ns       +0.088 ns
+``vpu_lane``    shift  slow      +28.049 ns      +0.206 ns
+``vpu_lane``    shift  typical   +28.798 ns      +0.168 ns
+``vpu_lane``    shift  fast      +29.152 ns      +0.088 ns
+``vpu``         func   slow      +0.113 ns       +0.206 ns
+``vpu``         func   typical   +0.644 ns       +0.205 ns
+``vpu``         func   fast      +0.855 ns       +0.109 ns
+``vpu``         shift  slow      +22.333 ns      +0.208 ns
+``vpu``         shift  typical   +25.548 ns      +0.205 ns
+``vpu``         shift  fast      +27.066 ns      +0.109 ns
+=============== ====== ========= =============== ===============
 
 Resets
 ------
@@ -462,13 +475,13 @@ The unit has muxed-D full scan, stitched by placement. The SRAM macros are
 not on the chains, and their BIST ports are tied off.
 
 =================== ===================================================================
-Item                Value (run 019)
+Item                Value (run 026)
 =================== ===================================================================
 chains              49, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 16 are
                     the top's, and chain 17 + 8 l + k is chain k of lane l
-longest chain       450 flops (top), 341 flops (lanes); limit 500
-flops on chains     18,551 (2,727 in each lane, 7,643 in the top)
-shift clock         ``clk`` at 20 MHz, so one load takes 22.5 us
+longest chain       453 flops (top), 342 flops (lanes); limit 500
+flops on chains     18,603 (2,729 in each lane, 7,687 in the top)
+shift clock         ``clk`` at 20 MHz, so one load takes 22.65 us
 shift settings      ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` = ``cfg_rst_n`` = 1
 functional mode     ``test_mode`` = 0, ``scan_en`` = 0
 =================== ===================================================================
@@ -476,7 +489,7 @@ functional mode     ``test_mode`` = 0, ``scan_en`` = 0
 Test mode opens every clock gate, makes ``clk_cfg`` equal to ``clk`` and
 bypasses the reset synchronizers. ``scan_en`` is buffered inside the unit, so
 the chip drives it like any other input. A shift simulation through every
-chain of the routed netlists passed in run 019.
+chain of the routed netlists passed in run 026.
 
 Not checked here
 ----------------

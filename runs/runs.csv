@@ -30,3 +30,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 022,vpu,signoff,0.111,0,0.102,0,0,845320,clean checkout of dde8b33 through make signoff: SIGNOFF PASS (release 1.1); layout of run 019 byte for byte
 022,vpu_ce_limit,signoff,0.111,0,0.090,0,0,858482,release 1.2 ECO on release 1.1's routed top: SIGNOFF PASS; 1732 cells added 573 removed 0 moved 3637 nets rerouted; flat +0.111/+0.085 ns; trunks 100%; own checks passed
 023,vpu_ce_limit,release,0.111,0,0.090,0,0,858482,release 1.2: signoff --release PASS (32) with 4 faults caught; hand-off package of vpu_lane and vpu_ce_limit, 12 SDC checks at 0.0 ps
+024,vpu_lane,route,,,,,,381200,power trials E1 to E10 on the routed lane: operand isolation on its own register (MAC logic 3.52 to 0.40 mW); gates split by place and load as leaves; 32.36 mW against 39.37
+025,vpu,route,0.113,0,0.109,0,0,850202,clock trials T1 to T5 at the top: configuration gate moved up the clk tree; skew 0.463 ns; spine 24.97 mW against 31.38
+026,vpu_lane,signoff,0.304,0,0.088,0,0,381200,release 2.0 clean checkout of 82c3e82 through make signoff: SIGNOFF PASS; 32.36 mW (goal 35.0); every own check passed
+026,vpu,signoff,0.113,0,0.109,0,0,850202,release 2.0 clean checkout of 82c3e82 through make signoff: SIGNOFF PASS; 154.42 mW with the lanes (goal 168.0); flat +0.182/+0.088 ns; every own check passed
+027,vpu,release,0.113,0,0.109,0,0,850202,release 2.0: signoff --release PASS on both levels (30 and 31); hand-off package of 41 files, 12 SDC checks at 0.0 ps
