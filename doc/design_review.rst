@@ -470,7 +470,9 @@ Release 2.0
 
 The power plan of release 2.0 (*Knotweed-VPU specification*, section Power)
 was reviewed from the requirements and the specification alone, before any
-measure was built. Rows P1 to P8 are the review's findings. Rows that ask for
+measure was committed. The first trials of run 024 (E1 to E5) were made in
+working copies while the review was under way, and trial E3 showed row P4's
+fault at the same time. Rows P1 to P8 are the review's findings. Rows that ask for
 a test name the case, own check or sign-off check that covers them. The bench
 is locked for this release, so no row adds a bench case.
 
