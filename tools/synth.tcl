@@ -37,6 +37,11 @@ unset_dont_use sg13g2_slgcp_1
 set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
+# Both tie cells of each ID revision bit stay, for a metal-only change of the revision.
+if {$top eq "vpu"} {
+  set_dont_touch u_csr.u_revision
+}
+
 # constraints
 # The functional SDC sources the long-life set-up from the project and the port budget
 # helper from the sign-off installation.
