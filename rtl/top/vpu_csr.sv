@@ -86,7 +86,7 @@ module vpu_csr (
   localparam logic [9:0] INDEX_CYCLE        = 10'd20;
   localparam logic [9:0] INDEX_CE_LIMIT     = 10'd21;
 
-  localparam logic [31:0] ID_VALUE = 32'h4B57_0002;
+  localparam logic [23:0] ID_BASE = 24'h4B57_00;
   localparam int COUNTERS = 6;
   localparam int COUNTER_RF_CE   = 0;
   localparam int COUNTER_MEM_CE  = 3;
@@ -515,11 +515,20 @@ module vpu_csr (
     .scrub_last  (scrub_last)
   );
 
+  // revision, in tie cells
+  logic [7:0] revision;
+
+  vpu_csr_revision #(
+    .VALUE(8'h02)
+  ) u_revision (
+    .revision(revision)
+  );
+
   // read mux
   always_comb begin
     read_value = '0;
     case (read_index)
-      INDEX_ID:           read_value = ID_VALUE;
+      INDEX_ID:           read_value = {ID_BASE, revision};
       INDEX_CTRL:         read_value = {31'b0, scrub_enable};
       INDEX_STATUS:       read_value = {15'b0, status_vill, status_vl, 5'b0, status_init, status_busy, status_hard_fault};
       INDEX_IRQ_STATUS:   read_value = {27'b0, irq_status};
