@@ -185,7 +185,7 @@ check-bad-case: $(CI_LANE)
 # flow through placement with its checks, equivalence and the early sign-off. Every step
 # runs, and the last line counts them.
 CI_JOBS ?= 12
-CI_STEPS := bench-vpu bench-vpu_lane ci limit-proof limit-proof-bad
+CI_STEPS := bench-vpu bench-vpu_lane ci limit-proof limit-proof-bad isolation-proof isolation-proof-bad
 
 ci-all:
 	@passed=0; failed=0; \
@@ -277,3 +277,40 @@ limit-proof-bad:
 	  fi
 
 .PHONY: limit-proof limit-proof-bad
+
+# proof of the multiplier's isolation compare
+# An upset of the isolation register, in EX1 or in its EX2 copy, must fail that element at
+# CK so that it is replayed. Each property spans one clock, and the state before that clock
+# is left free, so two steps prove it from every state, reachable or not. The banks' macros
+# are read as black boxes and their outputs cut free. The lane's own checks are written for
+# simulation after a reset and are dropped here. No bench can upset the register.
+ISOLATION_PROOF := $(BUILD)/proofs/isolation
+ISOLATION_MACROS = $(call macro_lib,slow,$(MACROS_vpu_lane) $(MACROS_vpu))
+ISOLATION_PROOF_SCRIPT = prep -top vpu_lane; chformal -remove t:\$$check n:u_isolation_check.* %d; memory_map; \
+  chformal -lower; async2sync; dffunmap; cutpoint -blackbox; opt_clean; sat -seq 2 -prove-skip 1 -prove-asserts -verify
+
+isolation-proof:
+	@mkdir -p $(ISOLATION_PROOF)
+	@yosys -p "read_liberty -lib $(ISOLATION_MACROS); read_slang --threads 1 $(RTL_vpu_lane_listed) tests/proofs/isolation_check.sv \
+	  --top vpu_lane; $(ISOLATION_PROOF_SCRIPT)" > $(ISOLATION_PROOF)/proof.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q 'SAT proof finished - no model found: SUCCESS' $(ISOLATION_PROOF)/proof.log; then \
+	    echo "ISOLATION PROOF PASS: an element whose isolation register differs from its operation fails at CK and is replayed"; \
+	  else \
+	    echo "ISOLATION PROOF FAIL: see $(ISOLATION_PROOF)/proof.log"; exit 1; \
+	  fi
+
+# The proof must refuse the lane with the EX2 compare tied off.
+isolation-proof-bad:
+	@rm -rf $(ISOLATION_PROOF)/bad && mkdir -p $(ISOLATION_PROOF)/bad
+	@sed -f tests/cases/isolation_compare_off.sed rtl/lane/vpu_lane.sv > $(ISOLATION_PROOF)/bad/vpu_lane.sv
+	@if cmp -s rtl/lane/vpu_lane.sv $(ISOLATION_PROOF)/bad/vpu_lane.sv; then echo "isolation-proof-bad: the case changed nothing"; exit 1; fi
+	@yosys -p "read_liberty -lib $(ISOLATION_MACROS); read_slang --threads 1 $(filter-out %/vpu_lane.sv,$(RTL_vpu_lane_listed)) \
+	  $(ISOLATION_PROOF)/bad/vpu_lane.sv tests/proofs/isolation_check.sv --top vpu_lane; $(ISOLATION_PROOF_SCRIPT)" \
+	  > $(ISOLATION_PROOF)/bad/proof.log 2>&1; \
+	  if grep -q 'SAT proof finished - model found: FAIL' $(ISOLATION_PROOF)/bad/proof.log; then \
+	    echo "isolation-proof-bad: the proof refused the compare tied off, as it must"; \
+	  else \
+	    echo "isolation-proof-bad: the proof did not refuse the compare tied off"; exit 1; \
+	  fi
+
+.PHONY: isolation-proof isolation-proof-bad
