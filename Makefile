@@ -82,7 +82,7 @@ include flow/checks/checks.mk
 include model/model.mk
 
 LEVELS := vpu_lane vpu
-COMMON_TCL := flow/common/open.tcl flow/common/save.tcl flow/common/long_life.tcl flow/common/root_buffer.tcl flow/common/lef_rc.tcl flow/common/trunk_reroute.tcl flow/common/slew_repair.tcl flow/common/constant_trees.tcl flow/common/trunk_patch.tcl
+COMMON_TCL := flow/common/open.tcl flow/common/save.tcl flow/common/long_life.tcl flow/common/root_buffer.tcl flow/common/lef_rc.tcl flow/common/trunk_reroute.tcl flow/common/slew_repair.tcl flow/common/constant_trees.tcl flow/common/trunk_patch.tcl flow/common/spares.tcl flow/common/gate_clusters.tcl
 
 .PHONY: all lane top synth sim ci ci-all ci-lane early-vpu_lane early-vpu check-bad-case clean FORCE
 all: lane

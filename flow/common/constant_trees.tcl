@@ -10,7 +10,7 @@ set hubs {}
 set trees {}
 set loads {}
 foreach inst [$block getInsts] {
-  if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName] -> level]} continue
+  if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName] -> level] || [$inst isDoNotTouch]} continue
   set net [[$inst findITerm [expr {$level eq "hi" ? "L_HI" : "L_LO"}]] getNet]
   if {$net eq "NULL"} continue
   dict set hubs $level $net
@@ -73,7 +73,7 @@ set tie_outputs {hi L_HI lo L_LO}
 set bin [expr {round(30.0 * [$block getDbUnitsPerMicron])}]
 set tied [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName] -> level]} continue
+  if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName] -> level] || [$inst isDoNotTouch]} continue
   set output [$inst findITerm [dict get $tie_outputs $level]]
   set net [$output getNet]
   if {$net ne "NULL" && ([llength [$net getBTerms]] || [$net isDoNotTouch])} continue

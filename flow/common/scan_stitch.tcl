@@ -137,13 +137,14 @@ close $report
 
 # placeholder logic
 # Cells whose outputs no longer reach anything are removed, repeatedly, so the cone that
-# drove the old scan outputs goes with them.
+# drove the old scan outputs goes with them. Held cells, the spares and the revision's
+# ties, stay.
 set removed 0
 set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst isDoNotTouch]} continue
     set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
     if {![llength $outputs]} continue
     set used 0

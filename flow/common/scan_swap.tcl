@@ -70,8 +70,9 @@ foreach inst [$block getInsts] {
 }
 
 # unloaded tie cells
+# The ID revision's held ties stay, loaded or not.
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
   set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
   set net [$output getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {

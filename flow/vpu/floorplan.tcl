@@ -63,7 +63,11 @@ set buffer_kept_area [expr {4 * ($buffer_width + 2 * $halo) * ($buffer_height + 
 set lane_margin [snap $halo $site_width ceil]
 set core_width [expr {4 * $lane_width + 3 * $lane_channel + 2 * $lane_margin}]
 set stack_height [expr {2 * $halo + 2 * $buffer_height + $buffer_channel}]
-set spine_height [expr {($growth * $cell_area / $utilization + $buffer_kept_area) / $core_width}]
+
+# The spare groups join after placement and do not grow: 49 groups of 185 um2, and a
+# second flop of 64 um2 in four of them.
+set spare_area [expr {49 * 185.07 + 4 * 63.50}]
+set spine_height [expr {(($growth * $cell_area + $spare_area) / $utilization + $buffer_kept_area) / $core_width}]
 set spine_height [snap [expr {max($spine_height, $stack_height + 60.0)}] $row_height ceil]
 set core_height [snap [expr {$spine_height + 2 * $halo + $lane_height}] $row_height ceil]
 puts [format "floorplan: cells %.0f um2, %.0f um2 expected at the end, load buffers with halos %.0f um2, spine %.2f um high, core %.2f x %.2f um" \
@@ -89,6 +93,20 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1
 make_tracks TopMetal2
+
+# revision cells
+# Both tie cells of every ID revision bit stay through repair, so that a metal-only change
+# can move the bit's net from one to the other.
+foreach inst [$block getInsts] {
+  if {[string match u_csr.u_revision.* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] ne "NULL" && [$pin isOutputSignal]} {
+        [$pin getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
 
 # lanes
 # Lane 0 sits at the west end. Every lane is R0, its ports on its south edge facing the

@@ -84,6 +84,37 @@ foreach macro [$block getInsts] {
 # utilization keeps the port registers by their pins and the buffer logic by the stacks.
 global_placement -timing_driven -density 0.62 {*}$::env(GLOBAL_PLACEMENT_ARGS)
 
+# revision cells
+# The open tie cell of each ID revision bit has no load, so the placer leaves it anywhere.
+# It goes beside the one in use, where a metal-only change can reach it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set revision_pairs [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_csr\.u_revision\.g_bit\\?\[(\d+)\\?\]\.u_(high|low)$} [$inst getName] -> bit side]} {
+    dict set revision_pairs $bit $side $inst
+  }
+}
+if {[dict size $revision_pairs] != 8} {
+  error "place: [dict size $revision_pairs] revision bits found, not 8"
+}
+dict for {bit pair} $revision_pairs {
+  set high [dict get $pair high]
+  set high_net [[$high findITerm L_HI] getNet]
+  set used [expr {$high_net ne "NULL" && [llength [$high_net getITerms]] > 1 ? $high : [dict get $pair low]}]
+  set open [expr {$used eq $high ? [dict get $pair low] : $high}]
+  lassign [$used getLocation] x y
+  $open setLocation [expr {$x + round(4.0 * $dbu)}] $y
+  $open setPlacementStatus PLACED
+}
+
+# spares
+# The configuration registers get four extra groups, each with a second flop on clk_cfg,
+# and the scheduler, issue queue and dispatch one each.
+set spare_clocks {flop clk flop_cfg u_cfg_gate.u_gate/GCLK}
+set spare_dense {u_csr.* 4 flop_cfg u_scheduler.* 1 {} u_issue_queue.* 1 {} u_dispatch.* 1 {}}
+source flow/common/spares.tcl
+
 # test pin trees
 # Scan enable reaches every flop and test mode every clock gate. The timer holds both by
 # case analysis, and repair passes constant nets over, so the case analysis is lifted

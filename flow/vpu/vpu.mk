@@ -26,7 +26,7 @@ doc/images/vpu.png: $(BUILD)/vpu/$(PICTURE_STAGE_vpu).def $(BUILD)/vpu_lane/fina
 	env QT_QPA_PLATFORM=offscreen klayout -b -r flow/common/picture.py -rd def_file=$< \
 	  -rd block_defs=$(BUILD)/vpu_lane/final.def \
 	  -rd lef_files="$(SC_LEF) $(call macro_lef,$(MACROS_vpu) $(MACROS_vpu_lane))" \
-	  -rd png=$@ -rd width=1000
+	  -rd highlight='^spare_g' -rd highlight_label="spare groups" -rd png=$@ -rd width=1000
 
 picture: doc/images/vpu.png doc/images/vpu_lane.png
 .PHONY: picture

@@ -62,7 +62,7 @@ doc/images/vpu_lane.png: $(LANE)/final.def flow/common/picture.py
 	@mkdir -p $(@D)
 	env QT_QPA_PLATFORM=offscreen klayout -b -r flow/common/picture.py -rd def_file=$< \
 	  -rd block_defs= -rd lef_files="$(SC_LEF) $(call macro_lef,$(MACROS_vpu_lane))" \
-	  -rd png=$@ -rd width=500
+	  -rd highlight='^spare_g' -rd highlight_label="spare groups" -rd png=$@ -rd width=500
 
 # lane through to its GDS and views, and its full sign-off
 lane-final: lane-handoff

@@ -48,7 +48,10 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 set kept_area [expr {4 * ($bank_width + 2 * $halo) * ($bank_height + 2 * $halo + $row_height)}]
-set core_width [expr {($growth * $cell_area / $utilization + $kept_area) / $core_height}]
+
+# The spare groups join after placement and do not grow: 23 groups of 185 um2.
+set spare_area [expr {23 * 185.07}]
+set core_width [expr {(($growth * $cell_area + $spare_area) / $utilization + $kept_area) / $core_height}]
 set core_width [expr {ceil(max($core_width, $bank_width + 2 * $halo + $side_channel) / $site_width) * $site_width}]
 set stack_height [expr {$halo + 4 * $bank_height + 4 * $pin_channel}]
 if {$stack_height + 100.0 > $core_height} {

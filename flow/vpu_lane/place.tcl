@@ -17,6 +17,13 @@ foreach name {scan_en test_mode} {
 # tool settings.
 global_placement -timing_driven -density 0.55 {*}$::env(GLOBAL_PLACEMENT_ARGS)
 
+# spares
+# The lane's control registers, the frame sequencer and the check stage, each get an
+# extra group beside the grid's.
+set spare_clocks {flop clk}
+set spare_dense {frame_* 1 {} x3_* 1 {}}
+source flow/common/spares.tcl
+
 # test pin trees
 # Scan enable reaches every flop and test mode every clock gate. The timer holds both by
 # case analysis, and repair passes constant nets over, so the case analysis is lifted
