@@ -88,8 +88,8 @@ $(eval $(call level_checks,vpu_lane,vpu_lane))
 $(eval $(call level_checks,vpu,vpu_lane vpu))
 
 # Flat timing belongs to the hierarchy, so the lane alone has the other checks only.
-OWN_CHECKS += $(foreach check,clock_insertion clock_slew clock_trunk utilization topmetal2_spacing scan_shift antenna_strict,$(CHECKS_DIR)/vpu_lane/$(check).txt)
-OWN_CHECKS += $(foreach check,flat_timing clock_insertion clock_slew clock_trunk utilization topmetal2_spacing scan_shift reset_x routed_faults antenna_strict,$(CHECKS_DIR)/vpu/$(check).txt)
+OWN_CHECKS += $(foreach check,clock_insertion clock_slew clock_trunk utilization topmetal2_spacing scan_shift antenna_strict spare_check,$(CHECKS_DIR)/vpu_lane/$(check).txt)
+OWN_CHECKS += $(foreach check,flat_timing clock_insertion clock_slew clock_trunk utilization topmetal2_spacing scan_shift reset_x routed_faults antenna_strict spare_check,$(CHECKS_DIR)/vpu/$(check).txt)
 
 # stricter antenna reading of each level's GDS
 # $(1) level, $(2) log, $(3) output folder, $(4) further options
@@ -131,6 +131,18 @@ $(CHECKS_DIR)/$(1)/scan_shift.txt: $(scan_netlist_$(1)) $(CHECKS_DIR)/cells.v fl
 	$$(call own_check,$$(call scan_simulation,$(1),$(scan_netlist_$(1)),$(CHECKS_DIR)/$(1)/scan_shift.log),$(CHECKS_DIR)/$(1)/scan_shift.log)
 endef
 $(foreach level,vpu_lane vpu,$(eval $(call scan_rule,$(level))))
+
+# spare cells of each level
+# $(1) level, $(2) DEF, $(3) report, $(4) log
+spare_reading = python3 flow/checks/spare_check.py --level $(1) --def $(2) $(addprefix --lef ,$(call check_lefs,$(1))) \
+  --distance 250 --channel-distance 1000 --halo 10 $(SPARES_USED_$(1)) --report $(3) > $(4) 2>&1
+
+# $(1) level
+define spare_rule
+$(CHECKS_DIR)/$(1)/spare_check.txt: $(call check_def,$(1)) flow/checks/spare_check.py
+	$$(call own_check,$(call spare_reading,$(1),$(call check_def,$(1)),$(CHECKS_DIR)/$(1)/spare_check.rpt,$(CHECKS_DIR)/$(1)/spare_check.log),$(CHECKS_DIR)/$(1)/spare_check.log)
+endef
+$(foreach level,vpu_lane vpu,$(eval $(call spare_rule,$(level))))
 
 # control outputs after reset, on the unit's RTL
 SIM_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -224,7 +236,13 @@ bad-reset_x:
 bad-antenna_strict: $(BUILD)/vpu_lane/final.gds
 	$(call expect_failure,antenna_strict,$(call antenna_reading,vpu_lane,$(call bad_log,antenna_strict),$(BAD_DIR)/antenna_strict,--strip-cell sg13g2_antennanp),: [1-9][0-9]* violations,removed [1-9][0-9]* instances)
 
-BAD_CASES := flat_timing clock_insertion clock_slew clock_trunk utilization topmetal2_spacing scan_shift reset_x routed_faults antenna_strict
+# The lane's final layout without spare group 01, whose nets still name its cells.
+bad-spare_check: $(call check_def,vpu_lane) tests/cases/spares_group_removed.sed
+	@mkdir -p $(BAD_DIR)
+	sed -f tests/cases/spares_group_removed.sed $(call check_def,vpu_lane) > $(BAD_DIR)/spares_group_removed.def
+	$(call expect_failure,spare_check,$(call spare_reading,vpu_lane,$(BAD_DIR)/spares_group_removed.def,$(BAD_DIR)/spare_check.rpt,$(call bad_log,spare_check)),not components: group 01,.)
+
+BAD_CASES := flat_timing clock_insertion clock_slew clock_trunk utilization topmetal2_spacing scan_shift reset_x routed_faults antenna_strict spare_check
 own-checks-bad: $(addprefix bad-,$(BAD_CASES))
 .PHONY: own-checks-bad $(addprefix bad-,$(BAD_CASES))
 
