@@ -6,7 +6,7 @@ the specification alone. The review worked concrete cases through the design
 step by step, recomputed its budgets, and kept only faults that it could show
 with a failing case. Rows 1 to 12 are the findings of the first round, on
 ordinary operation, on limits, errors and mode changes, and on the budgets.
-Rows S1 to S5 are the cases of a second round, on forwarding, resets, the
+Rows R1 to R5 are the cases of a second round, on forwarding, resets, the
 check and replay, that still held for the design after the first fixes.
 Rows B1 to B9 cover the changes that the build made to the architecture,
 each worked through against the requirements in the same way. All fixes are
@@ -29,7 +29,7 @@ now part of the specification.
        no error.
      - serious
      - A read takes a matching word from the write buffer, and the EX1 bypass
-       takes results from EX2 to CM (narrowed by S1 and B4).
+       takes results from EX2 to CM (narrowed by R1 and B4).
      - +test=chain, all distances from one to six frames at ``vl`` 4 to 128
    * - 2
      - ``vmulh`` with A = 0xFFFFFFFF and B = 2. Residues of the bit patterns
@@ -144,7 +144,7 @@ now part of the specification.
      - flat insertion and skew measurement on the routed design at each
        corner: 2.48 ns of insertion and 0.59 ns of skew over every register
        of the unit at the slow corner (runs 014, 015 and 017)
-   * - S1
+   * - R1
      - ``vl`` = 32, ``vadd v1,v2,v3`` then ``vadd v4,v1,v5``. The consumer is
        two frames behind and reads v1 before any producer word has
        committed, and by its EX1 the producers have left CM. Neither the
@@ -154,7 +154,7 @@ now part of the specification.
      - A captured operand keeps comparing with commits until EX1. The
        specification gives the corrected argument with a table of distances.
      - +test=chain, that case and the distance sweep
-   * - S2
+   * - R2
      - An asynchronous reset of one domain corrupts the other.
        ``cfg_rst_n`` clears the pace and injection registers while running
        core flops sample them, and ``rst_n`` clears a pending event count in
@@ -164,7 +164,7 @@ now part of the specification.
        release. Flops read by the other domain have synchronous resets.
      - +test=resets, each reset alone and both at 16 cycles, in each cycle
        of a hand-off
-   * - S3
+   * - R3
      - An upset of an operand register after EC escapes the residue check
        in ``vand`` (the prediction uses the same upset bits), in ``vmin`` and
        ``vmax`` (the comparison flips with the selection) and in a shift
@@ -174,7 +174,7 @@ now part of the specification.
        with the carried residue. The min and max comparator is duplicated.
      - +test=operand, upsets of operand A in EX1 for ``vmax``, ``vand`` and
        a shift
-   * - S4
+   * - R4
      - ``vl`` = 16, ``vadd v1,v1,v2`` with a fault in lane 0. After the
        rewind, healthy lanes that had already committed run the reissued
        element again, read their new v1 and forward v1 + 2 v2.
@@ -182,7 +182,7 @@ now part of the specification.
      - Lanes accept only the next expected element, so reissued work that
        they already accepted does not enter the pipeline or the bypass.
      - +test=faults, that case followed by a dependent ``vadd``
-   * - S5
+   * - R5
      - A hard fault during a ``vse32.v`` leaves a write burst whose address
        was accepted without its remaining beats, which hangs the fabric.
      - serious
@@ -498,9 +498,11 @@ is locked for this release, so no row adds a bench case.
        multiply bit, and a difference fails the element at CK like an
        operand recheck, so it is replayed.
      - The bench runs every multiply form through the isolation. No bench
-       case can upset the isolation register, since the bench is locked, so
-       the new compare is not reached by any test. This is listed as a
-       weakness.
+       case can upset the isolation register, since the bench is locked.
+       From release 2.1 a formal proof (``make isolation-proof``, in CI)
+       shows that a difference between ``x1_multiply`` and the operation's
+       multiply bit fails the element at CK and replays it, and its bad case
+       with the compare tied off fails.
    * - P2
      - Gates as leaves move the clock of the banks' capture registers,
        whose read path binds (+0.268 ns in an earlier run), and smaller
@@ -563,3 +565,81 @@ is locked for this release, so no row adds a bench case.
      - minor
      - The plan says in which streams each measure saves.
      - None needed (text)
+
+Release 2.1
+-----------
+
+The spare-cell plan of release 2.1 (*Knotweed-VPU specification*, section
+Spare cells) was reviewed from the requirements and that plan alone, with the
+change that release 2.2 is to make with the spares as the worked case. Rows S1
+to S6 are the review's findings. The rows of the second round above are R1 to
+R5, so these take the S of spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The reach was derived from ``a21oi_1``, but ``o21ai_1`` is weaker at
+       the slow corner. Driven by a spare (0.7 ns input slew) it reaches
+       0.70 ns of transition at 39.5 fF, 176 um of wire and not 260. The
+       plan's 0.7 ns delay was also low: 1.09 ns with the aging derate, so
+       four spares at full reach take 4.35 ns, over half the cycle.
+     - serious
+     - The reach is derived from ``o21ai_1`` at 0.7 ns input slew, with the
+       loads of two ``xor2`` inputs and a transition of 0.9 ns, three
+       quarters of the limit: 254 um, held as 250 um. The cycle claim is
+       three spares at full reach (3.3 ns).
+     - The own spare check holds every row point to 250 um in the final
+       layout, and the sign-off's electrical check holds slew in the ECO
+       of release 2.2.
+   * - S2
+     - Rows in the pin channels between a lane's banks lie up to 621 um
+       along the channel from the nearest allowed group, since groups stay
+       out of channels. A ``_1`` gate cannot drive that far within the slew
+       limit, and the plan's claim that every row point is covered fails.
+       The gap between the two load-buffer macros of a stack is the same.
+     - serious
+     - Channels keep no spares, as required, and their rows are held to a
+       second distance: 1,000 um from a group, reached through the group's
+       ``buf4`` (0.3 ns of slew over 1,000 um). The plan states the
+       exception. Run 028 measures 560 um in the lane and 332 um in the
+       top.
+     - The own spare check measures channel rows apart, against 1,000 um.
+   * - S3
+     - The top's farthest row point, 238.5 um, is over the 230 um at which
+       the plan adds a group.
+     - minor
+     - The 230 um rule applies to the planned places and 250 um to the
+       final layout, which run 028 meets at 232.9 um. The plan now says so.
+     - The own spare check, at 250 um
+   * - S4
+     - A group has 19 tied-low pins (20 with a second flop), and two tie
+       cells of eight take 16.
+     - minor
+     - The flow puts the pins past sixteen on the tie-high net with the
+       flops' reset pins, at most six loads. The plan now says so.
+     - The sign-off's fanout check; the own spare check holds every spare
+       input to its group's tie nets.
+   * - S5
+     - A group is 185.07 um2, not 189, and the plan gives no release 2.1
+       sizes. Added to release 2.0's layouts, the spares would give 52.2%
+       at both levels, over the 52% ceiling.
+     - minor
+     - Both floorplans add the spares' area, which does not grow, to the
+       area that they size for, so both outlines grow. Sizes and Modes and
+       scan give release 2.1's figures.
+     - The own utilization check and the sign-off's outline goals
+   * - S6
+     - Nothing keeps a revision bit's two tie cells together, so the open
+       one can land anywhere. The first build of the top placed the open
+       cells at the spine's east end, 3.2 mm from the cells in use.
+     - minor
+     - After global placement the open cell of each bit is moved beside the
+       one in use (``flow/vpu/place.tcl``).
+     - Release 2.2's change of bit 0, whose new wire is under 10 um

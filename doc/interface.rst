@@ -221,7 +221,7 @@ Registers
 
 All registers are 32 bits. Reset values apply on a configuration reset. A core
 reset leaves every register as it is, except those marked core. The table gives
-release 2.0, whose registers are those of release 1.2; release 1.1 differs as
+release 2.1, whose registers are those of releases 2.0 and 1.2; release 1.1 differs as
 listed after it.
 
 ======= ============= ====== =========== =================================================

@@ -825,13 +825,15 @@ placement. No chain ends on the first stage of a synchronizer.
 Level              Chains Flops            Flops a      Port bits
                                            chain
 ================== ====== ================ ============ ========================
-vpu_lane, each     8      2,729            335 to 342   lane ``scan_in[7:0]``
-vpu, own flops     17     7,687            439 to 453   ``scan_in[16:0]``
-unit               49     18,603                        ``scan_in[48:0]``
+vpu_lane, each     8      2,752            344 at most  lane ``scan_in[7:0]``
+vpu, own flops     17     7,740            456 at most  ``scan_in[16:0]``
+unit               49     18,748                        ``scan_in[48:0]``
 ================== ====== ================ ============ ========================
 
-These are release 2.0's counts (run 026). The lane's two new flops hold the
-multiplier's isolation and its copy in EX2. The order of every chain is in
+These are release 2.1's counts (run 028), with the spare flops, which are
+stitched like the others (23 in a lane, 53 in the top). Release 2.0 had 2,729
+and 7,687 flops with chains of at most 342 and 453. Release 2.0's two new lane
+flops hold the multiplier's isolation and its copy in EX2. The order of every chain is in
 ``reports/scan_chains.txt`` of each level's build. Release 1.2's top, made as
 an ECO, had 7,685 flops with 494 on chain 0.
 
@@ -1199,6 +1201,142 @@ ordinary logic on the chains' capture paths. Each measure is judged on a
 placed or routed layout with the sign-off's power check before the next is
 built on it, and each such run has its record.
 
+Spare cells
+-----------
+
+From release 2.1 both levels carry spare cells, so that a later change can be
+made in the metal and via layers alone, and the revision byte of ID comes from
+tie cells that such a change can swap. Function, ports, registers, cycle
+timing and ID (0x4B570002) are release 2.0's.
+
+Mix
+~~~
+
+The changes that we expect in this design are small: a new status or enable
+bit with its write, clear and read terms, one more term in an interrupt or
+hold condition, a signal inverted, gated or delayed, or a register bit moved.
+A new status bit, for instance, needs a flop, an AND-OR for its set and
+clear, an AND for each read term, an OR into the read path and one into the
+interrupt. Each group therefore holds one of each of the following, 14 cells
+and 185.07 um2:
+
+============ ==================== =========================================
+Kind         Cell                 Serves as
+============ ==================== =========================================
+``nand2``    ``sg13g2_nand2_1``   AND with an inverter, NAND, OR of inverted
+                                  inputs
+``nor2``     ``sg13g2_nor2_1``    OR with an inverter, NOR, AND of inverted
+                                  inputs
+``inv``      ``sg13g2_inv_1``     inversion
+``a21oi``    ``sg13g2_a21oi_1``   AND-OR, such as a set and hold term
+``o21ai``    ``sg13g2_o21ai_1``   OR-AND, such as a clear with a reset
+``xor2``     ``sg13g2_xor2_1``    parity, compare, conditional inversion
+``mux2``     ``sg13g2_mux2_1``    register enable, select
+``buf2``     ``sg13g2_buf_2``     delay for hold, short repeater
+``buf4``     ``sg13g2_buf_4``     repeater for a long ECO wire
+``flop``     ``sg13g2_sdfrbpq_1`` register on ``clk``, scan flop like every
+                                  flop of the design
+``diode``    ``sg13g2_antennanp`` antenna diode for a rerouted net
+``tielo0``,  ``sg13g2_tielo``     tie-low for the spares' inputs, eight on
+``tielo1``                        each, and for the inputs that a used spare
+                                  leaves over
+``tiehi``    ``sg13g2_tiehi``     tie-high for the flops' reset pins and
+                                  the three or four inputs past sixteen
+============ ==================== =========================================
+
+The design's registers all reset synchronously, so every flop's reset pin is
+tied high and a reset is logic in front of D. A spare flop is the same: its
+reset pin stays on the tie-high cell, and a flop that comes into use takes its
+reset through one of the gates. At the top, the four groups among the
+configuration registers carry a second flop (``flop_cfg``) on ``clk_cfg``.
+
+Spread
+~~~~~~
+
+A spare is only useful if its wires to the change stay short enough for the
+weakest spare to drive them. The weakest output is the ``o21ai_1`` pull-up.
+Driven by another spare (0.7 ns input slew), its transition at the slow corner
+(1.08 V, 125 C) reaches 0.9 ns at 54.5 fF, which leaves a quarter of the
+sign-off's 1.2 ns slew limit for a route that detours. An ECO net usually
+feeds one or two spare inputs, 10.6 fF at most (two ``xor2`` inputs), and
+Metal2 and Metal3 carry 0.173 fF/um, so the spare can drive 254 um of wire.
+Every point of a level's rows must therefore lie within 250 um (Manhattan) of
+a group, so that the nearest group is one such wire away from any logic. At
+that load a spare takes 1.1 ns with the aging derate, so a chain of three
+spares at full reach fits in half of the 7.518 ns core cycle. A longer wire
+goes through the group's ``buf4``, which drives 3 mm at the same slew.
+
+Groups are first planned at the middle of squares of at most 230 um on a side
+over the core. A group goes to the row spot nearest its point, and a square
+whose rows all lie outside it gets none. Where a row point is then more than
+230 um from every planned group, a group is added at the spot nearest it. The
+20 um between those 230 um and the 250 um reach is left for legalization,
+which spreads a group over three or four rows, so the final layout is held to
+250 um. No group goes into a macro's halo (no rows there) or into a channel,
+a gap of less than 80 um between two macros, taken 15 um past their ends. The
+channels are the pin channels between a lane's banks and the gap between the
+two load-buffer macros of a stack. Their rows carry the macros' pin logic and
+routes, so a change there is reached from the group at the channel's mouth
+through its ``buf4``. Channel rows are held to 1,000 um from a group, which
+the ``buf4`` drives at 0.3 ns of slew. The bank channels of a lane come to
+560 um at most, and the top's to 332 um.
+
+Groups are denser where changes are likeliest. The configuration registers
+get four more groups, one in each quarter of the box of ``u_csr``'s flops,
+and the scheduler, the issue queue and dispatch one each at the mean place of
+their flops. In a lane, the frame sequencer (``frame_*``) and the check stage
+(``x3_*``) get one each.
+
+============ ======== ============== ============== ===============
+Level        Groups   Spares         Share of the   Farthest row
+                                     level's cells  point
+============ ======== ============== ============== ===============
+vpu_lane     23       322            1.33%          226.6 um
+vpu          49       690            1.54%          232.9 um
+============ ======== ============== ============== ===============
+
+The figures are those of run 028. The spares are counted as cells, and the
+floorplans size both outlines with them (see Sizes).
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+Each spare flop's clock pin is on its clock's root net from the start, so the
+tree builder balances it with the other sinks, and a change that uses it
+touches no clock net. Every spare flop is a scan flop, stitched by place into
+the chains like the others, so the unit stays full scan after any change that
+uses spares, with the chain lengths of Modes and scan. A spare flop's data
+pin is tied low, so it shifts and captures like a register that holds 0.
+
+Names and queries
+~~~~~~~~~~~~~~~~~
+
+A group is ``spare_g<NN>``, numbered from the grid's south-west corner, and
+its cells are ``spare_g<NN>_<kind>`` with the kinds above. The tie nets are
+``spare_g<NN>_low0``, ``spare_g<NN>_low1`` and ``spare_g<NN>_high``. A script
+finds every spare by the pattern ``spare_g*``, a kind by ``spare_g*_mux2``,
+and a group's place as the mean of its cells. Each build lists the groups in
+``reports/spares.txt``.
+
+In the base layout every input of a logic spare and every spare flop's data
+pin is on one of its group's three tie nets, eight pins at most on a tie
+cell, and the logic spares' outputs are open. The logic spares, the tie cells
+and the tie nets are held (dont_touch) from the moment they are placed, so
+repair, buffer removal, the tie rebuild and the stitch's sweep of unloaded
+cells leave them. The flops are not held, because the tree builder refuses a
+held sink, and they have a load in their chain anyway.
+
+Revision
+~~~~~~~~
+
+ID bits 7:0 come from ``u_csr.u_revision``, which holds a ``sg13g2_tiehi``
+(``g_bit[i].u_high``) and a ``sg13g2_tielo`` (``g_bit[i].u_low``) for each bit
+i, both placed and held. The bit's net is on one of them, and the other's
+output is open. A metal-only change moves the net to the other cell, so any
+revision from 0x00 to 0xFF can be set without new base layers. Release 2.1
+sets 0x02. Synthesis keeps the cells and reads their outputs as unknown, so
+the read multiplexer has a real gate for every revision bit.
+
 Timing budget
 -------------
 
@@ -1295,6 +1433,13 @@ and 44,295 cells, at 51.7% utilization at both levels (381,200 / 737,996 um2
 and 850,202 / 1,645,962 um2). The lane's outline is 862.08 um wide, and the
 top's 3,597.60 um, since the floorplans size the lane from its cells and
 the top from four lanes and their channels.
+
+Release 2.1 (run 028) adds the spare cells of section Spare cells, 322 in a
+lane and 690 in the top, to release 2.0's netlists, and both floorplans size
+for them. The lane's outline grows to 868.80 x 1,288.98 um (1,119,866 um2,
+against the ceiling of 1,140,000) and the top's to 3,624.48 x 1,859.76 um
+(6,740,573 um2, against 6,800,000). Utilization is 51.8% in the lane
+(386,690 / 746,607 um2) and 51.6% in the spine (863,569 / 1,674,054 um2).
 
 The tables below count the synthesized netlists of run 015 (commit 83aed8a)
 by unit. Flops carry the instance prefix of their unit (``u_lsu.``,
@@ -1451,6 +1596,13 @@ Run                  Covers
 +test=order          beat rotation, short vectors, load and store order
 +test=operand        operand upsets after EC
 ==================== ===========================================================
+
+Two formal proofs stand beside the bench, for what no bench run can reach.
+``make limit-proof`` proves the set condition of IRQ_STATUS.CE_LIMIT against
+the interface's rule over every register value, and ``make isolation-proof``
+proves that an upset of the multiplier's isolation register, in EX1 or its
+EX2 copy, fails that element at CK so that it is replayed. Each has a bad
+case that must fail, and all four run in CI.
 
 Assertions in the RTL hold the replay latency (the rewind frame on the
 spine's command register in the cycle after the report, and the failing

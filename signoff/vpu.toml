@@ -81,17 +81,17 @@ what = "unread_input"
 names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]", "mem_rlast"]
 reason = "word addresses ignore their byte bits, and read bursts end by the unit's own beat count"
 
-# Outline of release 2.0 (runs/025-power-top-trials.rst): the die that the floorplan
-# sizes for 51.5% utilization of the final layout
+# Outline of release 2.1 (run 028): the die that the floorplan sizes, with the spare
+# groups, for 51.5% utilization of the final layout
 [[goal]]
 figure = "die_width_um"
-min = 3597.59
-max = 3597.61
+min = 3624.47
+max = 3624.49
 
 [[goal]]
 figure = "die_height_um"
-min = 1855.97
-max = 1855.99
+min = 1859.75
+max = 1859.77
 
 # Write burst left open after a hard-fault flush, so the memory port never drains
 [[fault]]
