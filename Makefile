@@ -255,7 +255,7 @@ LIMIT_PROOF_SCRIPT = prep -top vpu_csr; flatten; chformal -lower; async2sync; df
 
 limit-proof:
 	@mkdir -p $(LIMIT_PROOF)
-	@yosys -p "read_slang rtl/common/vpu_pkg.sv $(CSR_SOURCES) tests/proofs/tie_cells.sv tests/proofs/ce_limit_check.sv --top vpu_csr; $(LIMIT_PROOF_SCRIPT)" \
+	@yosys -p "read_slang rtl/common/vpu_pkg.sv $(CSR_SOURCES) tests/models/tie_cells.sv tests/proofs/ce_limit_check.sv --top vpu_csr; $(LIMIT_PROOF_SCRIPT)" \
 	  > $(LIMIT_PROOF)/proof.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q 'SAT proof finished - no model found: SUCCESS' $(LIMIT_PROOF)/proof.log; then \
 	    echo "LIMIT PROOF PASS: IRQ_STATUS.CE_LIMIT is set exactly as the interface states"; \
@@ -269,7 +269,7 @@ limit-proof-bad:
 	@sed -f tests/cases/ce_limit_compare_above.sed rtl/top/vpu_csr.sv > $(LIMIT_PROOF)/bad/vpu_csr.sv
 	@if cmp -s rtl/top/vpu_csr.sv $(LIMIT_PROOF)/bad/vpu_csr.sv; then echo "limit-proof-bad: the case changed nothing"; exit 1; fi
 	@yosys -p "read_slang rtl/common/vpu_pkg.sv $(LIMIT_PROOF)/bad/vpu_csr.sv $(filter-out %/vpu_csr.sv,$(CSR_SOURCES)) \
-	  tests/proofs/tie_cells.sv tests/proofs/ce_limit_check.sv --top vpu_csr; $(LIMIT_PROOF_SCRIPT)" > $(LIMIT_PROOF)/bad/proof.log 2>&1; \
+	  tests/models/tie_cells.sv tests/proofs/ce_limit_check.sv --top vpu_csr; $(LIMIT_PROOF_SCRIPT)" > $(LIMIT_PROOF)/bad/proof.log 2>&1; \
 	  if grep -q 'SAT proof finished - model found: FAIL' $(LIMIT_PROOF)/bad/proof.log; then \
 	    echo "limit-proof-bad: the proof refused the compare off by one, as it must"; \
 	  else \
