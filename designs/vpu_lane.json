@@ -36,6 +36,7 @@
       "rtl/top/vpu_csr_event.sv",
       "rtl/top/vpu_csr_perf.sv",
       "rtl/top/vpu_csr_pulse.sv",
+      "rtl/top/vpu_csr_revision.sv",
       "rtl/top/vpu_csr_slave.sv",
       "rtl/top/vpu_decoder.sv",
       "rtl/top/vpu_dispatch.sv",

@@ -1,4 +1,4 @@
-// The kit's tie cells as the proofs and the sign-off's simulations read them
+// The kit's tie cells as the proofs read them
 module sg13g2_tiehi (
   output logic L_HI
 );
