@@ -185,7 +185,7 @@ check-bad-case: $(CI_LANE)
 # flow through placement with its checks, equivalence and the early sign-off. Every step
 # runs, and the last line counts them.
 CI_JOBS ?= 12
-CI_STEPS := bench-vpu bench-vpu_lane ci limit-proof limit-proof-bad isolation-proof isolation-proof-bad
+CI_STEPS := bench-vpu bench-vpu_lane bench-vpu_sweep_done ci limit-proof limit-proof-bad isolation-proof isolation-proof-bad
 
 ci-all:
 	@passed=0; failed=0; \
@@ -197,11 +197,12 @@ ci-all:
 	test $$failed -eq 0
 
 # Sign-off of the whole unit: each level built from its sources to GDS and views, the
-# sign-off command on each, then the own checks on both signed-off layouts. Every step
-# runs, the last line counts them, and only SIGNOFF PASS on both levels signs off.
+# release 2.2 ECO on the routed top, the sign-off command on each, then the own checks on
+# every signed-off layout. Every step runs, the last line counts them, and only SIGNOFF
+# PASS on every configuration signs off.
 # SIGNOFF_ARGS=--record adds the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := lane-final signoff-vpu_lane top-final signoff-vpu own-checks
+SIGNOFF_STEPS := lane-final signoff-vpu_lane top-final signoff-vpu eco-final signoff-vpu_sweep_done own-checks
 
 signoff:
 	@passed=0; failed=0; \
@@ -209,7 +210,7 @@ signoff:
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff step failed: $$step"; fi; \
 	done; \
-	for level in vpu_lane vpu; do \
+	for level in vpu_lane vpu vpu_sweep_done; do \
 	  echo "$$level: $$(tail -1 $(BUILD)/signoff/$$level.txt 2>/dev/null || echo 'no verdict')"; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
@@ -314,3 +315,6 @@ isolation-proof-bad:
 	  fi
 
 .PHONY: isolation-proof isolation-proof-bad
+
+# release 2.2, the metal-only ECO on release 2.1's routed top
+include eco/sweep_done/eco.mk
