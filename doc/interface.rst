@@ -221,17 +221,16 @@ Registers
 
 All registers are 32 bits. Reset values apply on a configuration reset. A core
 reset leaves every register as it is, except those marked core. The table gives
-release 2.1, whose registers are those of releases 2.0 and 1.2; release 1.1 differs as
-listed after it.
+release 2.2. Releases 2.1, 2.0 and 1.1 differ as listed after it.
 
 ======= ============= ====== =========== =================================================
 Offset  Name          Access Reset       Fields
 ======= ============= ====== =========== =================================================
-0x000   ID            RO     0x4B570002  identification
+0x000   ID            RO     0x4B570003  identification
 0x004   CTRL          RW     0x00000001  0 SCRUB_EN; 1 RESUME (write 1); 2 PERF_CLEAR (write 1)
 0x008   STATUS        RO     core        0 HARD_FAULT; 1 BUSY; 2 INIT; 15:8 VL; 16 VILL
-0x00C   IRQ_STATUS    W1C    0           0 RF_UE; 1 MEM_ERR; 2 ILLEGAL; 3 HARD_FAULT; 4 CE_LIMIT
-0x010   IRQ_ENABLE    RW     0x0000001F  4:0 enable for each IRQ_STATUS bit
+0x00C   IRQ_STATUS    W1C    0           0 RF_UE; 1 MEM_ERR; 2 ILLEGAL; 3 HARD_FAULT; 4 CE_LIMIT; 5 SWEEP_DONE
+0x010   IRQ_ENABLE    RW     0x0000001F  5:0 enable for each IRQ_STATUS bit
 0x014   SCRUB_PACE    RW     0x00000040  15:0 cycles for each scrubbed row, at least 4
 0x018   SCRUB_SWEEPS  RO     core        completed sweeps
 0x01C   SCRUB_LAST    RO     core        cycles of the last completed sweep
@@ -251,10 +250,12 @@ Offset  Name          Access Reset       Fields
 0x054   CE_LIMIT      RW     0           31:0 LIMIT: corrected-word count that sets IRQ_STATUS.CE_LIMIT
 ======= ============= ====== =========== =================================================
 
-Release 1.1 (ID 0x4B570001) has no CE_LIMIT: offset 0x054 reads as zero and
-ignores writes there. Its IRQ_STATUS and IRQ_ENABLE have bits 3:0 only, bit 4
-reading as zero and ignoring writes, and IRQ_ENABLE resets to 0x0000000F.
-Everything else above is the same in all three releases.
+Releases 2.1 and 2.0 (ID 0x4B570002), like release 1.2, have no SWEEP_DONE:
+bit 5 of IRQ_STATUS and of IRQ_ENABLE reads as zero and ignores writes.
+Release 1.1 (ID 0x4B570001) has no CE_LIMIT either: offset 0x054 reads as zero
+and ignores writes there. Its IRQ_STATUS and IRQ_ENABLE have bits 3:0 only,
+bit 4 reading as zero and ignoring writes, and IRQ_ENABLE resets to
+0x0000000F. Everything else above is the same in all releases.
 
 Counters saturate at 0xFFFFFFFF (CYCLE wraps), and a write to a counter sets
 the bytes that its strobes enable to zero.
@@ -280,6 +281,18 @@ reset.
   bit again, so software that clears the bit also raises LIMIT or clears the
   counter. ``irq`` follows the bit one ``clk`` cycle after the ``clk_cfg`` edge
   that sets it.
+* IRQ_STATUS.SWEEP_DONE is set each time SCRUB_SWEEPS counts a completed
+  sweep, so not once SCRUB_SWEEPS has saturated at 0xFFFFFFFF. The count is a
+  core event, handed to the configuration domain like the others. A sweep
+  whose last row is scrubbed in ``clk`` cycle n is counted in SCRUB_SWEEPS on
+  the ``clk`` edge that ends cycle n, and SWEEP_DONE is set on the first
+  ``clk_cfg`` edge after that edge, one or two ``clk`` cycles later. ``irq``
+  follows the bit one ``clk`` cycle after the ``clk_cfg`` edge that sets it,
+  when IRQ_ENABLE bit 5 is set. IRQ_ENABLE bit 5 resets to 0, so IRQ_ENABLE
+  still resets to 0x0000001F and sweeps raise no interrupt until software
+  enables them. SWEEP_DONE and its enable return to 0 on a configuration
+  reset; a core reset leaves them, and a sweep counted but not yet handed
+  over when a core reset takes effect is lost.
 * STATUS.BUSY is 1 while any instruction is queued or in flight, or any memory
   transfer is outstanding. STATUS.INIT is 1 while the register file is being
   initialized after a core reset.

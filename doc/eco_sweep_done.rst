@@ -1,0 +1,211 @@
+Release 2.2: SWEEP_DONE as a metal-only ECO
+============================================
+
+Release 2.2 adds IRQ_STATUS.SWEEP_DONE, an interrupt when the scrubber completes
+a sweep, and raises the ID to 0x4B570003. The lanes do not change. The top is
+changed as a metal-only ECO on release 2.1's routed database: the spare cells
+and the revision's tie cells that release 2.1 placed take new wires, and no
+cell is added, removed, moved or resized. Release 2.1 stays buildable from the
+same tree. This page is the plan of that ECO, written and bounded before the
+ECO ran; the figures in it come from the ECO as run (run 029). The interface
+gives the registers and the timing of the bit (*Knotweed-VPU interface*,
+section Registers).
+
+Function
+--------
+
+Three registers are new, one on ``clk`` and two on ``clk_cfg``:
+
+===================== ========= =================================================================
+Register              Clock     Next value
+===================== ========= =================================================================
+``sweep_pending``     ``clk``   0 in a core reset, else the count of a sweep in SCRUB_SWEEPS this
+                                cycle, or the held value unless this edge hands events over
+                                (``take``), as the other core events are held
+``irq_status[5]``     clk_cfg   0 in a configuration reset, else set on ``take`` with
+                                ``sweep_pending``, held otherwise, cleared by a write of 1 to bit 5
+                                of IRQ_STATUS unless set on the same edge
+``irq_enable[5]``     clk_cfg   0 in a configuration reset, else bit 5 of a write to IRQ_ENABLE
+===================== ========= =================================================================
+
+The read multiplexer gives bit 5 of both at offsets 0x00C and 0x010, ``irq`` takes
+the sixth term, and ID bit 0 reads 1. The RTL change is ``eco/sweep_done/rtl.patch``,
+which make applies to a copy of release 2.1's sources in ``build/eco/sweep_done/src``.
+That copy is synthesized with the release's script, and its netlist is the
+reference of the sign-off's equivalence check.
+
+The count of a sweep is taken from SCRUB_SWEEPS itself: bit 0 of the counter
+changes exactly when it counts, so the count is the XOR of that register's D and Q
+pins. This covers saturation, where the counter stops and the bit must not be set,
+without the 32-bit compare that the RTL writes.
+
+Signals of release 2.1
+----------------------
+
+The change reads nine signals of release 2.1's routed netlist. Each is written
+in ``eco/sweep_done/signals.txt`` over the RTL's registers and ports, and
+``flow/eco/signatures.py`` finds the net that carries it (or its complement, or a
+pair of nets whose AND gives it) by evaluating the whole netlist on 4,096 random
+patterns, with slices in which the address and write registers hold the values
+that make the decodes true. The search only proposes nets. The sign-off's
+equivalence check proves the result.
+
+====================== =============================================== ===========================
+Signal                 Function                                        Net in release 2.1
+====================== =============================================== ===========================
+``core_rst_n``         core reset, synchronized                        ``u_core_reset.stage2_n``
+``cfg_rst_n``          configuration reset, synchronized               ``u_config_reset.stage2_n``
+``phase``              ``phase_known`` and ``tick == tick_seen``       AND of ``u_csr.phase_known``
+                                                                       and ``_02193_``
+``read_take``          read address taken                              complement on ``_06521_``
+``read_irq_status``    read index 3                                    ``_06588_``
+``read_irq_enable``    read index 4                                    ``_06584_``
+``write_data_5``       write data bit 5, held or from the port         ``_08238_``, complement on
+                                                                       ``_08081_``
+``write_irq_status``   write to index 3 with strobe 0                  complement on ``_07381_``
+``write_irq_enable``   write to index 4 with strobe 0                  AND of ``_08146_`` and the
+                                                                       complement of ``_07277_``
+====================== =============================================== ===========================
+
+``take`` is ``phase`` with both resets. The count of a sweep is the XOR of
+``u_csr.u_perf.scrub_sweeps[0]``'s D and Q pins, and the old next values of
+``irq`` and ``u_slave.rdata_q[5]`` are the nets on their D pins.
+
+Spares
+------
+
+The change needs 21 gates and three flops. They come from six groups that lie
+among the configuration registers, each chosen for the logic that it sits next
+to (group places from ``reports/spares.txt``):
+
+========== ============ ===================================================== ==========================
+Group      Place (um)   Gates used                                            Builds
+========== ============ ===================================================== ==========================
+``g00``    100, 106     ``nand2``, ``o21ai``, ``a21oi``, ``mux2``             read data bit 5, beside
+                                                                              ``rdata_q[5]``
+``g01``    320, 106     ``mux2`` (as AND), ``o21ai``, ``inv``, ``nor2``       ``phase``, the status set
+                                                                              or hold, the enable write
+``g10``    100, 310     ``nand2``, ``mux2``                                   the ``irq`` term, beside
+                                                                              ``irq``
+``g11``    330, 310     ``xor2``, ``a21oi``, ``inv``, ``nor2``, ``flop``      ``sweep_pending``
+``g42``    340, 121     ``nand2``, ``a21oi`` (as NAND), ``o21ai``, ``mux2``    ``irq_status[5]``
+                        (as AND), ``flop_cfg``
+``g43``    330, 350     ``mux2``, ``a21oi`` (as NAND), ``xor2`` (as           ``irq_enable[5]``
+                        inverter), ``flop_cfg``
+========== ============ ===================================================== ==========================
+
+A gate used as AND, NAND or inverter has its other inputs on its group's tie
+nets. Every pin of the change is listed in ``eco/sweep_done/change.txt``, by
+instance, pin and source. The write select of the enable is formed in group 01,
+next to the write decode, because ``_08146_`` comes from a ``nor3_1`` that reached
+1.47 ns of slew when it had to reach group 43 itself (run 029, first round).
+
+The revision bit 0 needs no gate: the tie-high and tie-low cells of
+``u_csr.u_revision.g_bit[0]`` swap nets, so the bit's net moves to the tie-high
+cell and the tie-low cell takes the tie-high cell's open net. The two cells sit
+side by side.
+
+Clocks
+------
+
+Every spare flop has been on a leaf of its clock's tree since release 2.1, so the
+change connects no clock pin, and each leaf keeps its load and its skew:
+
+======================== ========================== ====== ===============
+Flop                     Leaf net                   Sinks  Clock arrival
+======================== ========================== ====== ===============
+``spare_g11_flop``       ``clknet_leaf_224_clk``    8      2.429 ns
+``spare_g42_flop_cfg``   ``clknet_leaf_21__00569_`` 8      2.173 ns
+``spare_g43_flop_cfg``   ``clknet_leaf_39__00569_`` 5      2.164 ns
+======================== ========================== ====== ===============
+
+The arrivals are at the slow corner on release 2.1's extracted parasitics.
+``_00569_`` is the gated ``clk_cfg``. The skew of ``clk_cfg`` after the change
+is the same 0.341 ns that the finish stage reports before it.
+
+Scan
+----
+
+The three flops are scan flops in release 2.1's chains, and the change keeps
+their scan pins. The chains stay as release 2.1 stitched them: 17 chains of at
+most 456 flops at the top, eight of at most 344 in each lane. The flops now
+capture the new function in place of 0. The own scan shift check runs on the
+changed top, and a fault entry cuts ``spare_g42_flop_cfg`` out of its chain.
+
+Timing
+------
+
+The stage times every path through a pin that the change connects before it
+routes: every net that the change leaves alone keeps release 2.1's extracted
+parasitics, and each touched net is estimated as the half perimeter of its pins
+at 0.2 fF/um on Metal2 and Metal3. After routing, the finish stage extracts the
+changed top and times the same paths again. Slack at the slow corner, in ns:
+
+=========================== ================ ================= ================= =================
+Endpoint                    Setup, before    Setup, routed     Hold, before      Hold, routed
+                            routing          and extracted     routing           and extracted
+=========================== ================ ================= ================= =================
+``spare_g11_flop``          +0.072           +0.269            +0.371            +0.361
+``spare_g42_flop_cfg``      +3.374           +3.586            +0.337            +0.316
+``spare_g43_flop_cfg``      +4.276           +4.351            +0.482            +0.468
+``u_csr.irq``               +3.324           +3.437            +0.352            +0.345
+``u_csr.u_slave.rdata_q``   +2.436           +2.713            +0.246            +0.213
+=========================== ================ ================= ================= =================
+
+The estimate reads low, as it should, and no path is close to failing hold, so
+no delay cell is needed. The tight path is the count of a sweep: the D pin of
+``scrub_sweeps[0]`` comes at the end of the counter's carry chain, 8.2 ns after
+the edge, and the XOR, the AND-OR and the NOR behind it take 0.8 ns. The sign-off
+reads every path of the changed top at the slow corner with extracted wires, and
+its figures are in run 029.
+
+Routing
+-------
+
+The stage (``flow/eco/rewire.tcl``) runs on release 2.1's routed database. It moves
+the pins, then:
+
+* Nets that lose a pin lose their wiring. Nets that only gain one keep it.
+* Every touched net is held to Metal2 and Metal3 (pins are on Metal1).
+* Every other net is held from routing, so that the router does not route it
+  again, although it may still shift one aside to make way.
+* The trunk's jog patches that the router drops are put back by the route stage's
+  patch step.
+
+The change then touches Metal1 to Metal4 and Via1 to Via3. Metal4 and Via3 change
+where a touched net had a Metal4 run that the router replaced on Metal2 and
+Metal3, and where it shifted a neighbour. Metal5, Via4 and the top metals stay
+release 2.1's, and the sign-off's ``[frozen]`` table holds those layers. Its
+``layers`` entry lists the layers that must not change, which is how the sign-off
+reads it, so the layers that the change touches are the rest. Holding the other
+nets as special wires in a session of their own, as a way to keep Metal4 too, was
+not tried.
+
+Antennas are checked after the route and none are found, so the spare diodes are
+not used.
+
+Counts
+------
+
+The bounds were set before the ECO ran, from the change as listed:
+
+=================== ========= ========================================================
+Figure              Bound     From
+=================== ========= ========================================================
+cells_added         0         a metal-only change
+cells_removed       0
+cells_moved         0
+cells_resized       0
+nets_rerouted       114       the 57 nets that the change touches, and as many again for
+                              neighbours that the router shifts aside
+=================== ========= ========================================================
+
+The ECO as run reroutes 96 nets (run 029).
+
+Running it
+----------
+
+``make eco-final`` builds release 2.1's top if needed, then the signals, both
+stages, the GDS, the views and the picture. ``make signoff-vpu_sweep_done`` runs
+the sign-off command on ``signoff/vpu_sweep_done.toml``, and ``make signoff`` runs
+both as part of its steps, with the own checks on the changed top.
