@@ -152,9 +152,3 @@ build = "sed -i -f tests/cases/utilization_half_rows.sed build/vpu_sweep_done/fi
 command = "make THREADS=1 own-check-vpu_sweep_done/utilization"
 says = "UTILIZATION FAIL vpu_sweep_done"
 needs = ["build/vpu_sweep_done/final.def"]
-
-# The sign-off's simulator finds no model of the kit's tie cells that the ID revision
-# instantiates, although its help says that kit cells in RTL need none, so the project's
-# own models of the two cells stand in.
-[sim]
-models = ["tests/models/tie_cells.sv"]
