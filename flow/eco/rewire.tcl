@@ -71,6 +71,15 @@ proc group_net {inst level} {
   lmap name $names {$::block findNet $name}
 }
 
+# The count of a sweep is taken from SCRUB_SWEEPS bit 0 changing, which holds only while
+# that register's clock is not gated: its enable must sit in front of D.
+set counter_clock [[[instance u_csr.u_perf.scrub_sweeps\[0\]] findITerm CLK] getNet]
+foreach pin [$counter_clock getITerms] {
+  if {[$pin isOutputSignal] && [string match sg13g2_*lgcp* [[[$pin getInst] getMaster] getName]]} {
+    error "eco: SCRUB_SWEEPS bit 0 is on a gated clock, so its D and Q do not show a count"
+  }
+}
+
 # sources, all read before any pin moves
 set edits {}
 set channel [open $::env(ECO_CHANGE)]
@@ -112,6 +121,7 @@ close $channel
 global_route -start_incremental
 set touched [dict create]
 set lost [dict create]
+set added [dict create]
 foreach {iterm net} $edits {
   if {$net eq "keep"} continue
   set inst [$iterm getInst]
@@ -135,6 +145,7 @@ foreach {iterm net} $edits {
     $net setDoNotTouch 0
     $iterm connect $net
     dict set touched [$net getName] $net
+    dict lappend added [$net getName] $iterm
   }
   $inst setDoNotTouch $held
 }
@@ -169,19 +180,31 @@ foreach inst [$block getInsts] {
 close $channel
 
 # new paths before routing
-# A touched net is estimated as its pins' bounding box run on Metal2 and Metal3, 0.2 fF
-# an micron with the vias, the rest of the design keeps the release's extraction.
+# Every net that the change leaves alone keeps the release's extracted parasitics. The
+# timer drops them from a net whose pins change, so each touched net is estimated as the
+# bounding box of its pins on Metal2 and Metal3, 0.173 fF a micron as in the spares'
+# reach. The estimates are taken off again before the route.
 foreach net $touched_nets {
   set box [$net getTermBBox]
-  set length [ord::dbu_to_microns [expr {[$box getDX] + [$box getDY]}]]
-  set_load [expr {0.0002 * $length}] [get_nets [$net getName]]
+  set_load [expr {0.000173 * [ord::dbu_to_microns [expr {[$box getDX] + [$box getDY]}]]}] [get_nets [$net getName]]
 }
+
+# The paths through every pin that the change connects, and through the driver of every
+# net that it touches, since a net that gains a load slows its other loads too.
 set new_pins {}
 foreach {iterm net} $edits {
   if {[$iterm isOutputSignal] || [string match sg13g2_sdfrbp* [[[$iterm getInst] getMaster] getName]]} {
-    lappend new_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lappend new_pins [get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
   }
 }
+foreach net $touched_nets {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      lappend new_pins [get_full_name [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
+    }
+  }
+}
+set new_pins [get_pins [lsort -unique $new_pins]]
 set channel [open $::env(RESULTS_DIR)/reports/eco_pins.txt w]
 puts $channel [join [lmap pin $new_pins {get_full_name $pin}] \n]
 close $channel
@@ -194,6 +217,10 @@ foreach pin $new_pins {
 }
 report_checks -path_delay max -through $new_pins -group_path_count 10 -digits 3 >> $::env(RESULTS_DIR)/reports/eco_plan_timing.txt
 report_checks -path_delay min -through $new_pins -group_path_count 10 -digits 3 >> $::env(RESULTS_DIR)/reports/eco_plan_timing.txt
+
+foreach net $touched_nets {
+  set_load 0 [get_nets [$net getName]]
+}
 
 # routing of the touched nets alone
 # They keep to Metal2 and Metal3, so that Metal4, Metal5 and the vias between them stay
