@@ -643,3 +643,93 @@ R5, so these take the S of spares.
      - After global placement the open cell of each bit is moved beside the
        one in use (``flow/vpu/place.tcl``).
      - Release 2.2's change of bit 0, whose new wire is under 10 um
+
+Release 2.2
+-----------
+
+The ECO plan of release 2.2 (*Release 2.2: SWEEP_DONE as a metal-only ECO*)
+was reviewed from the requirements, the plan, the interface text, the change
+list and the RTL patch alone. The review modelled every gate of the change
+list with the cells' functions and compared the five next-state functions with
+the RTL over all 2^18 input combinations without a mismatch, given the plan's
+net mapping. Rows E1 to E9 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The count of a sweep is the XOR of ``scrub_sweeps[0]``'s D and Q. If
+       synthesis had put the counter on a clock gate, D would be Q + 1 in
+       every cycle, and SWEEP_DONE would be set at every hand-off.
+     - serious
+     - The counter is on a leaf of the ``clk`` tree with its enable in
+       front of D. The stage now checks the clock of ``scrub_sweeps[0]`` and
+       stops if a clock gate drives it, and the plan says so.
+     - The sign-off's equivalence check of the changed top against the
+       patched RTL (run 029)
+   * - E2
+     - Nets that lose or gain a pin are routed again on Metal2 and Metal3,
+       so Metal4 and Via3 change, and the plan did not show that no fewer
+       layers are possible.
+     - serious
+     - The plan gives the cause: the router routes every net whose pins
+       change anew, and a trial that let those nets use Metal4 and Metal5
+       changed Metal5 and Via4 too. Metal5 and up are held. Keeping Metal4
+       would need a router that adds a branch to a kept net, and that is
+       listed as open.
+     - The frozen check's layer items (run 029)
+   * - E3
+     - The plan gave hold at the slow corner only, so "no delay cell is
+       needed" was unsupported at the fast corner.
+     - serious
+     - The plan's hold columns are the worst corner, the fast one for every
+       path of the change, before and after routing.
+     - The sign-off's slack check at every corner (run 029)
+   * - E4
+     - Paths of release 2.1 through nets that gain a load, such as the
+       counter's D net and the hand-off phase, were not timed.
+     - minor
+     - The stage times the paths through the driver of every touched net,
+       and the plan lists the tightest three.
+     - ``reports/eco_plan_timing.txt`` and ``eco_final_timing.txt``
+   * - E5
+     - The estimate (half perimeter at 0.2 fF/um, no resistance) is no bound:
+       the sweep count's path moved 0.2 ns between estimate and route.
+     - minor
+     - The estimate is now at 0.173 fF/um and within 0.07 ns of the routed
+       extraction on every path; decisions rest on the routed figures and the
+       sign-off.
+     - The plan's timing table
+   * - E6
+     - The Q nets of the two ``clk_cfg`` spare flops run 444 and 474 um, past
+       the 254 um reach of the weakest spare.
+     - minor
+     - A flop's output drives more than the weakest gate. The sign-off's
+       electrical check holds their slew.
+     - The sign-off's electrical check (run 029)
+   * - E7
+     - Skew after the change was given for ``clk_cfg`` alone.
+     - minor
+     - The plan gives both clocks: the finish stage reports the same skew
+       before and after, and the change adds no clock load.
+     - The own clock insertion and slew checks on the changed top
+   * - E8
+     - The plan gave no chain positions for the three flops, and its fault
+       entry read as a change to the chains.
+     - minor
+     - The plan lists each flop's chain and position and says that the
+       fault entry is a test of the scan check.
+     - The own scan shift check and its fault entry
+   * - E9
+     - The plan did not state the ``[frozen]`` keep list or what happens to
+       the filler cells.
+     - minor
+     - The plan states both: no filler is placed, and the base layers item
+       compares them.
+     - The frozen check's base layers item

@@ -37,7 +37,11 @@ reference of the sign-off's equivalence check.
 The count of a sweep is taken from SCRUB_SWEEPS itself: bit 0 of the counter
 changes exactly when it counts, so the count is the XOR of that register's D and Q
 pins. This covers saturation, where the counter stops and the bit must not be set,
-without the 32-bit compare that the RTL writes.
+without the 32-bit compare that the RTL writes. It holds because the counter's
+enable sits in front of D: ``scrub_sweeps[0]`` is clocked by a leaf of the
+``clk`` tree, not by a clock gate. The stage checks that and stops otherwise, and
+the sign-off's equivalence check proves the whole change against the patched
+RTL.
 
 Signals of release 2.1
 ----------------------
@@ -120,44 +124,69 @@ Flop                     Leaf net                   Sinks  Clock arrival
 ======================== ========================== ====== ===============
 
 The arrivals are at the slow corner on release 2.1's extracted parasitics.
-``_00569_`` is the gated ``clk_cfg``. The skew of ``clk_cfg`` after the change
-is the same 0.341 ns that the finish stage reports before it.
+``_00569_`` is the gated ``clk_cfg``. The change adds no load to a leaf, and
+the router keeps every clock net, so the finish stage reports the same skew
+before and after it for both clocks. The own clock checks run on the changed
+top.
 
 Scan
 ----
 
 The three flops are scan flops in release 2.1's chains, and the change keeps
-their scan pins. The chains stay as release 2.1 stitched them: 17 chains of at
-most 456 flops at the top, eight of at most 344 in each lane. The flops now
-capture the new function in place of 0. The own scan shift check runs on the
-changed top, and a fault entry cuts ``spare_g42_flop_cfg`` out of its chain.
+their scan pins, so every chain keeps its order: 17 chains of at most 456
+flops at the top, eight of at most 344 in each lane. The flops now capture the
+new function in place of 0.
+
+======================== ================== =========
+Flop                     Chain              Position
+======================== ================== =========
+``spare_g42_flop_cfg``   ``scan_in[2]``     86
+``spare_g43_flop_cfg``   ``scan_in[10]``    210
+``spare_g11_flop``       ``scan_in[10]``    217
+======================== ================== =========
+
+The own scan shift check shifts every chain of the changed top. To show that
+the check reaches these flops, a fault entry of the sign-off configuration
+ties ``spare_g42_flop_cfg``'s scan input to 0, and the check must then fail.
 
 Timing
 ------
 
-The stage times every path through a pin that the change connects before it
-routes: every net that the change leaves alone keeps release 2.1's extracted
-parasitics, and each touched net is estimated as the half perimeter of its pins
-at 0.2 fF/um on Metal2 and Metal3. After routing, the finish stage extracts the
-changed top and times the same paths again. Slack at the slow corner, in ns:
+The stage times the change before it routes. Every net that the change leaves
+alone keeps release 2.1's extracted parasitics. The timer drops them from a net
+whose pins change, so each touched net is estimated as the bounding box of its
+pins at 0.173 fF/um, the figure of the spares' reach, and the estimates are
+taken off again before the route. The report covers every path through a pin
+that the change connects and through the driver of every touched net, since a
+net that gains a load slows its other loads too. After routing, the finish
+stage extracts the changed top and times the same paths again. Slack in ns,
+setup at the slow corner and hold at the worst corner (the fast one for every
+path here):
 
-=========================== ================ ================= ================= =================
-Endpoint                    Setup, before    Setup, routed     Hold, before      Hold, routed
-                            routing          and extracted     routing           and extracted
-=========================== ================ ================= ================= =================
-``spare_g11_flop``          +0.072           +0.269            +0.371            +0.361
-``spare_g42_flop_cfg``      +3.374           +3.586            +0.337            +0.316
-``spare_g43_flop_cfg``      +4.276           +4.351            +0.482            +0.468
-``u_csr.irq``               +3.324           +3.437            +0.352            +0.345
-``u_csr.u_slave.rdata_q``   +2.436           +2.713            +0.246            +0.213
-=========================== ================ ================= ================= =================
+================================================ ======== ======== ======== ========
+Endpoint                                         Setup,   Setup,   Hold,    Hold,
+                                                 before   routed   before   routed
+================================================ ======== ======== ======== ========
+``spare_g11_flop`` (sweep pending)               +0.231   +0.202   +0.356   +0.373
+``spare_g42_flop_cfg`` (IRQ_STATUS bit 5)        +3.564   +3.570   +0.321   +0.321
+``spare_g43_flop_cfg`` (IRQ_ENABLE bit 5)        +4.465   +4.453   +0.454   +0.470
+``u_csr.irq``                                    +3.439   +3.296   +0.324   +0.344
+``u_csr.u_slave.rdata_q[5]``                     +2.621   +2.642   +0.224   +0.211
+``u_csr.g_pending[3].u_event.pending[31]``       +0.071   +0.137
+``u_csr.g_counter[5].value[8]``                  +0.164   +0.127
+``u_csr.u_slave.rdata_q[16]``                                      +0.137   +0.133
+================================================ ======== ======== ======== ========
 
-The estimate reads low, as it should, and no path is close to failing hold, so
-no delay cell is needed. The tight path is the count of a sweep: the D pin of
+The last three are paths of release 2.1 through nets that the change loads
+(the hand-off phase and the read index). The estimate is within 0.07 ns of the
+routed extraction on every path. A first version of the estimate at 0.2 fF/um
+read -0.02 ns on ``pending[31]``, which the extraction passes by 0.14 ns, and was
+dropped for that reason. No path is close to failing hold, so no spare buffer
+is needed as a delay. The tight path is the count of a sweep: the D pin of
 ``scrub_sweeps[0]`` comes at the end of the counter's carry chain, 8.2 ns after
-the edge, and the XOR, the AND-OR and the NOR behind it take 0.8 ns. The sign-off
-reads every path of the changed top at the slow corner with extracted wires, and
-its figures are in run 029.
+the edge, and the XOR, the AND-OR and the NOR behind it take 0.8 ns. The
+sign-off reads every path of the changed top at every corner on its own
+extraction at maximum RC, and its figures are in run 029.
 
 Routing
 -------
@@ -172,14 +201,24 @@ the pins, then:
 * The trunk's jog patches that the router drops are put back by the route stage's
   patch step.
 
-The change then touches Metal1 to Metal4 and Via1 to Via3. Metal4 and Via3 change
-where a touched net had a Metal4 run that the router replaced on Metal2 and
-Metal3, and where it shifted a neighbour. Metal5, Via4 and the top metals stay
-release 2.1's, and the sign-off's ``[frozen]`` table holds those layers. Its
-``layers`` entry lists the layers that must not change, which is how the sign-off
-reads it, so the layers that the change touches are the rest. Holding the other
-nets as special wires in a session of their own, as a way to keep Metal4 too, was
-not tried.
+The change then touches Metal1 to Metal4 and Via1 to Via3. Metal1 and Via1 are
+the pins' own access. Metal4 and Via3 change because the router routes every net
+whose pins change anew, including the nets that only gain a pin, and their
+release 2.1 runs on Metal4 move to Metal2 and Metal3; the router also shifted one
+neighbour's Via3 aside. Letting the touched nets use Metal4 and Metal5 as well
+touched Metal5 and Via4 too (a trial of run 029). Metal5, Via4 and the top
+metals stay release 2.1's, and the sign-off's ``[frozen]`` table holds those
+layers. Its ``layers`` entry lists the layers that must not change, which is how
+the sign-off reads it, so the layers that the change touches are the rest. To
+keep Metal4 as well, a net that only gains a pin would have to keep its wiring
+and take a branch, which this router does not do on a net whose pins change;
+holding the other nets as special wires in a session of their own does not
+change that, and was not tried.
+
+The ``[frozen]`` table keeps ports, pins, pin order, outline and the base
+layers, which compares every cell and its place with release 2.1's, the
+filler cells among them: the change places no cell and no filler, and the
+finish stage finds the rows full. The layout has no metal fill.
 
 Antennas are checked after the route and none are found, so the spare diodes are
 not used.
