@@ -97,7 +97,7 @@ $(ECO_ODBS): $(call kit_macro_lib,$(FLOW_CORNER),$(MACROS_vpu)) $(call kit_macro
 ECO_TOP := $(BUILD)/$(ECO_LEVEL)
 
 # GDS, merged with the lanes as in the release
-$(ECO_TOP)/final.gds: $(ECO_TOP)/2_finish.odb $(BUILD)/vpu_lane/final.gds flow/common/merge_gds.py
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(BUILD)/vpu_lane/final.gds flow/common/merge_gds.py
 	klayout -b -r flow/common/merge_gds.py -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
 	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $(call macro_lef,$(MACROS_vpu)) $(ADDITIONAL_LEFS_vpu)" \
@@ -106,10 +106,13 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/2_finish.odb $(BUILD)/vpu_lane/final.gds flow/c
 	  || { tail -5 $(ECO_TOP)/logs/gds.log; exit 1; }
 
 # views of the changed top, as the release's
-$(ECO_TOP)/views/$(ECO_LEVEL).lef: $(ECO_TOP)/2_finish.odb flow/vpu_lane/views.tcl
+# The views depend on the finish stage's outputs, which have no rule of their own, so
+# that a view at another corner, whose session changes every stage's signature, reads
+# them as they are and starts no stage.
+$(ECO_TOP)/views/$(ECO_LEVEL).lef: $(ECO_TOP)/final.spef flow/vpu_lane/views.tcl
 	$(call run_layout,$(ECO_LEVEL),views/lef,flow/vpu_lane/views.tcl,$(ECO_TOP)/2_finish.odb)
 
-$(ECO_TOP)/views/$(ECO_LEVEL)_$(FLOW_CORNER).lib: $(ECO_TOP)/2_finish.odb flow/vpu_lane/views.tcl
+$(ECO_TOP)/views/$(ECO_LEVEL)_$(FLOW_CORNER).lib: $(ECO_TOP)/final.spef flow/vpu_lane/views.tcl
 	$(call run_layout,$(ECO_LEVEL),views/lib_$(FLOW_CORNER),flow/vpu_lane/views.tcl,$(ECO_TOP)/2_finish.odb)
 
 eco-handoff: $(ECO_TOP)/2_finish.odb
