@@ -136,7 +136,7 @@ eco-final: top-final
 	$(MAKE) eco-handoff
 	$(MAKE) doc/images/$(ECO_LEVEL).png
 
-signoff-$(ECO_LEVEL): $(ECO_TOP)/final.gds
+signoff-$(ECO_LEVEL): $(ECO_TOP)/final.gds $(ECO_SRC)/applied $(BUILD)/$(ECO_LEVEL)/synth.v
 	@mkdir -p $(BUILD)/signoff
 	set -o pipefail; signoff run signoff/$(ECO_LEVEL).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(ECO_LEVEL) \
 	  2>&1 | tee $(BUILD)/signoff/$(ECO_LEVEL).txt
