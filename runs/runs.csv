@@ -35,3 +35,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 026,vpu_lane,signoff,0.304,0,0.088,0,0,381200,release 2.0 clean checkout of 82c3e82 through make signoff: SIGNOFF PASS; 32.36 mW (goal 35.0); every own check passed
 026,vpu,signoff,0.113,0,0.109,0,0,850202,release 2.0 clean checkout of 82c3e82 through make signoff: SIGNOFF PASS; 154.42 mW with the lanes (goal 168.0); flat +0.182/+0.088 ns; every own check passed
 027,vpu,release,0.113,0,0.109,0,0,850202,release 2.0: signoff --release PASS on both levels (30 and 31); hand-off package of 41 files, 12 SDC checks at 0.0 ps
+028,vpu_lane,signoff,0.230,0,0.062,0,0,386690,release 2.1 clean checkout of 947958f through make signoff: SIGNOFF PASS; 322 spares in 23 groups; 32.94 mW (goal 35.0); every own check passed
+028,vpu,signoff,0.170,0,0.101,0,0,863569,release 2.1 clean checkout of 947958f through make signoff: SIGNOFF PASS; 690 spares in 49 groups; 157.95 mW with the lanes (goal 168.0); flat +0.230/+0.054 ns; every own check passed
