@@ -1653,35 +1653,35 @@ Targets
      - slow corner, 1.08 V, 125 C, 7% aging derate on late cell and clock
        delays, 0.23 ns uncertainty
      - sign-off timing
-     - +0.304 ns lane, +0.113 ns top, +0.182 ns flat (run 026)
+     - +0.230 ns lane, +0.170 ns top, +0.230 ns flat (run 028)
    * - hold
      - unaged at the fast and slow corners, 50 ps uncertainty
      - sign-off timing
-     - +0.088 ns lane, +0.109 ns top, +0.088 ns flat (run 026)
+     - +0.062 ns lane, +0.101 ns top, +0.054 ns flat (run 028)
    * - port budgets
      - as in the table under Timing budget
      - sign-off timing
-     - met in every mode and corner (run 026)
+     - met in every mode and corner (run 028)
    * - maximum transition
      - 1.2 ns on signal nets, 0.5 ns on clock nets
      - sign-off, clock slew script
-     - met; clock tree pins at most 0.215 ns lane and 0.271 ns unit (run 026)
+     - met; clock tree pins at most 0.191 ns lane and 0.362 ns unit (run 028)
    * - clock insertion
      - at most 5.1 ns from the ``clk`` pin
      - flat insertion script
-     - 2.457 ns over every register of the unit (run 026)
+     - 2.609 ns over every register of the unit (run 028)
    * - clock skew
      - at most 0.7 ns
      - flat insertion script
-     - 0.463 ns (run 026)
+     - 0.565 ns (run 028)
    * - clock trunks
      - Metal4 and Metal5 at twice the minimum width, 100% outside pin access
      - trunk report
-     - 100% lane and top (run 026)
+     - 100% lane and top (run 028)
    * - partition utilization
      - 52%
      - utilization report
-     - 51.7% lane and 51.7% spine over the placement rows (run 026)
+     - 51.8% lane and 51.6% spine over the placement rows (run 028)
    * - channels between partitions
      - at most 40 um
      - floorplan check
@@ -1689,11 +1689,11 @@ Targets
    * - static IR drop
      - 3% per rail, 1.5% in each level
      - sign-off
-     - 0.039% lane, 0.022% top (run 026)
+     - 0.035% lane, 0.028% top (run 028)
    * - TopMetal2 spacing
      - 5 um beside straps wider than 5 um over 50 um
      - spacing script
-     - no pair under the spacing, closest 10 um (run 026)
+     - no pair under the spacing, closest 10 um (run 028)
    * - throughput
      - 4 element results a cycle on chained ``vadd.vv`` at ``vl`` = 128
      - +test=workload
@@ -1710,8 +1710,14 @@ Targets
    * - scan
      - chains of at most 500 flops, 49 chains
      - scan shift simulation
-     - 49 chains, the longest 453 flops (run 026)
+     - 49 chains, the longest 456 flops (run 028)
    * - workload power
      - at most 35.0 mW a lane and 168.0 mW for the unit, typical corner
      - sign-off power check and goals
-     - 32.36 mW a lane, 154.42 mW for the unit (run 026)
+     - 32.94 mW a lane, 157.95 mW for the unit (run 028)
+   * - spare cells
+     - 1% to 2% of each level's cells, every row point within 250 um of a
+       group (channel rows 1,000 um)
+     - spare check
+     - 1.33% lane, 1.54% top; 226.6 um and 232.9 um, channels 559.9 um and
+       332.4 um (run 028)
