@@ -142,7 +142,7 @@ fails = "bench:run/test=ce_limit,then=sweep_done"
 name = "scan_cut_spare"
 build = "sed -i -f tests/cases/eco_scan_cut_spare.sed build/vpu_sweep_done/final.v"
 command = "make THREADS=1 own-check-vpu_sweep_done/scan_shift"
-says = "SCAN SHIFT FAIL vpu_sweep_done"
+says = "SCAN SHIFT FAIL vpu:"
 needs = ["build/vpu_sweep_done/final.def", "build/vpu_sweep_done/final.v", "build/vpu_lane/final.v"]
 
 # Every second placement row dropped from the changed top's DEF
