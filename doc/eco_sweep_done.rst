@@ -186,7 +186,14 @@ is needed as a delay. The tight path is the count of a sweep: the D pin of
 ``scrub_sweeps[0]`` comes at the end of the counter's carry chain, 8.2 ns after
 the edge, and the XOR, the AND-OR and the NOR behind it take 0.8 ns. The
 sign-off reads every path of the changed top at every corner on its own
-extraction at maximum RC, and its figures are in run 029.
+extraction at maximum RC, and its figures are in run 029. There the unit's
+worst setup path fell from +0.170 to +0.091 ns: a path of release 2.1 from the
+core reset's synchronizer flop into the load/store unit, which slows because
+the change takes ``core_rst_n`` from that flop's own net and adds three
+inputs to it. The plan's report covered that flop's output but listed only
+the worst endpoint through it on the flow's extraction, which this path was
+not; a buffered copy of the reset near the configuration registers would
+have left it alone.
 
 Routing
 -------
@@ -239,7 +246,7 @@ nets_rerouted       114       the 57 nets that the change touches, and as many a
                               neighbours that the router shifts aside
 =================== ========= ========================================================
 
-The ECO as run reroutes 96 nets (run 029).
+The ECO as run reroutes 94 nets (run 029).
 
 Running it
 ----------

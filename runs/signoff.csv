@@ -52,3 +52,21 @@ vpu_lane,setup_slack_ns,0.229896
 vpu_lane,synth_cells,19200
 vpu_lane,timed_endpoints,12404
 vpu_lane,wire_length_um,1.67951e+06
+vpu_sweep_done,bench_cycles,16982
+vpu_sweep_done,bench_load_results_per_cycle,4
+vpu_sweep_done,bench_replay_extra_cycles,12
+vpu_sweep_done,bench_results_per_cycle,4
+vpu_sweep_done,bench_scrub_sweep_cycles,16650
+vpu_sweep_done,cell_area_um2,863569
+vpu_sweep_done,core_area_um2,1.95399e+06
+vpu_sweep_done,die_area_um2,6.74066e+06
+vpu_sweep_done,excepted_endpoints,8
+vpu_sweep_done,exceptions,8
+vpu_sweep_done,hold_slack_ns,0.10125
+vpu_sweep_done,max_delays_ns,3.759
+vpu_sweep_done,period_ns,7.518
+vpu_sweep_done,power_mw,157.958
+vpu_sweep_done,setup_slack_ns,0.090672
+vpu_sweep_done,synth_cells,29548
+vpu_sweep_done,timed_endpoints,35647
+vpu_sweep_done,wire_length_um,4.06748e+06
