@@ -642,7 +642,7 @@ R5, so these take the S of spares.
      - minor
      - After global placement the open cell of each bit is moved beside the
        one in use (``flow/vpu/place.tcl``).
-     - Release 2.2's change of bit 0, whose new wire is under 10 um
+     - Release 2.2's change of bit 0; the cells of a pair sit within 28 um
 
 Release 2.2
 -----------

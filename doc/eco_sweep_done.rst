@@ -107,7 +107,8 @@ next to the write decode, because ``_08146_`` comes from a ``nor3_1`` that reach
 The revision bit 0 needs no gate: the tie-high and tie-low cells of
 ``u_csr.u_revision.g_bit[0]`` swap nets, so the bit's net moves to the tie-high
 cell and the tie-low cell takes the tie-high cell's open net. The two cells sit
-side by side.
+within 28 um of each other, since the flow moves the open one beside the one in
+use before legalization.
 
 Clocks
 ------
@@ -125,7 +126,8 @@ Flop                     Leaf net                   Sinks  Clock arrival
 
 The arrivals are at the slow corner on release 2.1's extracted parasitics.
 ``_00569_`` is the gated ``clk_cfg``. The change adds no load to a leaf, and
-the router keeps every clock net, so the finish stage reports the same skew
+the router moved only a short Metal2 and Metal3 jog of one leaf net
+(``clknet_leaf_242_clk``), so the finish stage reports the same skew
 before and after it for both clocks. The own clock checks run on the changed
 top.
 
@@ -135,7 +137,7 @@ Scan
 The three flops are scan flops in release 2.1's chains, and the change keeps
 their scan pins, so every chain keeps its order: 17 chains of at most 456
 flops at the top, eight of at most 344 in each lane. The flops now capture the
-new function in place of 0.
+new function in place of 1.
 
 ======================== ================== =========
 Flop                     Chain              Position

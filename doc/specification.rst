@@ -1306,7 +1306,8 @@ tree builder balances it with the other sinks, and a change that uses it
 touches no clock net. Every spare flop is a scan flop, stitched by place into
 the chains like the others, so the unit stays full scan after any change that
 uses spares, with the chain lengths of Modes and scan. A spare flop's data
-pin is tied low, so it shifts and captures like a register that holds 0.
+pin is on its group's tie-high net, which takes the tied pins past sixteen,
+so it shifts and captures like a register that holds 1.
 
 Names and queries
 ~~~~~~~~~~~~~~~~~
