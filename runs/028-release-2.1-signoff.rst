@@ -50,6 +50,81 @@ lane and 11 at the top. The own checks:
    ANTENNA STRICT PASS vpu: 0 violations over 31 rules, diodes counted where joined (limit 0)
    SPARES PASS vpu: 690 spares in 49 groups (1.54% of 44948 cells), farthest row point 232.9 um from a group (limit 250), in a channel 332.4 um (limit 1000)
 
+RTL against release 2.0
+-----------------------
+
+The only RTL change of release 2.1 is the revision byte. ``git diff 82c3e82
+947958f -- rtl/``:
+
+.. code-block:: diff
+
+   diff --git a/rtl/top/vpu_csr.sv b/rtl/top/vpu_csr.sv
+   index 46839f4..2bd8d9b 100644
+   --- a/rtl/top/vpu_csr.sv
+   +++ b/rtl/top/vpu_csr.sv
+   @@ -86,7 +86,7 @@ module vpu_csr (
+      localparam logic [9:0] INDEX_CYCLE        = 10'd20;
+      localparam logic [9:0] INDEX_CE_LIMIT     = 10'd21;
+    
+   -  localparam logic [31:0] ID_VALUE = 32'h4B57_0002;
+   +  localparam logic [23:0] ID_BASE = 24'h4B57_00;
+      localparam int COUNTERS = 6;
+      localparam int COUNTER_RF_CE   = 0;
+      localparam int COUNTER_MEM_CE  = 3;
+   @@ -515,11 +515,20 @@ module vpu_csr (
+        .scrub_last  (scrub_last)
+      );
+    
+   +  // revision, in tie cells
+   +  logic [7:0] revision;
+   +
+   +  vpu_csr_revision #(
+   +    .VALUE(8'h02)
+   +  ) u_revision (
+   +    .revision(revision)
+   +  );
+   +
+      // read mux
+      always_comb begin
+        read_value = '0;
+        case (read_index)
+   -      INDEX_ID:           read_value = ID_VALUE;
+   +      INDEX_ID:           read_value = {ID_BASE, revision};
+          INDEX_CTRL:         read_value = {31'b0, scrub_enable};
+          INDEX_STATUS:       read_value = {15'b0, status_vill, status_vl, 5'b0, status_init, status_busy, status_hard_fault};
+          INDEX_IRQ_STATUS:   read_value = {27'b0, irq_status};
+   diff --git a/rtl/top/vpu_csr_revision.sv b/rtl/top/vpu_csr_revision.sv
+   new file mode 100644
+   index 0000000..f844231
+   --- /dev/null
+   +++ b/rtl/top/vpu_csr_revision.sv
+   @@ -0,0 +1,25 @@
+   +// Revision byte of the ID register, from a tie-high and a tie-low cell for every bit.
+   +// Both cells stay in the layout, so that a metal-only change can move a bit's net from
+   +// one to the other and give the block a new revision without new base layers.
+   +module vpu_csr_revision #(
+   +  parameter logic [7:0] VALUE = 8'h00
+   +) (
+   +  output logic [7:0] revision
+   +);
+   +
+   +  for (genvar i = 0; i < 8; i++) begin : g_bit
+   +    logic high;
+   +    logic low;
+   +
+   +    sg13g2_tiehi u_high (
+   +      .L_HI(high)
+   +    );
+   +
+   +    sg13g2_tielo u_low (
+   +      .L_LO(low)
+   +    );
+   +
+   +    assign revision[i] = VALUE[i] ? high : low;
+   +  end
+   +
+   +endmodule
+
 Figures against release 2.0
 ---------------------------
 
