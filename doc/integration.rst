@@ -132,8 +132,10 @@ clean checkout of run 026, at commit ``82c3e82``, from the release runs of
 run 027. It held 41 files and the manifest, 386 MiB in all, and its SDC check
 passed in both modes at every corner with the largest difference 0.0 ps.
 Release 1.1's package (commit ``45dd59b``) held the same 41 files, 382 MiB
-in all. Release 2.2's package was not built in runs 028 and 029, so its size
-and the lines of its SDC check are in its own manifest and reports.
+in all. Release 2.2's package was built in run 030 from the release runs of
+the lane (release 2.1) and of the changed top, at commit ``993a800``. It holds
+41 files and the manifest, 396 MiB in all, and its SDC check passed in both
+modes at every corner with the largest difference 0.0 ps.
 
 The corners are the kit's:
 
@@ -733,19 +735,11 @@ The sign-off of both levels of release 2.1 passed in run 028 (29 checks on the
 lane and 30 on the top), and all 19 own checks passed on both layouts. The
 sign-off of release 2.2's top in run 029 passed 30 checks, the frozen check
 among them, which holds the ports, pins, pin order, outline, base layers,
-Metal5, Via4 and the top metals to release 2.1's top. Its verdict is FAIL,
-however, because one case of its faults check did not end as expected. The
-case ``scan_cut_spare`` ties the scan input of ``spare_g42_flop_cfg`` low in
-the routed netlist. The scan shift check found the cut chain (``SCAN SHIFT
-FAIL vpu: 49 chains, longest 456 flops (limit 500), 1 failures``), but the
-case waited for a message naming ``vpu_sweep_done``, while the check names the
-design's top. With the case's expected message changed to ``SCAN SHIFT FAIL
-vpu:``, the faults check alone passed all 4 cases on the same build, but the
-full sign-off was not run again. Since ``make handoff`` refuses a level whose
-sign-off did not pass, release 2.2's package needs a passing sign-off of the
-changed top first. Nine own checks of the changed top passed in run 029 (flat
-timing, clock insertion, clock slew, clock trunk, utilization, TopMetal2
-spacing, scan shift, reset X and routed faults).
+Metal5, Via4 and the top metals to release 2.1's top, and failed one fault
+entry whose expected message named the wrong top; with the entry fixed, its
+release run passed all 32 checks (run 030), and all 11 own checks passed on
+the changed top. Release 2.2's package of run 030 holds 41 files (396 MiB),
+and its SDC check passed all twelve at 0.0 ps.
 
 ================================== ==========================================================
 Item                               Reason
@@ -759,8 +753,4 @@ rebuilt (sign-off)                 no rebuilt view is listed
 levels (sign-off, lane only)       the lane holds no hardened block
 record (sign-off)                  the figures were written to the run table, not compared
 typical insertion delay            the own insertion check runs at slow and fast only
-release 2.2's package              not built in runs 028 and 029, so its size and SDC check
-                                   are not given here
-strict antenna reading and spare   no result among run 029's own checks of the changed top.
-check (release 2.2's top)          Its cells and places are release 2.1's, whose checks passed
 ================================== ==========================================================
