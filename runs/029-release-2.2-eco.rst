@@ -85,7 +85,13 @@ passed, 4 of 4:
    PASS  faults       4 of 4 items passed, 255 s
 
 The whole configuration was then signed off again in the release run (run
-030), which runs every check and the release bars. The frozen check held the
+030), which runs every check and the release bars, and passed. A last
+``make signoff-vpu_sweep_done THREADS=12`` in the same checkout after the
+hand-off (commit ``be16b6b``, 51 minutes) passed 31 checks and ended in ERROR
+on the faults check: the copy in which the sign-off plants its faults lacked
+187 built files over 1 MB, since the hand-off had taken the project over 3 GB,
+and the scan shift check could not run there even without its fault. That run
+is not a pass; the configuration's SIGNOFF PASS is the release run's. The frozen check held the
 change to its bounds: no cell added, removed, moved or resized, 94 nets
 rerouted against the bound of 114, ports, pins, pin order, outline and base
 layers unchanged, and Metal5, Via4 and the top metals unchanged. Equivalence
