@@ -157,12 +157,13 @@ says = "TOPMETAL2 SPACING FAIL vpu"
 needs = ["build/vpu/final.def"]
 
 # Spine scan chain cut at one flop's scan input in the routed netlist
+# The check finds the lane's netlist beside the lane's DEF, so both go into the copy.
 [[fault]]
 name = "scan_cut_chain"
 build = "sed -i -f tests/cases/scan_cut_chain.sed build/vpu/final.v"
 command = "make THREADS=1 own-check-vpu/scan_shift"
 says = "SCAN SHIFT FAIL vpu"
-needs = ["build/vpu/final.def", "build/vpu/final.v", "build/vpu_lane/final.v"]
+needs = ["build/vpu/final.def", "build/vpu/final.v", "build/vpu_lane/final.def", "build/vpu_lane/final.v"]
 
 # Lane check report two cycles late in the routed netlist, at release only because its gate-level runs take minutes
 [[fault]]

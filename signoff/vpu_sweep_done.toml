@@ -138,12 +138,13 @@ build = "sed -i -f tests/cases/ce_limit_compare_above.sed build/eco/sweep_done/s
 fails = "bench:run/test=ce_limit,then=sweep_done"
 
 # A spare flop that the change uses cut out of its scan chain in the routed netlist
+# The check finds the lane's netlist beside the lane's DEF, so both go into the copy.
 [[fault]]
 name = "scan_cut_spare"
 build = "sed -i -f tests/cases/eco_scan_cut_spare.sed build/vpu_sweep_done/final.v"
 command = "make THREADS=1 own-check-vpu_sweep_done/scan_shift"
 says = "SCAN SHIFT FAIL vpu:"
-needs = ["build/vpu_sweep_done/final.def", "build/vpu_sweep_done/final.v", "build/vpu_lane/final.v"]
+needs = ["build/vpu_sweep_done/final.def", "build/vpu_sweep_done/final.v", "build/vpu_lane/final.def", "build/vpu_lane/final.v"]
 
 # Every second placement row dropped from the changed top's DEF
 [[fault]]
