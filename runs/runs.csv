@@ -39,3 +39,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 028,vpu,signoff,0.170,0,0.101,0,0,863569,release 2.1 clean checkout of 947958f through make signoff: SIGNOFF PASS; 690 spares in 49 groups; 157.95 mW with the lanes (goal 168.0); flat +0.230/+0.054 ns; every own check passed
 029,vpu_sweep_done,eco,0.091,0,0.101,0,0,863569,release 2.2 metal-only ECO on run 028's top (clean checkout of 1b8ae8d with run 028's build): 0 cells added/removed/moved/resized; 94 nets rerouted (bound 114); Metal5 and up held; sign-off 30 passed but one fault entry's expected text; 157.96 mW; all 11 own checks passed
 030,vpu_sweep_done,release,0.091,0,0.101,0,0,863569,releases 2.1 and 2.2: signoff --release PASS on the lane (30) and top (31) of 2.1 and on the ECO (32); hand-off package of 2.2 with 41 files, 12 SDC checks at 0.0 ps
+031,vpu_sweep_done,signoff,0.091,0,0.101,0,0,863569,release 2.2 in one clean-checkout make signoff of 425886e (sources of 993a800): SIGNOFF PASS on the lane (29) and top (30) of 2.1 and the ECO (31); 30 of 30 own checks; release runs PASS (30/31/32); hand-off package of 41 files with 12 SDC checks at 0.0 ps; layouts byte for byte runs 028 and 029
