@@ -185,7 +185,8 @@ check-bad-case: $(CI_LANE)
 # flow through placement with its checks, equivalence and the early sign-off. Every step
 # runs, and the last line counts them.
 CI_JOBS ?= 12
-CI_STEPS := bench-vpu bench-vpu_lane bench-vpu_sweep_done ci limit-proof limit-proof-bad isolation-proof isolation-proof-bad
+CI_STEPS := bench-vpu bench-vpu_lane bench-vpu_sweep_done ci limit-proof limit-proof-bad isolation-proof isolation-proof-bad \
+  sweep-proof sweep-proof-bad
 
 ci-all:
 	@passed=0; failed=0; \

@@ -257,3 +257,7 @@ Running it
 stages, the GDS, the views and the picture. ``make signoff-vpu_sweep_done`` runs
 the sign-off command on ``signoff/vpu_sweep_done.toml``, and ``make signoff`` runs
 both as part of its steps, with the own checks on the changed top.
+``make sweep-proof`` proves the new bit's rules on the patched RTL from every
+register state (saturation, core reset, a set and a clear in one cycle, and
+``irq``), and ``make sweep-proof-bad`` shows it refusing two broken copies;
+both run in CI.

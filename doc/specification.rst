@@ -1603,7 +1603,12 @@ Two formal proofs stand beside the bench, for what no bench run can reach.
 the interface's rule over every register value, and ``make isolation-proof``
 proves that an upset of the multiplier's isolation register, in EX1 or its
 EX2 copy, fails that element at CK so that it is replayed. Each has a bad
-case that must fail, and all four run in CI.
+case that must fail, and all four run in CI. Release 2.2 adds ``make
+sweep-proof`` on its patched sources: IRQ_STATUS.SWEEP_DONE, its enable and
+``irq`` against the interface's rules from every register state, SCRUB_SWEEPS
+at saturation and a sweep lost in a core reset among them. Its two bad cases
+(a sweep taken up at saturation, a clear that wins over a set) must fail, and
+all three run in CI.
 
 Assertions in the RTL hold the replay latency (the rewind frame on the
 spine's command register in the cycle after the report, and the failing

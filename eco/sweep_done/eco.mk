@@ -28,6 +28,50 @@ eco-source: $(ECO_SRC)/applied
 bench-vpu_sweep_done: eco-source
 	signoff run -j $(CI_JOBS) signoff/vpu_sweep_done.toml --only lock,design,bench --out $(BUILD)/signoff/vpu_sweep_done.source
 
+# proof of SWEEP_DONE on the patched configuration registers
+# The interface's rules for the new bit, its enable and irq, from every state of the
+# configuration registers, reachable or not (tests/proofs/sweep_done_check.sv). It reaches
+# what the bench cannot: SCRUB_SWEEPS at saturation, a sweep lost in a core reset, and a set
+# and a clear in every cycle. Each bad case must fail it.
+SWEEP_PROOF := $(BUILD)/proofs/sweep_done
+SWEEP_CSR = rtl/top/vpu_csr.sv rtl/top/vpu_csr_perf.sv
+SWEEP_CSR_OTHERS = $(filter-out $(SWEEP_CSR),$(filter rtl/top/vpu_csr%,$(RTL_vpu_listed)))
+SWEEP_PROOF_SCRIPT = prep -top vpu_csr; flatten; chformal -lower; async2sync; dffunmap; opt_clean; sat -seq 2 -prove-skip 1 -prove-asserts -verify
+# $(1) folder holding rtl/top/vpu_csr.sv and rtl/top/vpu_csr_perf.sv, $(2) log
+sweep_proof = yosys -p "read_slang $(ECO_SRC)/rtl/common/vpu_pkg.sv $(addprefix $(1)/,$(SWEEP_CSR)) \
+  $(addprefix $(ECO_SRC)/,$(SWEEP_CSR_OTHERS)) tests/models/tie_cells.sv tests/proofs/sweep_done_check.sv --top vpu_csr; \
+  $(SWEEP_PROOF_SCRIPT)" > $(2) 2>&1
+
+sweep-proof: $(ECO_SRC)/applied
+	@mkdir -p $(SWEEP_PROOF)
+	@$(call sweep_proof,$(ECO_SRC),$(SWEEP_PROOF)/proof.log); status=$$?; \
+	  asserts=$$(grep -c '^Import proof for assert' $(SWEEP_PROOF)/proof.log); \
+	  if [ $$status -eq 0 ] && [ $$asserts -gt 0 ] && grep -q 'SAT proof finished - no model found: SUCCESS' $(SWEEP_PROOF)/proof.log; then \
+	    echo "SWEEP PROOF PASS: $$asserts assertions; IRQ_STATUS.SWEEP_DONE, its enable and irq follow the interface from every state"; \
+	  else \
+	    echo "SWEEP PROOF FAIL: see $(SWEEP_PROOF)/proof.log"; exit 1; \
+	  fi
+
+# Each case patches one file of a copy of the patched registers; the proof must refuse it.
+SWEEP_BAD_CASES := sweep_done_saturated:rtl/top/vpu_csr_perf.sv sweep_done_clear_wins:rtl/top/vpu_csr.sv
+
+sweep-proof-bad: $(ECO_SRC)/applied
+	@failed=0; for entry in $(SWEEP_BAD_CASES); do \
+	  case=$${entry%%:*}; file=$${entry#*:}; bad=$(SWEEP_PROOF)/bad/$$case; \
+	  rm -rf $$bad && mkdir -p $$bad/rtl/top; \
+	  for source in $(SWEEP_CSR); do cp $(ECO_SRC)/$$source $$bad/$$source; done; \
+	  sed -f tests/cases/$$case.sed $(ECO_SRC)/$$file > $$bad/$$file; \
+	  if cmp -s $(ECO_SRC)/$$file $$bad/$$file; then echo "sweep-proof-bad: $$case changed nothing"; failed=1; continue; fi; \
+	  $(call sweep_proof,$$bad,$$bad/proof.log); \
+	  if grep -q 'SAT proof finished - model found: FAIL' $$bad/proof.log; then \
+	    echo "sweep-proof-bad: the proof refused $$case, as it must"; \
+	  else \
+	    echo "sweep-proof-bad: the proof did not refuse $$case"; failed=1; \
+	  fi; \
+	done; exit $$failed
+
+.PHONY: sweep-proof sweep-proof-bad
+
 # synthesis of the patched copy, with the release top's settings
 # The sign-off compares the changed layout with this netlist. The layout does not come
 # from it: no cell of release 2.1 is added, removed or moved.
