@@ -135,7 +135,10 @@ Release 1.1's package (commit ``45dd59b``) held the same 41 files, 382 MiB
 in all. Release 2.2's package was built in run 030 from the release runs of
 the lane (release 2.1) and of the changed top, at commit ``993a800``. It holds
 41 files and the manifest, 396 MiB in all, and its SDC check passed in both
-modes at every corner with the largest difference 0.0 ps.
+modes at every corner with the largest difference 0.0 ps. Run 031 built it
+again in a clean checkout of ``425886e`` (release 2.2's sources, with later
+records) after one ``make signoff`` of all three configurations; its files
+are run 030's but for the date line in each parasitics file.
 
 The corners are the kit's:
 
@@ -739,7 +742,11 @@ Metal5, Via4 and the top metals to release 2.1's top, and failed one fault
 entry whose expected message named the wrong top; with the entry fixed, its
 release run passed all 32 checks (run 030), and all 11 own checks passed on
 the changed top. Release 2.2's package of run 030 holds 41 files (396 MiB),
-and its SDC check passed all twelve at 0.0 ps.
+and its SDC check passed all twelve at 0.0 ps. In run 031 one ``make signoff``
+from a clean checkout gave SIGNOFF PASS on the lane (29 checks), release
+2.1's top (30) and the changed top (31), with all 30 own checks passing and
+every layout byte for byte as in runs 028 and 029; the three release runs
+passed again (30, 31 and 32 checks).
 
 ================================== ==========================================================
 Item                               Reason
