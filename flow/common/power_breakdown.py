@@ -34,6 +34,8 @@ OTHER_OWN = 'other own registers'
 OUTPUT_PORTS = 'output ports'
 PARTITION_PINS = 'partition pins'
 UNREACHED = 'no load'
+# Spare cells keep their class and are also listed apart, by their name's prefix.
+SPARE_PREFIX = 'spare_'
 
 
 def fail(message):
@@ -233,6 +235,8 @@ def trace_clock(level, clock_port):
 def unit_of(name, design, rtl):
     """The RTL instance that declares a register or macro, or a group of the level's own."""
     instances, words = rtl
+    if name.startswith(SPARE_PREFIX):
+        return 'spare cells'
     path = name.split('$')[0].split('.')
     if len(path) > 1:
         scope = []
@@ -345,6 +349,9 @@ def breakdown(arguments):
 
     for name, (cell, watts) in power.items():
         kind = level.kind(name)
+        if name.startswith(SPARE_PREFIX):
+            other['spare cells'][0] += 1
+            other['spare cells'][1] += watts
         if kind == 'flop':
             clock = rate(f'{name}.CLK')
             key = ('flops, free-running' if clock >= FREE_RUNNING else
@@ -480,7 +487,8 @@ def write_rst(result, path):
     rows.append(['total', result['instances'], f'{total:.3f}', '100.0 %', ''])
     text.append(table(['class', 'cells', 'mW', 'share', 'notes'], rows))
     if result['listed_apart']:
-        text += ['Other logic contains these cells:', '',
+        text += ['Listed apart: tie cells, antenna diodes and fillers, which other logic holds, and the spare '
+                 'cells, which stay in the class of their kind:', '',
                  table(['cells', 'count', 'mW'], [[row['cells'], row['count'], f'{row["mw"]:.6f}']
                                                   for row in result['listed_apart']])]
     if result['macros']:
