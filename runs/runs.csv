@@ -40,3 +40,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 029,vpu_sweep_done,eco,0.091,0,0.101,0,0,863569,release 2.2 metal-only ECO on run 028's top (clean checkout of 1b8ae8d with run 028's build): 0 cells added/removed/moved/resized; 94 nets rerouted (bound 114); Metal5 and up held; sign-off 30 passed but one fault entry's expected text; 157.96 mW; all 11 own checks passed
 030,vpu_sweep_done,release,0.091,0,0.101,0,0,863569,releases 2.1 and 2.2: signoff --release PASS on the lane (30) and top (31) of 2.1 and on the ECO (32); hand-off package of 2.2 with 41 files, 12 SDC checks at 0.0 ps
 031,vpu_sweep_done,signoff,0.091,0,0.101,0,0,863569,release 2.2 in one clean-checkout make signoff of 425886e (sources of 993a800): SIGNOFF PASS on the lane (29) and top (30) of 2.1 and the ECO (31); 30 of 30 own checks; release runs PASS (30/31/32); hand-off package of 41 files with 12 SDC checks at 0.0 ps; layouts byte for byte runs 028 and 029
+032,vpu,power,,,,,,,release 2.1 against 2.0 power rise split by class with make power-breakdown (1aecbfd) on the sign-offs of runs 026 and 031: unit +3.53 mW = clock tree +1.56 + other logic +1.29 + flops +0.71 - SRAM 0.04; spare cells 0.141 mW a lane and 0.294 mW in the top
