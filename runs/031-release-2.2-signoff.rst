@@ -31,6 +31,14 @@ the ECO's configuration passed in the same run as every other check:
    PASS  faults       4 of 4 items passed, 90 s
    figures: ... power_mw=157.96 setup_slack_ns=0.090672 hold_slack_ns=0.10125 ...
 
+The frozen check, whose start is release 2.1's routed top of the same run,
+found no cell added, removed, moved or resized and 94 nets rerouted (goals 0,
+0, 0, 0 and at most 114), and no change to the ports, pins, pin order,
+outline or base layers, nor to Metal5, Via4, TopMetal1, TopMetal2, TopVia1
+and TopVia2, the layers that the configuration holds. The ECO's wires lie on
+Metal1 to Metal4 and Via1 to Via3, as the ECO plan states (its Routing
+section); this run did not list them layer by layer.
+
 The faults checks planted and caught 8 faults in the lane, 11 in release
 2.1's top (one more is planted only at a release) and 4 in the ECO's
 configuration. The mutants checks kept the survivors listed in the README
