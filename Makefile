@@ -185,7 +185,7 @@ check-bad-case: $(CI_LANE)
 # flow through placement with its checks, equivalence and the early sign-off. Every step
 # runs, and the last line counts them.
 CI_JOBS ?= 12
-CI_STEPS := bench-vpu bench-vpu_lane bench-vpu_sweep_done ci limit-proof limit-proof-bad isolation-proof isolation-proof-bad \
+CI_STEPS := bench-vpu bench-vpu_lane ci limit-proof limit-proof-bad isolation-proof isolation-proof-bad \
   sweep-proof sweep-proof-bad
 
 ci-all:
@@ -198,12 +198,11 @@ ci-all:
 	test $$failed -eq 0
 
 # Sign-off of the whole unit: each level built from its sources to GDS and views, the
-# release 2.2 ECO on the routed top, the sign-off command on each, then the own checks on
-# every signed-off layout. Every step runs, the last line counts them, and only SIGNOFF
+# sign-off command on each, then the own checks on every signed-off layout. Every step runs, the last line counts them, and only SIGNOFF
 # PASS on every configuration signs off.
 # SIGNOFF_ARGS=--record adds the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := lane-final signoff-vpu_lane top-final signoff-vpu eco-final signoff-vpu_sweep_done own-checks
+SIGNOFF_STEPS := lane-final signoff-vpu_lane top-final signoff-vpu own-checks
 
 signoff:
 	@passed=0; failed=0; \
@@ -211,7 +210,7 @@ signoff:
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff step failed: $$step"; fi; \
 	done; \
-	for level in vpu_lane vpu vpu_sweep_done; do \
+	for level in vpu_lane vpu; do \
 	  echo "$$level: $$(tail -1 $(BUILD)/signoff/$$level.txt 2>/dev/null || echo 'no verdict')"; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
@@ -317,5 +316,46 @@ isolation-proof-bad:
 
 .PHONY: isolation-proof isolation-proof-bad
 
-# release 2.2, the metal-only ECO on release 2.1's routed top
-include eco/sweep_done/eco.mk
+# proof of IRQ_STATUS.SWEEP_DONE
+# The interface's rules for the bit, its enable and irq, from every state of the
+# configuration registers, reachable or not (tests/proofs/sweep_done_check.sv). It reaches
+# what the bench cannot: SCRUB_SWEEPS at saturation, a sweep lost in a core reset, and a set
+# and a clear in every cycle. Each bad case must fail it.
+SWEEP_PROOF := $(BUILD)/proofs/sweep_done
+SWEEP_CSR = rtl/top/vpu_csr.sv rtl/top/vpu_csr_perf.sv
+SWEEP_CSR_OTHERS = $(filter-out $(SWEEP_CSR),$(CSR_SOURCES))
+SWEEP_PROOF_SCRIPT = prep -top vpu_csr; flatten; chformal -lower; async2sync; dffunmap; opt_clean; sat -seq 2 -prove-skip 1 -prove-asserts -verify
+# $(1) folder holding rtl/top/vpu_csr.sv and rtl/top/vpu_csr_perf.sv, $(2) log
+sweep_proof = yosys -p "read_slang rtl/common/vpu_pkg.sv $(addprefix $(1)/,$(SWEEP_CSR)) \
+  $(SWEEP_CSR_OTHERS) tests/models/tie_cells.sv tests/proofs/sweep_done_check.sv --top vpu_csr; \
+  $(SWEEP_PROOF_SCRIPT)" > $(2) 2>&1
+
+sweep-proof:
+	@mkdir -p $(SWEEP_PROOF)
+	@$(call sweep_proof,.,$(SWEEP_PROOF)/proof.log); status=$$?; \
+	  asserts=$$(grep -c '^Import proof for assert' $(SWEEP_PROOF)/proof.log); \
+	  if [ $$status -eq 0 ] && [ $$asserts -gt 0 ] && grep -q 'SAT proof finished - no model found: SUCCESS' $(SWEEP_PROOF)/proof.log; then \
+	    echo "SWEEP PROOF PASS: $$asserts assertions; IRQ_STATUS.SWEEP_DONE, its enable and irq follow the interface from every state"; \
+	  else \
+	    echo "SWEEP PROOF FAIL: see $(SWEEP_PROOF)/proof.log"; exit 1; \
+	  fi
+
+# Each case patches one file of a copy of the registers; the proof must refuse it.
+SWEEP_BAD_CASES := sweep_done_saturated:rtl/top/vpu_csr_perf.sv sweep_done_clear_wins:rtl/top/vpu_csr.sv
+
+sweep-proof-bad:
+	@failed=0; for entry in $(SWEEP_BAD_CASES); do \
+	  case=$${entry%%:*}; file=$${entry#*:}; bad=$(SWEEP_PROOF)/bad/$$case; \
+	  rm -rf $$bad && mkdir -p $$bad/rtl/top; \
+	  for source in $(SWEEP_CSR); do cp $$source $$bad/$$source; done; \
+	  sed -f tests/cases/$$case.sed $$file > $$bad/$$file; \
+	  if cmp -s $$file $$bad/$$file; then echo "sweep-proof-bad: $$case changed nothing"; failed=1; continue; fi; \
+	  $(call sweep_proof,$$bad,$$bad/proof.log); \
+	  if grep -q 'SAT proof finished - model found: FAIL' $$bad/proof.log; then \
+	    echo "sweep-proof-bad: the proof refused $$case, as it must"; \
+	  else \
+	    echo "sweep-proof-bad: the proof did not refuse $$case"; failed=1; \
+	  fi; \
+	done; exit $$failed
+
+.PHONY: sweep-proof sweep-proof-bad

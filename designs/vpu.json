@@ -77,7 +77,7 @@
       "+test=resets",
       "+test=order",
       "+test=operand",
-      "+test=ce_limit"
+      "+test=ce_limit +then=sweep_done"
     ]
   },
   "spec": "doc/specification.rst",

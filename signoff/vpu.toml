@@ -103,7 +103,7 @@ fails = "bench:run/test=hardfault"
 [[fault]]
 name = "ce_limit_compare_above"
 build = "sed -i -f tests/cases/ce_limit_compare_above.sed rtl/top/vpu_csr.sv"
-fails = "bench:run/test=ce_limit"
+fails = "bench:run/test=ce_limit,then=sweep_done"
 
 [[fault]]
 name = "ce_limit_compare_above_proof"
@@ -115,7 +115,13 @@ says = "LIMIT PROOF FAIL"
 [[fault]]
 name = "ce_limit_zero_limit_sets"
 build = "sed -i -f tests/cases/ce_limit_zero_limit_sets.sed rtl/top/vpu_csr.sv"
-fails = "bench:run/test=ce_limit"
+fails = "bench:run/test=ce_limit,then=sweep_done"
+
+# IRQ_STATUS.SWEEP_DONE never set: its set path tied off
+[[fault]]
+name = "sweep_done_set_missing"
+build = "sed -i -f tests/cases/sweep_done_set_missing.sed rtl/top/vpu_csr.sv"
+fails = "bench:run/test=ce_limit,then=sweep_done"
 
 # Interrupt status without its reset, leaving irq unknown
 [[fault]]

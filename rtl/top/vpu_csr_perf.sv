@@ -10,7 +10,8 @@ module vpu_csr_perf (
   output logic [31:0] perf_first,
   output logic [31:0] perf_last,
   output logic [31:0] scrub_sweeps,
-  output logic [31:0] scrub_last
+  output logic [31:0] scrub_last,
+  output logic        sweep_counted
 );
 
   // cycle count, wraps
@@ -58,7 +59,8 @@ module vpu_csr_perf (
   logic [31:0] sweep_cycles;
   logic [31:0] sweep_length;
 
-  assign sweep_length = (sweep_cycles == '1) ? sweep_cycles : sweep_cycles + 32'd1;
+  assign sweep_length  = (sweep_cycles == '1) ? sweep_cycles : sweep_cycles + 32'd1;
+  assign sweep_counted = sweep_done && scrub_sweeps != '1;
 
   // The first sweep is timed from the last cycle of the core reset.
   always_ff @(posedge clk) begin
