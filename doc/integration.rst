@@ -339,9 +339,10 @@ at that width (run 029).
 
 ``clk_cfg`` is made inside the unit by a clock gate on ``clk``, so the
 configuration port needs no clock pin. The chip drives ``cfg_phase`` from a
-register on ``clk`` that alternates 1 and 0 and is high in the cycle before
-each rising edge of the control core's 66.5 MHz clock. The gate passes every
-second ``clk`` pulse, so ``clk_cfg`` rises with the control core's clock.
+register on ``clk`` that alternates 1 and 0 and is high in the cycle that
+starts at each rising edge of the control core's 66.5 MHz clock. The gate
+passes every second ``clk`` pulse, so ``clk_cfg`` rises with the control core's
+clock.
 ``cfg_phase`` must keep alternating through both resets. In test mode the
 gate is held open and ``clk_cfg`` equals ``clk``. The gate's output pin
 (``u_cfg_gate.u_gate/GCLK``) carries the generated clock in the SDC, with

@@ -34,8 +34,9 @@ scan_out        out   49      scan chain outputs, one bit a chain
 The configuration clock ``clk_cfg`` is made inside the unit by a clock gate on
 ``clk``. The gate passes a ``clk`` pulse when the value of ``cfg_phase`` sampled
 on the previous ``clk`` edge was 1. The integrator drives ``cfg_phase`` from a
-register on ``clk`` that alternates 1 and 0, high in the cycle before each rising
-edge of the control core's 66.5 MHz clock, so ``clk_cfg`` has the same phase.
+register on ``clk`` that alternates 1 and 0, high in the cycle that starts at
+each rising edge of the control core's 66.5 MHz clock, so ``clk_cfg`` has the
+same phase.
 In test mode the gate is held open and ``clk_cfg`` equals ``clk``.
 
 Dispatch and scalar return
@@ -155,7 +156,8 @@ beyond ``vl`` are left undisturbed.
 ``vsetvl*`` set ``vl`` and ``vtype`` as RVV requires, with AVL from ``rs1``
 (``disp_rs1``), or VLMAX when ``rs1`` is x0 and ``rd`` is not, or the old
 ``vl`` when both are x0. ``vsetivli`` takes AVL from its immediate. A ``vtype``
-other than SEW = 32 and LMUL = 1 (``vta`` and ``vma`` are free) sets ``vill``
+other than SEW = 32 and LMUL = 1 with bits 31:8 zero (``vta`` and ``vma`` are
+free) sets ``vill``
 and ``vl`` = 0. The scalar result is the new ``vl``. After reset ``vill`` is set
 and ``vl`` is 0.
 
@@ -173,15 +175,16 @@ Addresses are byte addresses. Bits 1:0 of the base and of the stride are
 ignored, so every element is word aligned.
 
 A unit-stride access at base B covers ``ceil((B mod 16 + 4 vl) / 16)`` beats of
-16 bytes and is sent as INCR bursts of size 4. A burst never crosses a 4 KB
-boundary, and its address is the 16-byte aligned address of its first beat.
+16 bytes and is sent as one INCR burst of size 4, split only where it would
+cross a 4 KB boundary. A burst's address is the 16-byte aligned address of its
+first beat.
 Element e lies in word ``(e + B[3:2]) mod 4`` of its beat. A write sets WSTRB for
 the bytes of active elements only.
 
 A strided access (``vlse32.v``, ``vsse32.v``, any stride including zero and
 negative ones) is one single-beat transfer of size 2 for each element, at
-address ``B + e * stride``. Its data lies in word ``addr[3:2]`` of the beat and
-its WSTRB covers that word.
+address ``B + e * stride``. The transfers go in element order. Its data lies
+in word ``addr[3:2]`` of the beat and its WSTRB covers that word.
 
 Each 32-bit word in memory has 7 check bits in the user signals. With data
 bit i placed at Hamming position p(i), the i-th integer from 3 upward that is
@@ -203,10 +206,13 @@ q = 0, s not 0        uncorrectable
 
 An uncorrectable word, or a beat with RRESP other than OKAY, poisons its
 elements: they are written to the register file with the poison bit set,
-counted in CNT_MEM_UE, logged and the MEM_ERR interrupt bit is raised. A store
-of a poisoned element writes its data with check bits 0 and 1 of the correct
-code inverted, which reads back as uncorrectable. A write response other than
-OKAY is counted in CNT_MEM_UE, logged and raises MEM_ERR.
+counted in CNT_MEM_UE, logged and the MEM_ERR interrupt bit is raised. A beat
+with RRESP other than OKAY counts once, and its words are corrected where
+their code allows but not counted. Only the words that hold active elements
+are checked and counted. A store of a poisoned element writes its
+data with check bits 0 and 1 of the correct code inverted, which reads back as
+uncorrectable. A write response other than OKAY is counted in CNT_MEM_UE,
+logged and raises MEM_ERR.
 
 Ordering on the memory port:
 
@@ -257,6 +263,9 @@ and ignores writes there. Its IRQ_STATUS and IRQ_ENABLE have bits 3:0 only,
 bit 4 reading as zero and ignoring writes, and IRQ_ENABLE resets to
 0x0000000F. Everything else above is the same in all releases.
 
+Bits that no field names read as zero, and so do the fields of ERR_LOG0 and
+ERR_LOG1 that a kind does not use.
+
 Counters saturate at 0xFFFFFFFF (CYCLE wraps), and a write to a counter sets
 the bytes that its strobes enable to zero.
 The registers marked core are reset by a core reset and not by a configuration
@@ -302,12 +311,14 @@ reset.
   bank of every lane. SCRUB_SWEEPS counts completed sweeps and SCRUB_LAST holds
   the cycles from the start of the last completed sweep to its end.
 * ERR_LOG0 and ERR_LOG1 hold the first error logged since ERR_LOG0.VALID was
-  last cleared. Writing ERR_LOG0 clears VALID; later errors are then logged. The
-  kinds are 1 register-file uncorrectable (LANE, BANK, ROW), 2 memory
-  uncorrectable (ERR_LOG1 = address of the element), 3 memory read error
-  response (address of the beat), 4 illegal instruction (instruction word),
-  5 hard fault (LANE, BANK, SEQ), 6 memory write error response (address of the
-  burst). When several errors arise in one cycle, the lowest kind is logged.
+  last cleared. Writing ERR_LOG0 with byte 3 enabled clears VALID and changes
+  nothing else. Later errors are then logged. The kinds are 1 register-file
+  uncorrectable (LANE, BANK, ROW), 2 memory uncorrectable (ERR_LOG1 = address
+  of the element), 3 memory read error response (address of the beat, which
+  for a strided transfer is the element's address), 4 illegal instruction
+  (instruction word), 5 hard fault (LANE, BANK, SEQ), 6 memory write error
+  response (address of the burst). When several errors arise in one cycle, the lowest kind is logged,
+  and among errors of one kind, which one is logged is free.
 * PERF_CLEAR sets PERF_COMMITS to 0 and rearms PERF_FIRST, which then takes the
   CYCLE value of the next commit. A commit is counted for each active element
   whose result is committed in a lane, including loads, stores and moves.
@@ -327,19 +338,23 @@ Bits    Name      Function
 24      STUCK     while 1, every active element in LANE's EX1 has bit 0 of its result inverted
 ======= ========= ===========================================================================
 
-The write-one bits read as zero. A register-file word is laid out as data in
-bits 31:0, residue in 33:32, poison in 34 and check bits in 41:35 (see the
-specification).
+The write-one bits read as zero. With TWO set and BIT_B equal to BIT_A the bit
+is inverted once. In ECC_GO, BIT_A and BIT_B values from 42 to 63 invert
+nothing. A go bit written again for the same LANE before it has acted arms one
+action, with the fields of the last write. OPD_GO on an element that reads no operand A (loads,
+``vmv.v.*``, ``vmv.s.x``) is used up with no effect. A register-file word is
+laid out as data in bits 31:0, residue in 33:32, poison in 34 and check bits in
+41:35 (see the specification).
 
 Errors
 ------
 
 A residue mismatch replays the failing element and everything after it. It is
 counted in CNT_REPLAY and is otherwise invisible at the ports: results and
-memory contents equal those of a fault-free run, only later. When the spine
-rewinds to the same element three times in a row, the unit enters the
-hard-fault state: it
-logs kind 5, sets IRQ_STATUS.HARD_FAULT and STATUS.HARD_FAULT, and
+memory contents equal those of a fault-free run, only later. When a mismatch
+would make the third rewind in a row to the same element, the unit enters the
+hard-fault state instead: it logs kind 5, sets IRQ_STATUS.HARD_FAULT and
+STATUS.HARD_FAULT, and
 
 * stops issuing and discards every queued and in-flight instruction; scalar
   results not yet returned are never returned;
@@ -347,6 +362,9 @@ logs kind 5, sets IRQ_STATUS.HARD_FAULT and STATUS.HARD_FAULT, and
   address has been accepted with beats of WSTRB = 0 and a correct WLAST, takes
   every write response, and takes and discards the read data still owed;
 * holds ``disp_ready`` low.
+
+Read data discarded in the drain is neither checked nor counted. Write
+responses are counted as at any time.
 
 Writing CTRL.RESUME once STATUS.BUSY reads 0 leaves the state (a RESUME
 written while BUSY is 1 has no effect): the queue is
@@ -359,6 +377,11 @@ operand. A result computed from a poisoned operand is poisoned. The scrubber
 corrects single-bit errors in place; when the same word is written to its bank
 by a commit after the scrubber read it, the scrubber's write-back is dropped and
 the commit's word stands.
+
+A poisoned element keeps the data as loaded or as computed. ``vmv.x.s`` of a
+poisoned element returns that data and raises nothing. A word that the read
+of ``vmv.x.s`` finds uncorrectable returns zero and counts like any operand
+read.
 
 Events of the core domain are counted there and handed to the configuration
 domain at its next edge, so no event is lost, several in one cycle all count,

@@ -563,8 +563,8 @@ access means four transfers. A strided access therefore moves at most one
 element every two cycles, an eighth of the frame rate, and fewer when the
 memory takes more than eight cycles to answer.
 
-Loads. Each R beat is registered at the pin, and each of its four words is
-checked and corrected with its memory check bits (*Knotweed-VPU interface*,
+Loads. Each R beat is registered at the pin, and each word of an active
+element is checked and corrected with its memory check bits (*Knotweed-VPU interface*,
 section Memory access). The word then gets its residue and register-file code
 and becomes a 42-bit ``ld_word`` for its lane. Every beat is written into the
 load buffer, where each lane's macro is addressed by the lane's element index.
