@@ -75,7 +75,7 @@
       "+test=ecc",
       "+test=hardfault",
       "+test=resets",
-      "+test=order",
+      "+test=order +then=ecc_counts",
       "+test=operand",
       "+test=ce_limit +then=sweep_done"
     ]

@@ -70,7 +70,7 @@
       "+test=ecc",
       "+test=hardfault",
       "+test=resets",
-      "+test=order",
+      "+test=order +then=ecc_counts",
       "+test=operand"
     ]
   },

@@ -495,9 +495,9 @@ res_seq         8     its frame
 res_bank        2     its bank
 res_data        32    its data
 res_poison      1     its poison bit
-ecc_ce          2     corrected words found (operand correctors and scrub), saturating at 3, one or two cycles later
-ecc_ue          1     an uncorrectable word was found, one or two cycles later
-ecc_ue_bank     2     bank of that word
+ecc_ce          3     corrected words found in one cycle (operand correctors and scrub, 0 to 7), one or two cycles later
+ecc_ue          3     uncorrectable words found in one cycle (0 to 7), one or two cycles later
+ecc_ue_bank     2     bank of the word to log: operands A, B and C first, then the lowest bank of a scrub read
 ecc_ue_row      8     row of that word
 =============== ===== ============================================================================
 

@@ -98,7 +98,7 @@ Units
    * -
      - ECC
      - three SEC-DED correctors on the operand path, one encoder at the check,
-       one decoder for scrub reads
+       a decoder for scrub reads in each bank
    * -
      - crossbar and bypass
      - routes each bank word to operand A, B or C, merges the write buffer as
@@ -722,8 +722,12 @@ Both clocks come from one source, and every ``clk_cfg`` edge is also a
 one ``clk`` period, with no synchronizer and no timing exception.
 
 The only care needed is with events. An error can be raised on a ``clk`` edge
-that is not a ``clk_cfg`` edge, and twelve correctors can report in the same
-cycle. The core side therefore adds each cycle's events into a 32-bit pending
+that is not a ``clk_cfg`` edge, and several words can be found in one cycle.
+A lane has three operand correctors and a scrub decoder in each of its four
+banks, so it can find seven words in a cycle. It reports how many were
+corrected and how many were uncorrectable (0 to 7 each) on ``ecc_ce`` and
+``ecc_ue``, and the spine adds the four lanes' counts, up to 28 a cycle, in
+5 bits. The core side therefore adds each cycle's events into a 32-bit pending
 count for each counter, saturating, and holds it. Both sides need to agree on
 which ``clk`` edges are also ``clk_cfg`` edges. A toggle on ``clk_cfg`` flips
 at every one of its edges and a copy on ``clk`` follows it, so the two agree

@@ -3810,6 +3810,103 @@ module vpu_tb;
     if (irq_rises != rises || irq !== 1'b0) fail("sweep_done: sweep ended in a configuration reset: irq rose");
   endtask
 
+  // Plant an error in one bank of lane 0 at row 8 vd. The splat ends at that
+  // bank's element of quad 0 and the injection is timed onto it as in
+  // plant_in_stream, so banks are planted from 3 down.
+  task automatic plant_quad0_bank(int vd, int bank, int delay, logic [31:0] bits);
+    set_vl(4 * bank + 1);
+    wait_idle();
+    while (cfg_edge_next !== 1'(delay & 1)) @(negedge clk);
+    splat(vd, 32'h0900_0000 + bank);
+    wait_dispatched();
+    repeat (8 + (delay - (delay & 1)) / 2) @(negedge clk);
+    u_csr.random_order = 1'b0;
+    csr_write(REG_INJECT, INJECT_ECC_GO | bits);
+    u_csr.random_order = 1'b1;
+    wait_idle();
+  endtask
+
+  task automatic wait_sweeps(int unsigned count);
+    logic [31:0] start;
+    logic [31:0] sweeps;
+    csr_read(REG_SCRUB_SWEEPS, start);
+    do begin
+      repeat (16) @(negedge clk);
+      csr_read(REG_SCRUB_SWEEPS, sweeps);
+    end while (sweeps < start + count && cycle < watchdog_cycles - 1000);
+  endtask
+
+  // Several words found in one cycle: four scrub decoders of a lane, and two
+  // operand correctors in each of the four lanes.
+  task automatic test_ecc_counts();
+    // Each delay lands the injection on the splat's last commit in lane 0, a
+    // window of one cycle. The two hand-off phases do not step evenly, so the
+    // delays were read off ERR_LOG0 over a range of them.
+    int          delays [4] = '{-5, -4, -1, 0};
+    logic [31:0] first;
+    logic [31:0] count;
+
+    irq_quiet = 1'b0;
+    csr_write(REG_CTRL, 0);
+    csr_write(REG_SCRUB_PACE, 4);
+    wait_idle();
+    clear_errors_and_counters();
+
+    // one bit in each bank of row 72
+    for (int bank = 3; bank >= 0; bank--) plant_quad0_bank(9, bank, delays[bank], 32'(3 + 7 * bank));
+    set_vl(13);
+    dispatch(vadd_vv(10, 9, 2));
+    wait_idle();
+    expect_csr(REG_CNT_RF_CE, 4, "ecc_counts: row 72 read as operands, CNT_RF_CE");
+    csr_write(REG_CTRL, CTRL_SCRUB_EN);
+    wait_sweeps(2);
+    expect_csr(REG_CNT_RF_CE, 8, "ecc_counts: row 72 scrubbed, CNT_RF_CE");
+    wait_sweeps(1);
+    expect_csr(REG_CNT_RF_CE, 8, "ecc_counts: row 72 written back, CNT_RF_CE");
+    csr_write(REG_CTRL, 0);
+
+    // two bits in each bank of row 72, counted again by every sweep
+    for (int bank = 3; bank >= 0; bank--) begin
+      plant_quad0_bank(9, bank, delays[bank], INJECT_TWO | (32'(20 + bank) << 8) | 32'(3 + 7 * bank));
+    end
+    for (int bank = 0; bank < 4; bank++) model.poisoned[9][4 * bank] = 1'b1;
+    clear_errors_and_counters();
+    set_vl(13);
+    dispatch(vadd_vv(10, 9, 2));
+    wait_idle();
+    expect_csr(REG_CNT_RF_UE, 4, "ecc_counts: row 72 with two bits read as operands, CNT_RF_UE");
+    csr_write(REG_CTRL, CTRL_SCRUB_EN);
+    wait_sweeps(1);
+    read_counter(REG_CNT_RF_UE, first);
+    wait_sweeps(1);
+    read_counter(REG_CNT_RF_UE, count);
+    if (count != first + 4) fail($sformatf("ecc_counts: a sweep over row 72 with two bits added %0d to CNT_RF_UE, 4 expected",
+                                           count - first));
+    csr_write(REG_CTRL, 0);
+    wait_idle();
+
+    // two bits in element l of v5 and v6 in every lane l, read as the two operands of one element
+    set_vl(VLMAX);
+    for (int v = 6; v >= 5; v--) begin
+      wait_idle();
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        csr_write(REG_INJECT, INJECT_ECC_GO | (lane << 16) | INJECT_TWO | (36 << 8) | 6);
+      end
+      splat(v, 32'h0000_0500 + v);
+    end
+    wait_idle();
+    clear_errors_and_counters();
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      model.poisoned[5][lane] = 1'b1;
+      model.poisoned[6][lane] = 1'b1;
+    end
+    dispatch(vadd_vv(7, 6, 5));
+    wait_idle();
+    expect_csr(REG_CNT_RF_UE, 8, "ecc_counts: both operands uncorrectable in every lane, CNT_RF_UE");
+    expect_csr(REG_IRQ_STATUS, IRQ_RF_UE, "ecc_counts: both operands uncorrectable, IRQ_STATUS", IRQ_ALL);
+    expect_csr(REG_ERR_LOG0, 32'h8100_0000 | (32'(8 * 6) << 8), "ecc_counts: both operands uncorrectable, ERR_LOG0", 32'h8F33_FF00);
+  endtask
+
   // ---------------------------------------------------------------------
   // run
 
@@ -3857,11 +3954,13 @@ module vpu_tb;
       "operand":   begin irq_quiet = 1'b1; test_operand(); end
       "ce_limit":  test_ce_limit();
       "sweep_done": test_sweep_done();
+      "ecc_counts": test_ecc_counts();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     case (then_name)
       "":           ;
       "sweep_done": begin start_unit(); test_sweep_done(); end
+      "ecc_counts": begin start_unit(); test_ecc_counts(); end
       default:      fail($sformatf("unknown second test %s", then_name));
     endcase
 

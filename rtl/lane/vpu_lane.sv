@@ -51,8 +51,8 @@ module vpu_lane (
   output logic [1:0]          res_bank,
   output logic [31:0]         res_data,
   output logic                res_poison,
-  output logic [1:0]          ecc_ce,
-  output logic                ecc_ue,
+  output logic [2:0]          ecc_ce,
+  output logic [2:0]          ecc_ue,
   output logic [1:0]          ecc_ue_bank,
   output logic [7:0]          ecc_ue_row
 );
@@ -1006,32 +1006,30 @@ module vpu_lane (
   // Error flags are registered before they are counted, so the corrector paths
   // end at a register. The pins report them one cycle later.
   logic [2:0] operand_ce;
-  logic       operand_ue;
+  logic [2:0] operand_ue;
   logic [7:0] operand_ue_row;
   logic [1:0] operand_ue_bank;
   logic [2:0] found_operand_ce;
   logic [3:0] found_scrub_ce;
-  logic       found_operand_ue;
+  logic [2:0] found_operand_ue;
   logic [3:0] found_scrub_ue;
   logic [7:0] found_operand_row;
   logic [1:0] found_operand_bank;
   logic [7:0] found_scrub_row;
   logic [2:0] ce_count;
+  logic [2:0] ue_count;
 
   assign operand_ce = accept ? {ce_c && ec_use_c, ce_b && ec_use_b_register, ce_a && ec_use_a} : 3'd0;
+  assign operand_ue = accept ? {ue_c && ec_use_c, ue_b && ec_use_b_register, ue_a && ec_use_a} : 3'd0;
   assign operand_ue_bank = ec_bank;
 
+  // row to log, operand A first
   always_comb begin
-    operand_ue     = 1'b0;
     operand_ue_row = ec_row_a;
-    if (accept) begin
-      if (ue_a && ec_use_a) begin
-        operand_ue = 1'b1;
-      end else if (ue_b && ec_use_b_register) begin
-        operand_ue     = 1'b1;
+    if (!operand_ue[0]) begin
+      if (operand_ue[1]) begin
         operand_ue_row = ec_row_b;
-      end else if (ue_c && ec_use_c) begin
-        operand_ue     = 1'b1;
+      end else if (operand_ue[2]) begin
         operand_ue_row = ec_row_c;
       end
     end
@@ -1041,7 +1039,7 @@ module vpu_lane (
     if (reset) begin
       found_operand_ce <= '0;
       found_scrub_ce   <= '0;
-      found_operand_ue <= 1'b0;
+      found_operand_ue <= '0;
       found_scrub_ue   <= '0;
     end else begin
       found_operand_ce <= operand_ce;
@@ -1057,13 +1055,17 @@ module vpu_lane (
     found_scrub_row    <= read2_row;
   end
 
+  // Three bits hold the most words that one cycle can find: three operands and four scrub reads.
   always_comb begin
     ce_count = '0;
+    ue_count = '0;
     for (int k = 0; k < 3; k++) begin
       ce_count = ce_count + 3'(found_operand_ce[k]);
+      ue_count = ue_count + 3'(found_operand_ue[k]);
     end
     for (int b = 0; b < 4; b++) begin
       ce_count = ce_count + 3'(found_scrub_ce[b]);
+      ue_count = ue_count + 3'(found_scrub_ue[b]);
     end
   end
 
@@ -1071,15 +1073,15 @@ module vpu_lane (
     if (reset) begin
       chk_fail  <= 1'b0;
       res_valid <= 1'b0;
-      ecc_ce    <= 2'd0;
-      ecc_ue    <= 1'b0;
+      ecc_ce    <= 3'd0;
+      ecc_ue    <= 3'd0;
       cm_seq    <= 8'd255;
       cm_bank   <= 2'd3;
     end else begin
       chk_fail  <= mismatch;
       res_valid <= cm_valid && cm_active && cm_output;
-      ecc_ce    <= ce_count > 3'd3 ? 2'd3 : ce_count[1:0];
-      ecc_ue    <= found_operand_ue || found_scrub_ue != 4'd0;
+      ecc_ce    <= ce_count;
+      ecc_ue    <= ue_count;
       if (cm_valid) begin
         cm_seq  <= cm_seq_q;
         cm_bank <= cm_bank_q;
@@ -1100,7 +1102,7 @@ module vpu_lane (
       res_data   <= cm_word[31:0];
       res_poison <= cm_word[34];
     end
-    if (found_operand_ue) begin
+    if (found_operand_ue != 3'd0) begin
       ecc_ue_bank <= found_operand_bank;
       ecc_ue_row  <= found_operand_row;
     end else begin

@@ -116,8 +116,8 @@ module vpu
   logic [3:0][1:0]  lane_res_bank;
   logic [3:0][31:0] lane_res_data;
   logic [3:0]       lane_res_poison;
-  logic [3:0][1:0]  lane_ecc_ce;
-  logic [3:0]       lane_ecc_ue;
+  logic [3:0][2:0]  lane_ecc_ce;
+  logic [3:0][2:0]  lane_ecc_ue;
   logic [3:0][1:0]  lane_ecc_ue_bank;
   logic [3:0][7:0]  lane_ecc_ue_row;
 
@@ -131,8 +131,8 @@ module vpu
   logic [3:0][1:0]  res_bank_q;
   logic [3:0][31:0] res_data_q;
   logic [3:0]       res_poison_q;
-  logic [3:0][1:0]  ecc_ce_q;
-  logic [3:0]       ecc_ue_q;
+  logic [3:0][2:0]  ecc_ce_q;
+  logic [3:0][2:0]  ecc_ue_q;
   logic [3:0][1:0]  ecc_ue_bank_q;
   logic [3:0][7:0]  ecc_ue_row_q;
 
@@ -143,7 +143,7 @@ module vpu
       cm_bank_q   <= {4{2'd3}};
       res_valid_q <= 4'd0;
       ecc_ce_q    <= '0;
-      ecc_ue_q    <= 4'd0;
+      ecc_ue_q    <= '0;
     end else begin
       chk_fail_q  <= lane_chk_fail;
       cm_seq_q    <= lane_cm_seq;
@@ -174,8 +174,8 @@ module vpu
   end
 
   // configuration block
-  logic [3:0]  ev_rf_ce;
-  logic [2:0]  ev_rf_ue;
+  logic [4:0]  ev_rf_ce;
+  logic [4:0]  ev_rf_ue;
   logic [2:0]  ev_replay;
   logic [2:0]  ev_mem_ce;
   logic [2:0]  ev_mem_ue;

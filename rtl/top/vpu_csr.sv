@@ -26,8 +26,8 @@ module vpu_csr (
   output logic [1:0]  csr_rresp,
 
   // events, counts in one clk cycle
-  input  logic [3:0]  ev_rf_ce,
-  input  logic [2:0]  ev_rf_ue,
+  input  logic [4:0]  ev_rf_ce,
+  input  logic [4:0]  ev_rf_ue,
   input  logic [2:0]  ev_replay,
   input  logic [2:0]  ev_mem_ce,
   input  logic [2:0]  ev_mem_ue,
@@ -167,20 +167,20 @@ module vpu_csr (
   assign take = phase_known && tick == tick_seen && cfg_rst_n && core_rst_n;
 
   // pending event counts, core side
-  logic [3:0]  counter_events [COUNTERS];
+  logic [4:0]  counter_events [COUNTERS];
   logic [31:0] pending [COUNTERS];
   logic        hard_fault_pending;
 
   assign counter_events[0] = ev_rf_ce;
-  assign counter_events[1] = {1'b0, ev_rf_ue};
-  assign counter_events[2] = {1'b0, ev_replay};
-  assign counter_events[3] = {1'b0, ev_mem_ce};
-  assign counter_events[4] = {1'b0, ev_mem_ue};
-  assign counter_events[5] = {3'b0, ev_illegal};
+  assign counter_events[1] = ev_rf_ue;
+  assign counter_events[2] = {2'b0, ev_replay};
+  assign counter_events[3] = {2'b0, ev_mem_ce};
+  assign counter_events[4] = {2'b0, ev_mem_ue};
+  assign counter_events[5] = {4'b0, ev_illegal};
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_pending
     vpu_csr_event #(
-      .EVENT_BITS(4),
+      .EVENT_BITS(5),
       .COUNT_BITS(32)
     ) u_event (
       .clk       (clk),

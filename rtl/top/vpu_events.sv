@@ -5,8 +5,8 @@ module vpu_events (
   input  logic            rst_n,
 
   // lanes, registered at the spine
-  input  logic [3:0][1:0] ecc_ce,
-  input  logic [3:0]      ecc_ue,
+  input  logic [3:0][2:0] ecc_ce,
+  input  logic [3:0][2:0] ecc_ue,
   input  logic [3:0][1:0] ecc_ue_bank,
   input  logic [3:0][7:0] ecc_ue_row,
   input  logic [3:0]      chk_fail,
@@ -27,8 +27,8 @@ module vpu_events (
   input  logic [1:0]      fault_bank,
   input  logic [7:0]      fault_seq,
 
-  output logic [3:0]      ev_rf_ce,
-  output logic [2:0]      ev_rf_ue,
+  output logic [4:0]      ev_rf_ce,
+  output logic [4:0]      ev_rf_ue,
   output logic [2:0]      ev_replay,
   output logic [2:0]      ev_mem_ce,
   output logic [2:0]      ev_mem_ue,
@@ -44,17 +44,17 @@ module vpu_events (
 );
 
   // counts
-  logic [3:0] rf_ce_sum;
-  logic [2:0] rf_ue_sum;
+  logic [4:0] rf_ce_sum;
+  logic [4:0] rf_ue_sum;
   logic [2:0] replay_sum;
 
   always_comb begin
-    rf_ce_sum  = 4'd0;
-    rf_ue_sum  = 3'd0;
+    rf_ce_sum  = 5'd0;
+    rf_ue_sum  = 5'd0;
     replay_sum = 3'd0;
     for (int lane = 0; lane < 4; lane++) begin
-      rf_ce_sum  = rf_ce_sum + 4'(ecc_ce[lane]);
-      rf_ue_sum  = rf_ue_sum + 3'(ecc_ue[lane]);
+      rf_ce_sum  = rf_ce_sum + 5'(ecc_ce[lane]);
+      rf_ue_sum  = rf_ue_sum + 5'(ecc_ue[lane]);
       replay_sum = replay_sum + 3'(chk_fail[lane]);
     end
   end
@@ -71,7 +71,7 @@ module vpu_events (
   always_comb begin
     ue_lane = 2'd0;
     for (int lane = 3; lane >= 0; lane--) begin
-      if (ecc_ue[lane]) begin
+      if (ecc_ue[lane] != 3'd0) begin
         ue_lane = 2'(lane);
       end
     end
@@ -84,7 +84,7 @@ module vpu_events (
     log_bank  = 2'd0;
     log_row   = 8'd0;
     log_word  = 32'd0;
-    if (ecc_ue != 4'd0) begin
+    if (ecc_ue != '0) begin
       log_kind = 4'd1;
       log_lane = ue_lane;
       log_bank = ecc_ue_bank[ue_lane];
@@ -110,8 +110,8 @@ module vpu_events (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ev_rf_ce      <= 4'd0;
-      ev_rf_ue      <= 3'd0;
+      ev_rf_ce      <= 5'd0;
+      ev_rf_ue      <= 5'd0;
       ev_replay     <= 3'd0;
       ev_mem_ce     <= 3'd0;
       ev_mem_ue     <= 3'd0;
