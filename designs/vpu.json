@@ -68,7 +68,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=memory",
+      "+test=memory +then=streams",
       "+test=chain",
       "+test=corners",
       "+test=faults",

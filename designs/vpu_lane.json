@@ -63,7 +63,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=memory",
+      "+test=memory +then=streams",
       "+test=chain",
       "+test=corners",
       "+test=faults",

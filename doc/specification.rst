@@ -585,6 +585,12 @@ until the skid is empty. A reissued frame always reads the macros. In a
 streamed unit-stride load the beats stay ahead of the frames, every frame is
 served from the FIFO, and each single-port macro sees one write a cycle and
 no read, so back-to-back loads run at four results a cycle in steady state.
+The FIFO has no row to spare at a load boundary, so the rate holds only as
+long as no frame of the stream is sent late (see Scrubber). With a memory
+that answers at once, sixteen back-to-back loads of 128 elements take 513
+cycles from the first commit to the last at every phase of the scrub pace,
+SCRUB_PACE 4 included. That is 2,048 results in 512 cycles and one cycle in
+which the first load's last quad is granted late.
 
 Stores. Store elements leave the lanes at commit on ``res_*``, each lane in
 its commit order, and wait in a queue of eight elements for each lane. Before
@@ -598,6 +604,12 @@ the head of each lane's queue that owns one of its words. During a replay the
 healthy lanes keep committing younger stores, which wait in their queues
 until the replayed element arrives, so memory sees the stores in program
 order.
+
+A store stream runs at the rate of these queues rather than the frame rate.
+Each queue holds two quads, and they must leave in W beats before the next
+frames are granted. With a memory that answers at once, sixteen
+back-to-back stores of 128 elements take 1,205 cycles from the first commit
+to the last, 1.70 results a cycle, at every scrub pace.
 
 Ordering. A load's first address is not sent while any older store still
 owes a write response. A store after a load needs no wait. In each lane its
@@ -631,10 +643,18 @@ them and the next frame then reads them again.
 
 When no instruction frame is ready, the scrubber reads its row in a frame of
 its own. Such a frame is not sent while a load or store frame waits for its
-grant, and that frame reads the row in its slot 2 instead. The grant can come
-in the next cycle, and a load stream that lost a whole frame there would have
-its beats more than seven rows ahead of the read head, so its next frames
-would miss the FIFO and read the macros.
+grant, and that frame reads the row in its slot 2 instead. A stolen frame
+waits too, for up to 15 cycles of the load or store frame's wait. The grant
+can come in any cycle of the wait, and a load frame sent late lets the
+stream's beats run further ahead of the read head than the FIFO holds, so the
+stream's next frames read the macros. From a memory that answers at once, a
+load frame waits at most 10 cycles for its grant and a store frame in a
+stream 11, so such streams never give up a frame to the scrubber. A frame
+that waits longer lets a stolen frame go ahead of it. Every load and store
+frame reads a row in its slot 2, so whatever the memory does, the scrubber
+keeps any pace of one row in 19 cycles or slower, the default among them. At
+SCRUB_PACE 4 a stream that waits on memory gives the scrubber fewer rows than
+its pace, and a sweep takes longer meanwhile.
 
 The workload run of the testbench measures 16,650 cycles for the first sweep
 under a ``vadd.vv`` stream. That sweep is timed from the release of the core

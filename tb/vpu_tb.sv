@@ -940,6 +940,86 @@ module vpu_tb;
     port_watch = 1'b1;
   endfunction
 
+  // Batches of sixteen back-to-back unit-stride loads or stores at vl = 128, each
+  // batch after 0 to 8 idle cycles so that it starts at a new phase of the scrub
+  // pace. The memory answers at once with every beat ready. Each batch's span from
+  // PERF_FIRST to PERF_LAST goes into spans, and the longest is returned.
+  task automatic stream_batches(bit stores, int unsigned pace, int unsigned batches,
+                                output int unsigned worst, output string spans);
+    logic [31:0] first;
+    logic [31:0] last;
+    logic [31:0] commits;
+
+    spans = "";
+    worst = 0;
+    u_memory.address_ready_percent = 100;
+    u_memory.read_valid_percent = 100;
+    u_memory.write_ready_percent = 100;
+    u_memory.response_valid_percent = 100;
+    u_memory.read_latency_min = 2;
+    u_memory.read_latency_max = 2;
+    u_memory.write_latency_min = 1;
+    u_memory.write_latency_max = 1;
+    set_vl(VLMAX);
+    wait_idle();
+    csr_write(REG_SCRUB_PACE, pace);
+    csr_write(REG_CTRL, CTRL_SCRUB_EN);
+
+    for (int batch = 0; batch < batches; batch++) begin
+      int unsigned span;
+      wait_idle();
+      csr_write(REG_CTRL, CTRL_SCRUB_EN | CTRL_PERF_CLEAR);
+      repeat ($urandom_range(8, 0)) @(negedge clk);
+      for (int i = 0; i < 16; i++) begin
+        if (stores) store(8 + i, 32'h0014_0000 + 512 * i);
+        else load(8 + i, 32'h0010_0000 + 512 * i);
+      end
+      wait_idle();
+      csr_read(REG_PERF_COMMITS, commits);
+      csr_read(REG_PERF_FIRST, first);
+      csr_read(REG_PERF_LAST, last);
+      span = last - first + 1;
+      spans = {spans, $sformatf(" %0d", span)};
+      if (span > worst) worst = span;
+      if (commits != 2048) begin
+        fail($sformatf("%s at SCRUB_PACE %0d: PERF_COMMITS %0d after sixteen of 128",
+                       stores ? "stores" : "loads", pace, commits));
+      end
+    end
+  endtask
+
+  // Streams at the fastest scrub pace. The 2,048 results of a load batch fill 512
+  // cycles at four a cycle, and the first load's last quad is granted one cycle
+  // late, so 513 cycles is the steady rate, and a frame lost to the scrubber costs
+  // four or more. A store stream is held to the rate of its store queues, so it
+  // must match the same batches at the default pace.
+  task automatic test_streams();
+    int unsigned worst;
+    int unsigned reference;
+    string       spans;
+
+    for (int i = 0; i < 2048; i++) backdoor_word(32'h0010_0000 + 4 * i, 32'h5A00_0000 + 32'(i * 7919));
+
+    stream_batches(1'b0, 4, 16, worst, spans);
+    note($sformatf("loads at SCRUB_PACE 4: spans%s cycles", spans));
+    $display("FIGURE stream_load_cycles %0d", worst);
+    if (worst > 513) fail($sformatf("loads at SCRUB_PACE 4: 2048 results took %0d cycles", worst));
+
+    stream_batches(1'b1, 64, 4, reference, spans);
+    note($sformatf("stores at SCRUB_PACE 64: spans%s cycles", spans));
+    stream_batches(1'b1, 4, 16, worst, spans);
+    note($sformatf("stores at SCRUB_PACE 4: spans%s cycles", spans));
+    $display("FIGURE stream_store_cycles %0d", worst);
+    if (worst > reference) begin
+      fail($sformatf("stores at SCRUB_PACE 4: 2048 results took %0d cycles, %0d at SCRUB_PACE 64", worst, reference));
+    end
+
+    csr_write(REG_SCRUB_PACE, 32'h40);
+    dump_and_compare("streams");
+    check_event_counters("streams");
+    expect_csr(REG_CNT_REPLAY, 0, "streams: CNT_REPLAY");
+  endtask
+
   task automatic test_memory();
     logic [31:0] offsets [4] = '{0, 4, 8, 12};
     int unsigned lengths [5] = '{1, 5, 16, 127, 128};
@@ -2441,6 +2521,71 @@ module vpu_tb;
     clear_errors_and_counters();
   endtask
 
+  // Three stores at vl = 128 from 0x800000, unit-stride or with stride 16, and a
+  // random lane stuck 0 to 500 cycles into them. Lanes go on committing store
+  // elements of the discarded frames until the drain frames retire, after the
+  // memory port has drained. If the stores are done before the injection, a
+  // fourth store meets the stuck lane. RESUME follows once BUSY reads 0, and a
+  // checked store after it must land.
+  task automatic stores_into_fault(bit strided);
+    logic [31:0] status;
+    int unsigned lane;
+    int unsigned delay;
+    int unsigned polls;
+    logic [31:0] base;
+
+    set_vl(VLMAX);
+    wait_idle();
+    clear_errors_and_counters();
+    u_memory.check_beats = 1'b0;
+    sres_strict = 1'b0;
+    lane = $urandom_range(3, 0);
+    delay = $urandom_range(500, 0);
+    base = 32'h0080_0000;
+    for (int i = 0; i < 3; i++) begin
+      if (strided) dispatch(vsse32(4 + i), base + 32'h2000 * i, 16, 0);
+      else dispatch(vse32(4 + i), base + 32'h2000 * i, 0, 0);
+    end
+    repeat (delay) @(negedge clk);
+    csr_write(REG_INJECT, INJECT_STUCK | (lane << 16));
+    for (int waited = 0; waited < 600 && irq !== 1'b1; waited++) @(negedge clk);
+    if (irq !== 1'b1) begin
+      dispatch(vse32(7), base + 32'h6000, 0, 0);
+      for (int waited = 0; waited < 600 && irq !== 1'b1; waited++) @(negedge clk);
+    end
+    if (irq !== 1'b1) fail($sformatf("hardfault: lane %0d stuck %0d cycles into three stores raised no hard fault", lane, delay));
+    u_memory.forbid_addresses = 1'b1;
+    u_memory.allow_empty_strobes = 1'b1;
+    expect_csr(REG_ERR_LOG0, 32'h8500_0000 | (lane << 20),
+               $sformatf("hardfault: lane %0d stuck %0d cycles into stores, ERR_LOG0 kind 5", lane, delay), 32'h8F30_0000);
+
+    csr_write(REG_INJECT, 0);
+    while (!u_memory.idle()) @(negedge clk);
+    polls = 0;
+    do begin
+      csr_read(REG_STATUS, status);
+      polls++;
+    end while (status[1] !== 1'b0 && polls < 50);
+    if (status[1] !== 1'b0) fail($sformatf("hardfault: STATUS 0x%08x still busy after stores into a stuck lane", status));
+    u_memory.forbid_addresses = 1'b0;
+    csr_write(REG_CTRL, CTRL_SCRUB_EN | CTRL_RESUME);
+    expect_csr(REG_STATUS, 32'h0, "hardfault: STATUS after RESUME from stores into a stuck lane", 32'h1);
+    u_memory.allow_empty_strobes = 1'b0;
+    sres_strict = 1'b1;
+    model.read_beats.delete();
+    model.write_beats.delete();
+    u_memory.check_beats = 1'b1;
+
+    // the discarded stores may have written part of their data
+    adopt_memory();
+    splat(12, 32'h00C0_FFEE + delay);
+    if (strided) dispatch(vsse32(12), base + 32'h8000, 16);
+    else store(12, base + 32'h8000);
+    wait_idle();
+    compare_memory($sformatf("hardfault: store after RESUME from lane %0d stuck %0d cycles into stores", lane, delay));
+    clear_errors_and_counters();
+  endtask
+
   task automatic test_hardfault();
     seed_registers(0, 12);
     hard_fault_episode(1);
@@ -2507,6 +2652,8 @@ module vpu_tb;
       note($sformatf("hardfault: lane 2 stuck behind an upset in lane 1, %0d ties and %0d later banks", ties, behind));
       if (ties == 0 || behind == 0) fail("hardfault: lane 2 stuck behind an upset missed a tie or a later bank");
     end
+
+    for (int round = 0; round < 10; round++) stores_into_fault(round % 2 == 1);
 
     for (int i = 0; i < 60; i++) random_instruction(RANDOM_BASE, 8192, 0);
     wait_idle();
@@ -3955,12 +4102,14 @@ module vpu_tb;
       "ce_limit":  test_ce_limit();
       "sweep_done": test_sweep_done();
       "ecc_counts": test_ecc_counts();
+      "streams":   begin irq_quiet = 1'b1; test_streams(); end
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     case (then_name)
       "":           ;
       "sweep_done": begin start_unit(); test_sweep_done(); end
       "ecc_counts": begin start_unit(); test_ecc_counts(); end
+      "streams":    begin start_unit(); irq_quiet = 1'b1; test_streams(); end
       default:      fail($sformatf("unknown second test %s", then_name));
     endcase
 

@@ -577,6 +577,7 @@ module vpu
     .rst_n        (core_rst_n),
     .rst_pin_n    (rst_n),
     .flush        (lsu_flush),
+    .hard_fault   (hard_fault),
     .busy         (lsu_busy),
     .req_valid    (lsu_req_valid),
     .req_ready    (lsu_req_ready),

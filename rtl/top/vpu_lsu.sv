@@ -43,10 +43,13 @@
 // element, send no new address, finish each write burst whose AW was taken
 // with WSTRB = 0 and a correct WLAST, take every B response and discard the
 // read data still owed. Store elements that arrive after the flush belong to
-// discarded frames and are dropped too. No frame notice comes until the spine
-// leaves the hard fault, and by then every frame has retired. busy is high
-// while any request is unfinished or any transfer is outstanding, and the
-// spine leaves the hard fault only when it is low.
+// discarded frames and are dropped too. They go on arriving after the memory
+// port has drained, until the drain frames retire, so the store check is held
+// off for the whole of hard_fault, the spine's state from the flush until
+// RESUME takes effect. No frame notice comes until the spine leaves the hard
+// fault, and by then every frame has retired. busy is high while any request
+// is unfinished or any transfer is outstanding, and the spine leaves the hard
+// fault only when it is low.
 //
 // rst_n is the synchronized core reset, and every memory valid and ready is
 // low while it is asserted. Events are counts for this clk cycle. The log
@@ -60,6 +63,7 @@ module vpu_lsu #(
   input  logic                      rst_n,
   input  logic                      rst_pin_n,
   input  logic                      flush,
+  input  logic                      hard_fault,
   output logic                      busy,
 
   // requests in program order
@@ -421,6 +425,7 @@ module vpu_lsu #(
     .rst_n        (rst_n),
     .rst_pin_n    (rst_pin_n),
     .flush        (flush),
+    .hard_fault   (hard_fault),
     .busy         (write_busy),
     .idle         (write_idle),
     .st_valid     (st_valid),

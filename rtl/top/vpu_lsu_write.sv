@@ -10,6 +10,7 @@ module vpu_lsu_write #(
   input  logic                     rst_n,
   input  logic                     rst_pin_n,
   input  logic                     flush,
+  input  logic                     hard_fault,
   output logic                     busy,
   output logic                     idle,
 
@@ -152,7 +153,7 @@ module vpu_lsu_write #(
     assign free[l]             = 5'(DEPTH) - 5'(reserved);
 
     always_ff @(posedge clk) begin
-      if (rst_pin_n && rst_n && st_valid[l] && !flush && !drain) begin
+      if (rst_pin_n && rst_n && st_valid[l] && !hard_fault) begin
         assert (push)
           else $error("store element without reserved space");
       end

@@ -377,9 +377,15 @@ module vpu_scheduler
   logic drain_frame;
   logic queue_frame;
 
+  logic [3:0] ask_wait;
+
   assign frame_due   = gap == 2'd3 && !init_busy;
   assign send_drain  = frame_due && hard_fault && reissue;
-  assign send_steal  = frame_due && !send_drain && scrub_behind && (!issue_ready || issue_reads_c);
+  // A memory frame that waits for its grant holds off a steal for 15 cycles. A
+  // memory that answers at once grants within 11, and a steal that ends after
+  // the grant lets a load stream's beats run past the load FIFO.
+  assign send_steal  = frame_due && !send_drain && scrub_behind && (!issue_ready || issue_reads_c)
+                    && (!ask_valid || ask_wait == 4'd15);
   assign send_issue  = frame_due && !send_drain && !send_steal && issue_ready;
   // No scrub-only frame while a memory frame is asked for. Its grant can come in the
   // next cycle, and a frame lost there lets a load stream's beats run past the load
@@ -393,6 +399,15 @@ module vpu_scheduler
   assign queue_frame = (rewind || send_issue) && !drain_frame;
 
   assign queue_read_index = rewind ? rewind_entry : issue_entry;
+
+  // cycles that the asked memory frame has been due
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ask_valid || gap != 2'd3) begin
+      ask_wait <= 4'd0;
+    end else if (!init_busy && ask_wait != 4'd15) begin
+      ask_wait <= ask_wait + 4'd1;
+    end
+  end
 
   // frame fields
   logic [2:0] frame_quad;
