@@ -72,7 +72,7 @@
       "+test=chain",
       "+test=corners",
       "+test=faults",
-      "+test=ecc",
+      "+test=ecc +then=scrub_rewind",
       "+test=hardfault",
       "+test=resets",
       "+test=order +then=ecc_counts",

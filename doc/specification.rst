@@ -353,13 +353,42 @@ the next cycle in which the bank's port is free, which is slot 3 or a read
 slot that the frame leaves unused. The buffer keeps one entry a row, so a
 commit to a row that is still waiting replaces the word in place. A row that
 was read in the previous cycle is not written until its word has landed, so
-the landing merge below still sees it. Commits arrive at one word a frame for
-each bank, so each slot 3 that a bank loses, to a rewind that abandons it or
-to a scrub write-back, can leave one more word waiting. The buffer holds three
-words a bank, which covers both losses close together, and an assertion in
-the lane checks that a commit always finds room. Each lane reports its commit
-point on ``cm_seq`` and ``cm_bank`` each cycle, and the spine retires frames
-from the four commit points.
+the landing merge below still sees it. Each lane reports its commit point on
+``cm_seq`` and ``cm_bank`` each cycle, and the spine retires frames from the
+four commit points.
+
+The buffer holds three words a bank, shared by committed words and scrub
+write-backs (see Scrubber). A commit that finds no free entry takes the entry
+of a waiting scrub word, which is dropped. Once two committed words wait, only
+committed words are written, so scrub words can delay them by no more than
+the free slot counted below. An assertion in the lane checks that a commit
+always finds room.
+
+The committed words need no more than three entries. Each belongs to an
+element that the lane accepted from a frame that reached its slot 3, at most
+one word a bank for each such frame, and it arrives 6 + b - ``cmd_first_bank``
+cycles after that slot 3 in bank b, so 6 to 9 cycles later. A frame that a
+rewind cuts short before its slot 3 brings no word, and neither does a stolen
+frame, so a lost slot 3 takes its words with it. A lane that fails a check
+also loses the words of its younger elements. Slot 3s are at least four cycles
+apart, so at most two earlier frames still have a word on its way when a slot
+3 passes, and the frame itself may bring a third. The words waiting or on
+their way grow in number only at a slot 3, and a free slot that finds a
+committed word waiting writes one, so they stay at three or fewer and a
+commit finds at most two entries taken.
+
+A free slot can leave the only waiting committed word in place, when it
+writes a scrub word or when the word's row was read in the cycle before. The
+count can then reach four. Take such a slot 3 in cycle S. The fourth word
+arrives only after a free slot that comes by S + 7, and two committed words
+wait there, so that slot writes one. The word of the frame two back is still
+on its way in S only if its bank lies at least two above its
+``cmd_first_bank``, and the word of the frame in S arrives by S + 7 only if
+its bank lies at most one above its own. That frame would then be a rewind
+frame with ``cmd_first_bank`` above 0 that the lane accepts, so the lane
+failed, and the failure cancelled the words of the two frames before it. The
+free slot by S + 7 needs rewind frames at least four cycles apart, so that a
+rewind frame is never itself cut short.
 
 Forwarding
 ----------
@@ -665,14 +694,16 @@ A word with a single error is counted, and its corrected word goes into the
 bank's write buffer as the read lands. It is taken only if no commit to that
 row is waiting in the buffer or arriving in that cycle, and only if the
 buffer keeps a free entry for the next commit. Otherwise the write-back is
-dropped, and a later sweep finds the word again if it is still wrong. Once
-the write-back waits in the buffer, a later commit to its row replaces it in
-place. Note that a commit made before the scrub read but still waiting in the
-buffer also stops the write-back, because the bank did not yet hold it when
-the scrubber read the row. A scrub therefore cannot overwrite newer data with
-older. A word with a double error is reported on ``ecc_ue`` (kind 1
-in the log) and left as it is. The next instruction that reads it gets a
-poisoned operand.
+dropped, and a later sweep finds the word again if it is still wrong. A
+write-back that was taken is dropped as well when a commit to another row
+finds no free entry and takes its place (see Commit). The bank then keeps its
+correctable word, which every read still corrects. Once the write-back waits
+in the buffer, a later commit to its row replaces it in place. Note that a
+commit made before the scrub read but still waiting in the buffer also stops
+the write-back, because the bank did not yet hold it when the scrubber read
+the row. A scrub therefore cannot overwrite newer data with older. A word
+with a double error is reported on ``ecc_ue`` (kind 1 in the log) and left as
+it is. The next instruction that reads it gets a poisoned operand.
 
 After a core reset the scrubber first initializes the register file. It sends
 nothing to the lanes for four cycles, while the lanes leave reset, and then
@@ -1579,8 +1610,8 @@ under Lane pipeline, and the storage around its banks:
   staging registers until the EC cycle of their element, which falls in F+5 to
   F+8. Bank 3 keeps one more word, the operand A of the frame's last element,
   because the next frame's A read lands before that element reaches EC.
-* The write buffer holds three words a bank, each with its row and a valid
-  bit (see Commit).
+* The write buffer holds three words a bank, each with its row, a valid bit
+  and a mark for a scrub word (see Commit).
 * EC writes three corrected operands of 35 bits (data, residue and poison)
   into the EX1 registers.
 * The multiplier compresses its 19 rows to four of 64 bits in EX1 and adds

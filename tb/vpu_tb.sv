@@ -4054,6 +4054,82 @@ module vpu_tb;
     expect_csr(REG_ERR_LOG0, 32'h8100_0000 | (32'(8 * 6) << 8), "ecc_counts: both operands uncorrectable, ERR_LOG0", 32'h8F33_FF00);
   endtask
 
+  // Plant a single-bit error in bank 0 of lane 0 at every row of v first to v
+  // last. Each splat ends at the bank 0 element of its quad in lane 0, and the
+  // injection is timed onto that element as plant_bank2_row does for bank 2.
+  // Quads go from 7 down, so a later, shorter splat leaves the rows already
+  // planted alone.
+  task automatic plant_bank0_rows(int first, int last);
+    for (int quad = 7; quad >= 0; quad--) begin
+      set_vl(16 * quad + 1);
+      for (int v = first; v <= last; v++) begin
+        wait_idle();
+        while (cfg_edge_next !== 1'b1) @(negedge clk);
+        splat(v, 32'h0B00_0000 + 256 * v + quad);
+        wait_dispatched();
+        repeat (5 + 4 * quad) @(negedge clk);
+        u_csr.random_order = 1'b0;
+        csr_write(REG_INJECT, INJECT_ECC_GO | ((8 * v + quad) % 42));
+        u_csr.random_order = 1'b1;
+      end
+    end
+    wait_idle();
+  endtask
+
+  // Scrub write-backs at pace 4 beside rewinds, under a vd, vd, vs1 stream in
+  // which every read slot is in use. About 100 words of v8 to v31 hold a
+  // single-bit error, and so does bank 0 of lane 0 in every row of v4 to v7,
+  // where the scrubber then finds a word in each frame. A RES_GO follows each
+  // counted replay. It goes to lanes 1 to 3, since lane 0 stops committing for a
+  // while after a mismatch of its own.
+  task automatic test_scrub_rewind();
+    logic [31:0] replays;
+    logic [31:0] count;
+    longint      started;
+
+    void'($urandom(seed));
+    csr_write(REG_CTRL, 0);
+    seed_registers(1, 3);
+    wait_idle();
+
+    // single-bit errors in v8 to v31 and in bank 0 of lane 0 in v4 to v7
+    for (int v = 8; v < 32; v++) splat(v, 32'h5C00_0000 + 32'h0001_0101 * v);
+    started = cycle;
+    while (cycle - started < 24 * 32) begin
+      csr_write(REG_INJECT, INJECT_ECC_GO | (($urandom % NUM_LANES) << 16) | ($urandom % 42));
+      repeat ($urandom % 4) @(negedge clk);
+    end
+    wait_idle();
+    plant_bank0_rows(4, 7);
+    clear_errors_and_counters();
+
+    // stream with one replay at a time
+    csr_write(REG_SCRUB_PACE, 4);
+    csr_write(REG_CTRL, CTRL_SCRUB_EN);
+    set_vl(VLMAX);
+    for (int i = 0; i < 72; i++) begin
+      int vd;
+      int vs1;
+      vd = 1 + $urandom % 3;
+      vs1 = 1 + (vd + $urandom % 2) % 3;
+      if ($urandom % 2) dispatch(vadd_vv(vd, vd, vs1));
+      else dispatch(encode_op(MN_XOR, FORM_VV, vd, vd, vs1));
+    end
+    replays = 0;
+    while (dispatch_queue.size() > 8) begin
+      repeat ($urandom % 4) @(negedge clk);
+      csr_write(REG_INJECT, INJECT_RES_GO | ((1 + $urandom % 3) << 16));
+      do read_counter(REG_CNT_REPLAY, count); while (count == replays && dispatch_queue.size() > 0);
+      replays = count;
+    end
+    wait_idle();
+    csr_write(REG_CTRL, 0);
+    csr_write(REG_SCRUB_PACE, 32'h40);
+    note($sformatf("scrub_rewind: %0d replays", replays));
+    if (replays < 100) fail($sformatf("scrub_rewind: %0d replays, at least 100 expected", replays));
+    dump_and_compare("scrub_rewind");
+  endtask
+
   // ---------------------------------------------------------------------
   // run
 
@@ -4110,6 +4186,7 @@ module vpu_tb;
       "sweep_done": begin start_unit(); test_sweep_done(); end
       "ecc_counts": begin start_unit(); test_ecc_counts(); end
       "streams":    begin start_unit(); irq_quiet = 1'b1; test_streams(); end
+      "scrub_rewind": begin start_unit(); test_scrub_rewind(); end
       default:      fail($sformatf("unknown second test %s", then_name));
     endcase
 
