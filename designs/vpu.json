@@ -76,7 +76,7 @@
       "+test=hardfault",
       "+test=resets",
       "+test=order +then=ecc_counts",
-      "+test=operand",
+      "+test=operand +then=replay_rounds",
       "+test=ce_limit +then=sweep_done"
     ]
   },

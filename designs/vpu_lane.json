@@ -71,7 +71,7 @@
       "+test=hardfault",
       "+test=resets",
       "+test=order +then=ecc_counts",
-      "+test=operand"
+      "+test=operand +then=replay_rounds"
     ]
   },
   "spec": "doc/specification.rst",

@@ -511,6 +511,18 @@ waiting for a bank 1 that never comes. The spine therefore skips a report of
 an element in the frame in progress at or above that frame's
 ``cmd_first_bank``. Of the reports that remain, it rewinds to the oldest.
 
+The frame in progress is the last instruction frame sent, and it stays in
+progress for as long as its element sequence can still bring the reported
+element. With its command in cycle F, bank b of the frame enters EC in
+F+5+b-first_bank. The failing lane expects the element again from D+1, and
+its report reaches the spine's check register in D+2, so the lane takes bank
+b from the frame if the report arrives by F+6+b-first_bank. For bank 3 of a
+frame with first bank 0 that is F+9. A later report takes a rewind. A frame
+that waits for its load/store grant stays in progress past its four cycles,
+and stolen and scrub-only frames carry no element, so they leave it in
+progress too. Only a rewind frame can cut a frame short, and that frame is
+then the one in progress.
+
 A rewind frame can reach a lane before the frame in progress has had its
 slot 3. A lane starts the element sequence of a frame, one element a cycle
 into EC, only in the cycle after its slot 3, so a frame cut short before

@@ -4052,6 +4052,57 @@ module vpu_tb;
     expect_csr(REG_CNT_RF_UE, 8, "ecc_counts: both operands uncorrectable in every lane, CNT_RF_UE");
     expect_csr(REG_IRQ_STATUS, IRQ_RF_UE, "ecc_counts: both operands uncorrectable, IRQ_STATUS", IRQ_ALL);
     expect_csr(REG_ERR_LOG0, 32'h8100_0000 | (32'(8 * 6) << 8), "ecc_counts: both operands uncorrectable, ERR_LOG0", 32'h8F33_FF00);
+    operand_rows_logged();
+  endtask
+
+  // Two bits in bank 2 of one element in each lane, in quads 4 to 7, read as
+  // operand B of a vadd.vv and as operand C of a vmacc.vv with the other
+  // operands clean. ERR_LOG0 must then hold the row of that operand.
+  task automatic operand_rows_logged();
+    int sources [NUM_LANES] = '{3, 12, 21, 30};
+    int addends [NUM_LANES] = '{17, 14, 27, 11};
+
+    csr_write(REG_CTRL, 0);
+    set_vl(VLMAX);
+    splat(1, 32'h0000_0101);
+    splat(2, 32'h0000_0202);
+    wait_idle();
+
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      for (int operand = 1; operand <= 2; operand++) begin
+        int v;
+        int quad;
+        int element;
+        int row;
+        string what;
+        v = (operand == 1) ? sources[lane] : addends[lane];
+        quad = (operand == 1) ? 4 + lane : 7 - lane;
+        element = 4 * (4 * quad + 2) + lane;
+        row = 8 * v + quad;
+        what = $sformatf("ecc_counts: operand %s alone at row %0d of lane %0d", (operand == 1) ? "B" : "C", row, lane);
+
+        // plant
+        set_vl(element + 1);
+        plant_bank2_row(lane, v, quad, INJECT_TWO | (((row + 21) % 42) << 8) | (row % 42));
+        wait_idle();
+        model.poisoned[v][element] = 1'b1;
+        clear_errors_and_counters();
+
+        // read as B or C
+        if (operand == 1) dispatch(vadd_vv(20, 1, v));
+        else dispatch(encode_op(MN_MACC, FORM_VV, v, 1, 2));
+        wait_idle();
+        expect_csr(REG_CNT_RF_UE, 1, {what, ", CNT_RF_UE"});
+        expect_csr(REG_ERR_LOG0, 32'h8102_0000 | (32'(lane) << 20) | (32'(row) << 8), {what, ", ERR_LOG0"});
+        expect_csr(REG_ERR_LOG1, 0, {what, ", ERR_LOG1"});
+
+        set_vl(VLMAX);
+        splat(v, 32'h0000_0C00 + v);
+        wait_idle();
+      end
+    end
+    clear_errors_and_counters();
+    dump_and_compare("ecc_counts");
   endtask
 
   // Plant a single-bit error in bank 0 of lane 0 at every row of v first to v
@@ -4130,6 +4181,106 @@ module vpu_tb;
     dump_and_compare("scrub_rewind");
   endtask
 
+  // ALU work with 30% unit-stride and strided loads and stores
+  function automatic void replay_round_instruction();
+    logic [31:0] base;
+    logic [31:0] stride;
+    int kind;
+    kind = $urandom % 100;
+    base = RANDOM_BASE + 32'(($urandom % 4096) * 4);
+    stride = ($urandom % 4 == 0) ? 32'd4096 + 32'd4 : 32'(($urandom % 16) * 4);
+    if (kind < 8) begin
+      dispatch(vle32(1 + $urandom % 31), base);
+    end else if (kind < 15) begin
+      dispatch(vlse32(1 + $urandom % 31), base, stride);
+    end else if (kind < 23) begin
+      dispatch(vse32($urandom % 32), base);
+    end else if (kind < 30) begin
+      dispatch(vsse32($urandom % 32), base, stride);
+    end else begin
+      mnemonic_e mnemonic;
+      form_e form;
+      do begin
+        mnemonic = mnemonic_e'($urandom % (MN_MAXU + 1));
+        form = form_e'($urandom % 3);
+      end while (!has_form(mnemonic, form));
+      dispatch(encode_op(mnemonic, form, 1 + $urandom % 31, $urandom % 32, $urandom % 32), random_scalar());
+    end
+  endfunction
+
+  // In each round three or four lanes fail a few cycles apart in a stream at
+  // vl = 128, so that reports arrive while frames wait for a grant or behind a
+  // stolen frame, while element sequences are still running and after other
+  // rewinds. The memory stalls and SCRUB_PACE 4 make those frames common.
+  task automatic test_replay_rounds();
+    logic [31:0] count_before;
+    logic [31:0] count;
+    int unsigned injected;
+    int unsigned accepted;
+    u_memory.address_ready_percent = 50;
+    u_memory.write_ready_percent = 70;
+    u_memory.read_valid_percent = 80;
+    u_memory.read_latency_max = 16;
+    seed_registers();
+    wait_idle();
+    clear_errors_and_counters();
+    csr_write(REG_SCRUB_PACE, 32'h4);
+    read_counter(REG_CNT_REPLAY, count_before);
+    injected = 0;
+    accepted = dispatch_count;
+    for (int i = 0; i < 400; i++) replay_round_instruction();
+    while (dispatch_count < accepted + 3) @(negedge clk);
+
+    // a round only while the stream still has work for every injection of it
+    for (int round = 0; dispatch_queue.size() > 24; round++) begin
+      int lanes [4] = '{0, 1, 2, 3};
+      int failing;
+      int unsigned waited;
+      for (int i = 3; i > 0; i--) begin
+        int other;
+        int held;
+        other = $urandom % (i + 1);
+        held = lanes[i];
+        lanes[i] = lanes[other];
+        lanes[other] = held;
+      end
+      failing = 3 + $urandom % 2;
+
+      u_csr.random_order = 1'b0;
+      for (int k = 0; k < failing; k++) begin
+        csr_write(REG_INJECT, INJECT_RES_GO | (lanes[k] << 16));
+        repeat ($urandom % 9) @(negedge clk);
+      end
+      u_csr.random_order = 1'b1;
+      injected += failing;
+
+      // every injection counted before the next round
+      waited = 0;
+      do begin
+        read_counter(REG_CNT_REPLAY, count);
+        waited++;
+      end while (count - count_before < injected && waited < 200);
+      if (count - count_before != injected) begin
+        fail($sformatf("replay rounds: round %0d counted %0d replays for %0d injections",
+                       round, count - count_before, injected));
+        break;
+      end
+      repeat ($urandom % 12) @(negedge clk);
+    end
+    wait_idle();
+    read_counter(REG_CNT_REPLAY, count);
+    note($sformatf("replay rounds: %0d injections, %0d replays counted", injected, count - count_before));
+    if (count - count_before != injected) fail("replay rounds: CNT_REPLAY differs from the injections");
+    u_memory.address_ready_percent = 100;
+    u_memory.write_ready_percent = 100;
+    u_memory.read_valid_percent = 100;
+    u_memory.read_latency_max = 2;
+    csr_write(REG_SCRUB_PACE, 32'h40);
+    check_event_counters("replay rounds");
+    expect_csr(REG_IRQ_STATUS, 0, "replay rounds: IRQ_STATUS", IRQ_ALL);
+    dump_and_compare("replay rounds");
+  endtask
+
   // ---------------------------------------------------------------------
   // run
 
@@ -4179,6 +4330,7 @@ module vpu_tb;
       "sweep_done": test_sweep_done();
       "ecc_counts": test_ecc_counts();
       "streams":   begin irq_quiet = 1'b1; test_streams(); end
+      "replay_rounds": begin irq_quiet = 1'b1; test_replay_rounds(); end
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     case (then_name)
@@ -4187,6 +4339,7 @@ module vpu_tb;
       "ecc_counts": begin start_unit(); test_ecc_counts(); end
       "streams":    begin start_unit(); irq_quiet = 1'b1; test_streams(); end
       "scrub_rewind": begin start_unit(); test_scrub_rewind(); end
+      "replay_rounds": begin start_unit(); test_replay_rounds(); end
       default:      fail($sformatf("unknown second test %s", then_name));
     endcase
 

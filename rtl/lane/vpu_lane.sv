@@ -1134,9 +1134,11 @@ module vpu_lane (
   no_buffer_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
                                        buffer_overflow == 4'd0);
 
-  // The lane's share of the replay time: an expected element whose frame reaches
-  // the pin register enters EX1 five cycles later, unless a newer frame command
-  // or a mismatch comes first.
+  // The lane's share of the replay time: an expected element whose frame
+  // reaches the pin register enters EX1 within five cycles, unless a newer
+  // frame command or a mismatch comes first. The element sequence of an older
+  // frame can still be running and bring it sooner, so a track ends at the
+  // element's acceptance, whichever frame brings it.
   logic replay_start;
 
   assign replay_start = pin_frame && pin_carries && pin_seq == expected_seq
@@ -1148,15 +1150,15 @@ module vpu_lane (
     if (reset) begin
       replay_track <= '0;
     end else begin
-      replay_track <= {replay_track[3] && !mismatch,
-                       replay_track[2:0] & {3{!pin_frame && !mismatch}},
-                       replay_start};
+      replay_track <= {replay_track[3] && !mismatch && !accept,
+                       replay_track[2:0] & {3{!pin_frame && !mismatch && !accept}},
+                       replay_start && !accept};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (checks_armed && !reset && replay_track[4]) begin
-      replay_share: assert (x1_valid);
+    if (checks_armed && !reset) begin
+      replay_share: assert (!replay_track[4]);
     end
   end
 

@@ -136,12 +136,14 @@ module vpu_scheduler
   logic [1:0] gap;
   logic       flush_now;
 
-  // The last instruction frame, while a rewind would still cut it short. It
-  // already carries a failing element of its own seq at or above its first
-  // bank, so a report of such an element takes no rewind.
-  logic       last_instr;
+  // The frame in progress is the last instruction frame. A report of its seq
+  // takes no rewind while its element sequence can still bring the element,
+  // and last_banks marks those banks. Bank b enters EC 5 + b - first_bank
+  // cycles after the command, one cycle after the failing lane expects it
+  // again, so from the seventh cycle on the lowest bank drops out each cycle.
   logic [7:0] last_seq;
-  logic [1:0] last_first_bank;
+  logic [3:0] last_banks;
+  logic [2:0] last_age;
 
   // failures of this cycle, each lane looked up in parallel
   logic [3:0]               lane_before_next;
@@ -162,8 +164,7 @@ module vpu_scheduler
       distance               = next_seq - chk_seq[lane];
       slot                   = chk_seq[lane][SLOT_BITS-1:0];
       lane_before_next[lane] = distance != 8'd0 && !distance[7];
-      lane_covered[lane]     = last_instr && gap != 2'd3 && last_seq == chk_seq[lane]
-                            && last_first_bank <= chk_bank[lane];
+      lane_covered[lane]     = last_banks[chk_bank[lane]] && last_seq == chk_seq[lane];
       lane_eligible[lane]    = chk_fail[lane] && lane_before_next[lane] && !lane_covered[lane];
       lane_entry[lane]       = window_entry[slot];
       lane_quad[lane]        = window_quad[slot];
@@ -560,14 +561,24 @@ module vpu_scheduler
     end
   end
 
-  // last frame sent
+  // frame in progress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_instr <= 1'b0;
-    end else if (send_frame) begin
-      last_instr      <= instr_frame;
-      last_seq        <= frame_seq;
-      last_first_bank <= frame_first_bank;
+      last_banks <= 4'd0;
+      last_age   <= 3'd0;
+    end else if (instr_frame) begin
+      last_banks <= 4'b1111 << frame_first_bank;
+      last_age   <= 3'd0;
+    end else if (last_age != 3'd6) begin
+      last_age <= last_age + 3'd1;
+    end else begin
+      last_banks <= {last_banks[2:0], 1'b0} & last_banks;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (instr_frame) begin
+      last_seq <= frame_seq;
     end
   end
 
