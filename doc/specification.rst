@@ -457,7 +457,9 @@ cases move from the snoop to the landing, and a write made early in a free
 read slot moves a case from the write buffer to the bank. All are
 still served by the argument above. The commit pipeline, with these paths
 and the scrub write-back, is model-checked cycle by cycle, as described in
-*Protocol models*.
+*Protocol models*. The model's buffer holds committed words only, so the scrub
+words' share of it, the scrub mark and the drain order rest on the argument
+under Commit.
 
 Replay
 ------
@@ -1650,42 +1652,58 @@ Run                  Covers
                      4 KB crossings, memory ECC, loads held by the buffer's
                      reservation, streamed loads printing
                      ``FIGURE load_results_per_cycle``, and two streamed
-                     loads at each of the 64 phases of the scrub pace
+                     loads at each of the 64 phases of the scrub pace; then
+                     (``+then=streams``) batches of 16 streamed loads and of
+                     stores at SCRUB_PACE 4 after 0 to 8 idle cycles, printing
+                     ``FIGURE stream_load_cycles`` and
+                     ``FIGURE stream_store_cycles``
 +test=chain          producer-consumer distances from one to six frames
 +test=corners        all operations on corner operands, with no replay allowed
 +test=faults         residue faults at each bank of each lane, two lanes failing
                      adjacent banks, store order under replay, reissue to
                      healthy lanes
-+test=ecc            register-file ECC, poison, scrub correction, event counts
++test=ecc            register-file ECC, poison, scrub correction, event counts;
+                     then (``+then=scrub_rewind``) scrub write-backs at
+                     SCRUB_PACE 4 under a stream with a rewind after each
+                     counted replay
 +test=hardfault      three failures, the drain frames, the memory port drain,
-                     CTRL.RESUME
+                     CTRL.RESUME, and store streams cut by a stuck lane
 +test=resets         each reset alone and both, at the minimum length, in
                      mid-traffic and in each cycle of a hand-off
-+test=order          beat rotation, short vectors, load and store order
-+test=operand        operand upsets after EC
++test=order          beat rotation, short vectors, load and store order; then
+                     (``+then=ecc_counts``) several register-file words found
+                     in one cycle, by the scrubber and as operands, and the
+                     logged row of operands B and C
++test=operand        operand upsets after EC; then (``+then=replay_rounds``)
+                     rounds of residue faults in three or four lanes a few
+                     cycles apart under a stream with loads and stores
++test=ce_limit       IRQ_STATUS.CE_LIMIT against the counters; then
+                     (``+then=sweep_done``) IRQ_STATUS.SWEEP_DONE at each
+                     sweep, its write-one clear and both resets
 ==================== ===========================================================
 
-Two formal proofs stand beside the bench, for what no bench run can reach.
+Three formal proofs stand beside the bench, for what no bench run can reach.
 ``make limit-proof`` proves the set condition of IRQ_STATUS.CE_LIMIT against
 the interface's rule over every register value, and ``make isolation-proof``
 proves that an upset of the multiplier's isolation register, in EX1 or its
-EX2 copy, fails that element at CK so that it is replayed. Each has a bad
-case that must fail, and all four run in CI. Release 2.2 adds ``make
-sweep-proof`` on its patched sources: IRQ_STATUS.SWEEP_DONE, its enable and
-``irq`` against the interface's rules from every register state, SCRUB_SWEEPS
-at saturation and a sweep lost in a core reset among them. Its two bad cases
-(a sweep taken up at saturation, a clear that wins over a set) must fail, and
-all three run in CI.
+EX2 copy, fails that element at CK so that it is replayed. ``make
+sweep-proof`` proves IRQ_STATUS.SWEEP_DONE, its enable and ``irq`` against
+the interface's rules from every register state, SCRUB_SWEEPS at saturation
+and a sweep lost in a core reset among them. Each has bad cases that must fail
+(for the last, a sweep taken up at saturation and a clear that wins over a
+set), and all of them run in CI.
 
 Assertions in the RTL hold the replay latency (the rewind frame on the
 spine's command register in the cycle after the report, and the failing
-element in EX1 five cycles after its frame reaches the lane) and the depth of
-the write buffer.
+element in EX1 within five cycles of the frame that brings it reaching the
+lane) and the depth of the write buffer.
 
 All twelve runs pass on the RTL. The workload run measures 4.0 results a
 cycle and a first sweep of 16,650 cycles, counted from the release of the
 core reset, and the streamed loads of the memory run reach 4.0 results a
-cycle in steady state.
+cycle in steady state. At SCRUB_PACE 4 a batch of 16 streamed loads takes
+513 cycles for its 2,048 results at every phase, and a batch of 16 stores
+1,205 cycles.
 
 The replay protocol and the lane's commit pipeline were model-checked in
 Murphi before their RTL was written, as described in *Protocol models*. The
