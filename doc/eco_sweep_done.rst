@@ -5,11 +5,15 @@ Release 2.2 adds IRQ_STATUS.SWEEP_DONE, an interrupt when the scrubber completes
 a sweep, and raises the ID to 0x4B570003. The lanes do not change. The top is
 changed as a metal-only ECO on release 2.1's routed database: the spare cells
 and the revision's tie cells that release 2.1 placed take new wires, and no
-cell is added, removed, moved or resized. Release 2.1 stays buildable from the
-same tree. This page is the plan of that ECO, written and bounded before the
+cell is added, removed, moved or resized. This page is the plan of that ECO, written and bounded before the
 ECO ran; the figures in it come from the ECO as run (run 029). The interface
 gives the registers and the timing of the bit (*Knotweed-VPU interface*,
 section Registers).
+
+Since release 2.3 the change is part of the RTL, and the ECO's files
+(``eco/sweep_done/``, ``flow/eco/``) stay in the tree outside the build and
+CI. They run in a checkout of commit ``99f9e4c``, where ``make signoff``
+builds release 2.1 and makes the ECO on it.
 
 Function
 --------

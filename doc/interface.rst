@@ -227,12 +227,12 @@ Registers
 
 All registers are 32 bits. Reset values apply on a configuration reset. A core
 reset leaves every register as it is, except those marked core. The table gives
-release 2.2. Releases 2.1, 2.0 and 1.1 differ as listed after it.
+release 2.3. Releases 2.2, 2.1, 2.0 and 1.1 differ as listed after it.
 
 ======= ============= ====== =========== =================================================
 Offset  Name          Access Reset       Fields
 ======= ============= ====== =========== =================================================
-0x000   ID            RO     0x4B570003  identification
+0x000   ID            RO     0x4B570004  identification
 0x004   CTRL          RW     0x00000001  0 SCRUB_EN; 1 RESUME (write 1); 2 PERF_CLEAR (write 1)
 0x008   STATUS        RO     core        0 HARD_FAULT; 1 BUSY; 2 INIT; 15:8 VL; 16 VILL
 0x00C   IRQ_STATUS    W1C    0           0 RF_UE; 1 MEM_ERR; 2 ILLEGAL; 3 HARD_FAULT; 4 CE_LIMIT; 5 SWEEP_DONE
@@ -256,6 +256,9 @@ Offset  Name          Access Reset       Fields
 0x054   CE_LIMIT      RW     0           31:0 LIMIT: corrected-word count that sets IRQ_STATUS.CE_LIMIT
 ======= ============= ====== =========== =================================================
 
+Release 2.2 (ID 0x4B570003) has the same registers, but a lane there reports
+at most three corrected words and one uncorrectable word a cycle, so
+CNT_RF_CE and CNT_RF_UE can count fewer words than were found.
 Releases 2.1 and 2.0 (ID 0x4B570002), like release 1.2, have no SWEEP_DONE:
 bit 5 of IRQ_STATUS and of IRQ_ENABLE reads as zero and ignores writes.
 Release 1.1 (ID 0x4B570001) has no CE_LIMIT either: offset 0x054 reads as zero

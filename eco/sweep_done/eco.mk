@@ -1,4 +1,5 @@
 # Release 2.2: IRQ_STATUS.SWEEP_DONE, as a metal-only ECO on release 2.1's routed top
+# It runs in a checkout of 99f9e4c, whose Makefile includes it; the RTL now holds the change.
 #
 # Release 2.1's sources stay as they are. The patches make a copy of them under
 # build/eco/sweep_done/src, which the ECO's synthesis, bench and sign-off read.
