@@ -81,12 +81,12 @@ what = "unread_input"
 names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]", "mem_rlast"]
 reason = "word addresses ignore their byte bits, and read bursts end by the unit's own beat count"
 
-# Outline of release 2.1 (run 028): the die that the floorplan sizes, with the spare
-# groups, for 51.5% utilization of the final layout
+# Outline of release 2.3 (run 033): the die that the floorplan sizes from the lanes'
+# width and, with the spare groups, for 51.5% utilization of the final layout
 [[goal]]
 figure = "die_width_um"
-min = 3624.47
-max = 3624.49
+min = 3632.15
+max = 3632.17
 
 [[goal]]
 figure = "die_height_um"

@@ -46,12 +46,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the test pins of inferred clock gates are put in by the layout flow"
 
-# Outline of release 2.1 (run 028): the die that the floorplan sizes, with the spare
+# Outline of release 2.3 (run 033): the die that the floorplan sizes, with the spare
 # groups, for 51.5% utilization of the final layout
 [[goal]]
 figure = "die_width_um"
-min = 868.79
-max = 868.81
+min = 870.71
+max = 870.73
 
 [[goal]]
 figure = "die_height_um"
