@@ -1413,11 +1413,37 @@ module vpu_tb;
     dispatch(vadd_vv(31, 7, 29));
     dispatch(encode_op(MN_MACC, FORM_VV, 30, 8, 9));
     wait_idle();
+    commit_alone_in_entry2(26, 27, 28, 8);
     csr_write(REG_CTRL, CTRL_SCRUB_EN);
     dump_and_compare("chain");
     expect_csr(REG_CNT_REPLAY, 0, "chain: CNT_REPLAY");
     expect_csr(REG_CNT_RF_CE, 0, "chain: CNT_RF_CE");
     expect_csr(REG_CNT_RF_UE, 0, "chain: CNT_RF_UE");
+  endtask
+
+  // One vmacc.vv each into vd, other, vd and vd, then length of them into
+  // waiting at vl = 16. The commits of vd and other hold entries 0 and 1 of
+  // each bank's buffer when the first commit to waiting arrives, so that one
+  // takes entry 2, and the later ones replace it there because the row is read
+  // in slot 2 of every frame. Four more at vl = 8 keep the row read past the
+  // last of those commits but have no element in bank 2, so that word drains
+  // from entry 2 alone and nothing writes the row again before the dump. Call
+  // it with the scrubber off, because a stolen frame lets entry 2 drain early.
+  task automatic commit_alone_in_entry2(int vd, int other, int waiting, int unsigned length);
+    set_vl(16);
+    wait_idle();
+    splat(vd, 32'h0000_0003);
+    splat(other, 32'h0000_0005);
+    splat(waiting, 32'h0000_0007);
+    wait_idle();
+    dispatch(encode_op(MN_MACC, FORM_VV, vd, vd, vd));
+    dispatch(encode_op(MN_MACC, FORM_VV, other, other, other));
+    dispatch(encode_op(MN_MACC, FORM_VV, vd, vd, vd));
+    dispatch(encode_op(MN_MACC, FORM_VV, vd, vd, vd));
+    for (int i = 0; i < length; i++) dispatch(encode_op(MN_MACC, FORM_VV, waiting, waiting, waiting));
+    set_vl(8);
+    for (int i = 0; i < 4; i++) dispatch(encode_op(MN_MACC, FORM_VV, waiting, waiting, waiting));
+    wait_idle();
   endtask
 
   // every operation over corner operands; nothing may replay
