@@ -14,6 +14,9 @@
 # about 34 fF. Where ::gate_buffer names a cell, a cluster may span up to ::gate_span_um
 # instead, and one that is over the load gets that buffer behind its gate. The buffer
 # switches only while its gate is open, where a further gate would switch in every cycle.
+#
+# A cluster whose box overlaps a macro is split as well, because its wire must go round
+# the macro: a leaf net of 120 um across a load-buffer macro was routed 790 um long.
 
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
@@ -23,6 +26,30 @@ set ::wire_ff_per_um [expr {0.17 * 1.3}]
 if {![info exists ::gate_buffer]} {
   set ::gate_buffer ""
   set ::gate_span_um 0
+}
+
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc across_macro {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach box $::macro_boxes {
+    lassign $box mx0 my0 mx1 my1
+    if {$x0 < $mx1 && $x1 > $mx0 && $y0 < $my1 && $y1 > $my0} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc cluster_load {sinks} {
@@ -40,7 +67,8 @@ proc sink_clusters {sinks} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   lassign [cluster_load $sinks] load span
-  if {$count <= $::gate_limit && ($load <= $::gate_load_ff || ($::gate_buffer ne "" && $span <= $::gate_span_um))} {
+  if {$count <= $::gate_limit && ($load <= $::gate_load_ff || ($::gate_buffer ne "" && $span <= $::gate_span_um))
+      && ($count == 1 || ![across_macro $sinks])} {
     return [list $sinks]
   }
   if {$count == 1} {
