@@ -4,19 +4,21 @@ vpu,bench_load_results_per_cycle,4
 vpu,bench_replay_extra_cycles,12
 vpu,bench_results_per_cycle,4
 vpu,bench_scrub_sweep_cycles,16650
-vpu,cell_area_um2,863569
-vpu,core_area_um2,1.95399e+06
-vpu,die_area_um2,6.74066e+06
-vpu,excepted_endpoints,8
+vpu,bench_stream_load_cycles,513
+vpu,bench_stream_store_cycles,1205
+vpu,cell_area_um2,863426
+vpu,core_area_um2,1.95814e+06
+vpu,die_area_um2,6.75495e+06
+vpu,excepted_endpoints,10
 vpu,exceptions,8
-vpu,hold_slack_ns,0.10125
+vpu,hold_slack_ns,0.101999
 vpu,max_delays_ns,3.759
 vpu,period_ns,7.518
-vpu,power_mw,157.946
-vpu,setup_slack_ns,0.169944
-vpu,synth_cells,29576
-vpu,timed_endpoints,35641
-vpu,wire_length_um,4.06168e+06
+vpu,power_mw,157.371
+vpu,setup_slack_ns,0.145197
+vpu,synth_cells,29689
+vpu,timed_endpoints,35772
+vpu,wire_length_um,4.07583e+06
 vpu_ce_limit,bench_cycles,16982
 vpu_ce_limit,bench_load_results_per_cycle,4
 vpu_ce_limit,bench_replay_extra_cycles,12
@@ -40,18 +42,20 @@ vpu_lane,bench_load_results_per_cycle,4
 vpu_lane,bench_replay_extra_cycles,12
 vpu_lane,bench_results_per_cycle,4
 vpu_lane,bench_scrub_sweep_cycles,16650
-vpu_lane,cell_area_um2,386690
-vpu_lane,core_area_um2,1.101e+06
-vpu_lane,die_area_um2,1.11987e+06
+vpu_lane,bench_stream_load_cycles,513
+vpu_lane,bench_stream_store_cycles,1205
+vpu_lane,cell_area_um2,387423
+vpu_lane,core_area_um2,1.10346e+06
+vpu_lane,die_area_um2,1.12234e+06
 vpu_lane,excepted_endpoints,0
 vpu_lane,exceptions,4
-vpu_lane,hold_slack_ns,0.061578
+vpu_lane,hold_slack_ns,0.008167
 vpu_lane,period_ns,7.518
-vpu_lane,power_mw,32.9435
-vpu_lane,setup_slack_ns,0.229896
-vpu_lane,synth_cells,19200
-vpu_lane,timed_endpoints,12404
-vpu_lane,wire_length_um,1.67951e+06
+vpu_lane,power_mw,32.7183
+vpu_lane,setup_slack_ns,0.257931
+vpu_lane,synth_cells,19299
+vpu_lane,timed_endpoints,12502
+vpu_lane,wire_length_um,1.64511e+06
 vpu_sweep_done,bench_cycles,16982
 vpu_sweep_done,bench_load_results_per_cycle,4
 vpu_sweep_done,bench_replay_extra_cycles,12
