@@ -10,74 +10,93 @@ south edge, next to the clock pin. The ports and registers are described in
 *Knotweed-VPU interface*, and the design behind them in *Knotweed-VPU
 specification*.
 
-The figures below come from two runs and are taken from their reports. Run
-028 is the build and sign-off of both levels of release 2.1 from a clean
-checkout. Run 029 is release 2.2's ECO on run 028's routed top, with the
-sign-off of the changed top. Release 2.2's lanes are release 2.1's, and its
-top keeps release 2.1's cells, places, outline and pins, so the layout
-figures of the top hold for both releases. Where a figure of the changed top
-was measured again, the table gives both runs. Each group of figures has a
-table of its own, so that a later run only changes the tables.
+This page describes release 2.3, the current build. Its figures come from run
+034, the build and sign-off of both levels with ``make signoff`` in a clean
+checkout of commit ``d05a1d5``, and are taken from that run's sign-off
+reports, final DEF files and own checks. A figure of an earlier release names
+its run and release. Each group of figures has a table of its own, so that a
+later run only changes the tables.
 
-Releases 2.2 and 2.1
---------------------
+Releases 2.3, 2.2 and 2.1
+-------------------------
 
-Release 2.1 has release 2.0's function, ports, pin order, registers (ID
-0x4B570002), cycle timing, routing layers, blockages and supply scheme. It
-adds spare cells to both levels and takes the revision byte of ID from tie
-cells, so that later changes can be made in metal alone (see Spares and
-revision). The floorplans size for the spares, so both outlines grew. Release
-2.2 is the first such change. It adds IRQ_STATUS.SWEEP_DONE (bit 5) with its
-enable in IRQ_ENABLE bit 5 and reads ID as 0x4B570003. It rewires spares and
-the revision cells of bit 0 in release 2.1's routed top, and it changes only
-Metal1 to Metal4 and Via1 to Via3. Its lanes are release 2.1's. For the chip,
-the changes from release 2.0 are these:
+Release 2.3 has release 2.2's function, with SWEEP_DONE now in the RTL, and
+five repairs of the RTL. The lane's write buffer keeps room for a commit
+beside scrub write-backs, the register-file error counts take every word
+found in one cycle, a memory frame that waits for its grant holds off a
+stolen scrub frame for 15 cycles, the spine takes no rewind for an element
+that the frame in progress can still bring while the lane's replay check
+judges whichever frame brings the expected element, and the store check is
+held off in the hard fault. Its ID reads
+0x4B570004. Both levels were laid out again from the RTL, not changed in
+metal, so every cell, place and wire of both levels is new. The floorplans
+size the lane's width from its cell area, and the repairs made the lane
+larger, so both outlines grew.
 
-- The lane is 868.80 um wide (862.08 um before) at the same height, and the
-  unit 3,624.48 x 1,859.76 um (3,597.60 x 1,855.98 um). The channels between
+Release 2.2 is a metal-only ECO on release 2.1's routed top. It adds
+IRQ_STATUS.SWEEP_DONE (bit 5) with its enable in IRQ_ENABLE bit 5 and reads
+ID as 0x4B570003. It keeps release 2.1's cells, places, orientations,
+outline and pins, changes only Metal1 to Metal4 and Via1 to Via3, and its
+lanes are release 2.1's. Release 2.1 has release 2.0's function and ports
+(ID 0x4B570002) and adds the spare cells and the revision's tie cells (see
+Spares and revision).
+
+For the chip, release 2.3 differs from releases 2.1 and 2.2 in these points:
+
+- The lane is 870.72 um wide (868.80 um before) at the same height, and the
+  unit 3,632.16 x 1,859.76 um (3,624.48 x 1,859.76 um). The channels between
   the lanes keep their width of 39.84 um, so ``u_lane1`` to ``u_lane3`` sit
-  6.72, 13.44 and 20.16 um further east, and every lane sits 3.78 um further
-  north. The load-buffer macros move 13.44 um east.
-- The south edge's pins move 13.44 um east with the middle of the edge, and
-  the east edge's pins move 26.88 um with the edge. The west edge does not
-  change. The supply straps keep their heights and end 26.88 um further east.
-  The lane's ports move 2.88 um east along its south edge, and the lane has
-  34 ``VSS`` straps (33 before).
-- The timing views, parasitics, power and clock figures are new. The lane
-  has 2,752 flops on its scan chains (2,729 and 23 spares) and the top 7,740
-  (7,687 and 53 spares). The longest chains are 456 flops at the top and 344
-  in the lanes.
-- Release 2.2's top has exactly release 2.1's cells at the same places and
-  orientations, the same outline, and the same pins in the same order, as a
-  comparison of the two final DEF files shows. Its timing views, parasitics
-  and power figures are its own.
+  1.92, 3.84 and 5.76 um further east. The load-buffer macros move 3.84 um
+  east. Nothing moves in y.
+- The south edge's pins move 3.84 um east with the middle of the edge, and
+  the east edge's pins move 7.68 um with the edge. The west edge does not
+  change, and every group keeps its number of pins. The supply straps keep
+  their heights and end 7.68 um further east.
+- The lane's ports sit at new places along its south edge (see Pins), and
+  its ``ecc_ce`` and ``ecc_ue`` ports are 3-bit counts. These matter only to a reader of the lane's own views, because no
+  lane port is a pin of ``vpu``.
+- The timing views, parasitics, power and clock figures are new, and so are
+  the scan chains (see Scan). Each lane has 17 more flops on its chains and
+  the top 26 more, and the order is new, so test patterns made for release
+  2.1 or 2.2 must be made again.
+- The spare groups and revision cells are placed anew, and no change uses
+  them yet.
 
-Earlier releases build from their own commits. Release 2.1 is commit
-``947958f``. Release 2.0 builds from commit ``82c3e82``, release 1.2 from
-``97e1508`` and release 1.1 from ``45dd59b``. Release 1.2 was an ECO on
-release 1.1's routed top, and its package is built at its commit with ``make
-handoff HANDOFF_LEVELS="vpu_lane vpu_ce_limit"``, which names the top's files
-``vpu_ce_limit.*`` although the cell inside is still ``vpu``. The registers
-differ between releases as follows (*Knotweed-VPU interface*, Registers):
+Earlier releases build from their own commits. Release 2.2 is commit
+``993a800``. Its ECO's files stay in the tree outside the build and run in a
+checkout of commit ``99f9e4c``, where ``make signoff`` builds release 2.1 and
+makes the ECO on it (*Release 2.2: SWEEP_DONE as a metal-only ECO*).
+Release 2.1 is commit ``947958f``, release 2.0 ``82c3e82``, release 1.2
+``97e1508`` and release 1.1 ``45dd59b``. The registers differ between
+releases as follows (*Knotweed-VPU interface*, Registers):
 
-============== ============== ======================================= =====================================
-Register       Release 1.1    Releases 1.2, 2.0 and 2.1               Release 2.2
-============== ============== ======================================= =====================================
-ID (0x000)     0x4B570001     0x4B570002                              0x4B570003
-IRQ_STATUS     bits 3:0       bit 4 CE_LIMIT added, cleared by        bit 5 SWEEP_DONE added, set by every
-                              writing 1                               completed sweep, cleared by writing 1
-IRQ_ENABLE     0x0000000F     0x0000001F at reset, bit 4 enables      0x0000001F at reset, bit 5 enables
-                              CE_LIMIT                                SWEEP_DONE
-CE_LIMIT       (reads 0)      0x054, RW, reset 0: a nonzero LIMIT     as in release 1.2
-                              sets IRQ_STATUS bit 4 when CNT_RF_CE
-                              or CNT_MEM_CE counts to it
-============== ============== ======================================= =====================================
+===================== ============================= ============================= ==============================
+Register              Release 2.1                   Release 2.2                   Release 2.3
+===================== ============================= ============================= ==============================
+ID (0x000)            0x4B570002                    0x4B570003                    0x4B570004
+IRQ_STATUS            bits 4:0, bit 5 reads 0       bit 5 SWEEP_DONE added, set   as in release 2.2
+                                                    by every completed sweep,
+                                                    cleared by writing 1
+IRQ_ENABLE            0x0000001F at reset, bit 5    0x0000001F at reset, bit 5    as in release 2.2
+                      reads 0                       enables SWEEP_DONE
+CNT_RF_CE, CNT_RF_UE  at most three corrected and   as in release 2.1             every word found in a cycle
+                      one uncorrectable word                                      is counted
+                      counted a cycle
+CE_LIMIT              0x054, RW, reset 0: a nonzero as in release 2.1             as in release 2.1
+                      LIMIT sets IRQ_STATUS bit 4
+                      when CNT_RF_CE or CNT_MEM_CE
+                      counts to it
+===================== ============================= ============================= ==============================
 
-With LIMIT at its reset value of 0, CE_LIMIT is never set, and IRQ_ENABLE bit
-5 resets to 0, so no later release raises ``irq`` where release 1.1 would
-not. Note that release 2.2 still sets IRQ_STATUS bit 5 after every sweep
+Releases 1.2 and 2.0 have release 2.1's registers. Release 1.1 (ID
+0x4B570001) has no CE_LIMIT, and its IRQ_ENABLE resets to 0x0000000F. With
+LIMIT at its reset value of 0, CE_LIMIT is never set, and IRQ_ENABLE bit 5
+resets to 0, so no later release raises ``irq`` where release 1.1 would not.
+Note that releases 2.2 and 2.3 still set IRQ_STATUS bit 5 after every sweep
 while its enable is 0, so software that compares the whole of IRQ_STATUS
-must mask that bit.
+must mask that bit. Over the same work, release 2.3 can count more
+register-file errors than release 2.2, because a cycle that finds several
+words adds them all.
 
 Hand-off package
 ----------------
@@ -89,19 +108,19 @@ takes each level's report from its release run
 (``build/signoff/LEVEL.release``) instead, and stops if a level has none.
 Nothing in the package is kept in the repository.
 
-Release 2.2's package is built at the release 2.2 commit, on a build that
-holds release 2.1's lane and the changed top with their release runs, with
+Release 2.3's package is built with ``make handoff``, which hands off
+``vpu_lane`` and ``vpu`` under their own names, as it does for release 2.1 at
+``947958f``. Release 2.2's package is built in a checkout of
+``99f9e4c``, from the release runs of release 2.1's lane and of the changed
+top, with
 
 .. code-block:: sh
 
    make handoff HANDOFF_LEVELS="vpu_lane vpu_sweep_done" HANDOFF_SIGNOFF_RUN=release
 
-It names the top's files ``vpu_sweep_done.*``, as release 1.2's package named
-them ``vpu_ce_limit.*``, although the cell inside the layout, abstract,
-netlist and timing models is still ``vpu``. The lane's files are release
-2.1's. Without a level list, ``make handoff`` hands off ``vpu_lane`` and
-``vpu`` under their own names, which gives release 2.1's package at its
-commit and release 2.0's at its own.
+It names the top's files ``vpu_sweep_done.*``, although the cell inside the
+layout, abstract, netlist and timing models is still ``vpu``, and its lane's
+files are release 2.1's.
 
 ================================= ==============================================================
 File                              Contents
@@ -119,26 +138,21 @@ File                              Contents
 ``MANIFEST.txt``                  size and SHA-256 of every file, and the commit
 ================================= ==============================================================
 
-``LEVEL`` is ``vpu_lane`` or, for the top, ``vpu_sweep_done`` in release
-2.2's package and ``vpu`` in the earlier ones. ``CORNER`` is ``slow``,
-``typical`` or ``fast``. That makes 41 files and the manifest. The manifest
-also names the sign-off runs whose reports were taken, and says whether the
-working tree was clean and whether every file that the sign-off read is
-unchanged. The package carries no list of the spare cells, so their groups
-are given below (see Spares and revision).
+``LEVEL`` is ``vpu_lane`` or, for the top, ``vpu`` (``vpu_sweep_done`` in
+release 2.2's package). ``CORNER`` is ``slow``, ``typical`` or ``fast``. The
+manifest also names the sign-off runs whose reports were taken, and says
+whether the working tree was clean and whether every file that the sign-off
+read is unchanged. The package carries no list of the spare cells, so their
+groups are given below (see Spares and revision).
 
-Release 2.0's package was built with ``HANDOFF_SIGNOFF_RUN=release`` in the
-clean checkout of run 026, at commit ``82c3e82``, from the release runs of
-run 027. It held 41 files and the manifest, 386 MiB in all, and its SDC check
-passed in both modes at every corner with the largest difference 0.0 ps.
-Release 1.1's package (commit ``45dd59b``) held the same 41 files, 382 MiB
-in all. Release 2.2's package was built in run 030 from the release runs of
-the lane (release 2.1) and of the changed top, at commit ``993a800``. It holds
-41 files and the manifest, 396 MiB in all, and its SDC check passed in both
-modes at every corner with the largest difference 0.0 ps. Run 031 built it
-again in a clean checkout of ``425886e`` (release 2.2's sources, with later
-records) after one ``make signoff`` of all three configurations; its files
-are run 030's but for the date line in each parasitics file.
+Release 2.3's package, built with ``make handoff`` from run 034's sign-off
+reports in that run's checkout, holds 41 files and the manifest, 396 MiB in
+all, and its SDC check passed for both levels in both modes at every corner
+with the largest difference 0.0 ps (limit 5 ps). Its manifest reads the
+working tree as dirty, since the run had rewritten the layout pictures and
+the run table, and every sign-off input as unchanged. Release 2.2's package,
+built in run 030 at ``993a800``, held 41 files and the manifest, 396 MiB in
+all.
 
 The corners are the kit's:
 
@@ -156,21 +170,21 @@ rules, in the same way as the sign-off extracts them, and their nets and
 values are exactly those that the sign-off timed. The corner scale is written
 in each file's ``*C_UNIT`` line, so a reader that honours the unit gets the
 scaled values. Resistance is nominal at every corner. The router's own
-extraction of the final layout is not handed off, because it read more net
-capacitance than the kit's rules in run 026 (2.9% at the top and 2.0% in the
-lane) and would not reproduce the sign-off's slack.
+extraction of the final layout is not handed off, because in run 026
+(release 2.0) it read 2.9% more net capacitance than the kit's rules at the
+top and 2.0% more in the lane, and would not reproduce the sign-off's slack.
 
 Outline and placement
 ---------------------
 
 ======================== ======================= ==============================
-Level                    Outline (run 028)       Origin
+Level                    Outline (run 034)       Origin
 ======================== ======================= ==============================
-``vpu`` (2.1 and 2.2)    3,624.48 x 1,859.76 um  lower left at (0, 0)
-``vpu_lane``             868.80 x 1,288.98 um    lower left at (0, 0)
+``vpu``                  3,632.16 x 1,859.76 um  lower left at (0, 0)
+``vpu_lane``             870.72 x 1,288.98 um    lower left at (0, 0)
 ======================== ======================= ==============================
 
-The lanes are placed unrotated (N) at y = 555.66 um, 908.64 um apart, and
+The lanes are placed unrotated (N) at y = 555.66 um, 910.56 um apart, and
 each load-buffer macro is mirrored (FS) so that its pins face the channel or
 the spine:
 
@@ -178,20 +192,19 @@ the spine:
 Instance                                         Lower left (um)       Orient
 ================================================ ===================== ======
 ``u_lane0``                                      14.88, 555.66         N
-``u_lane1``                                      923.52, 555.66        N
-``u_lane2``                                      1,832.16, 555.66      N
-``u_lane3``                                      2,740.80, 555.66      N
-``u_lsu.u_buffer.g_lane[0].u_sram.u_macro``      863.52, 15.12         FS
-``u_lsu.u_buffer.g_lane[1].u_sram.u_macro``      863.52, 139.86        FS
-``u_lsu.u_buffer.g_lane[2].u_sram.u_macro``      1,976.16, 15.12       FS
-``u_lsu.u_buffer.g_lane[3].u_sram.u_macro``      1,976.16, 139.86      FS
+``u_lane1``                                      925.44, 555.66        N
+``u_lane2``                                      1,836.00, 555.66      N
+``u_lane3``                                      2,746.56, 555.66      N
+``u_lsu.u_buffer.g_lane[0].u_sram.u_macro``      867.36, 15.12         FS
+``u_lsu.u_buffer.g_lane[1].u_sram.u_macro``      867.36, 139.86        FS
+``u_lsu.u_buffer.g_lane[2].u_sram.u_macro``      1,980.00, 15.12       FS
+``u_lsu.u_buffer.g_lane[3].u_sram.u_macro``      1,980.00, 139.86      FS
 ================================================ ===================== ======
 
 Utilization over the placement rows, as the specification counts it
-(section Floorplan), is 51.6% in the spine (863,569 um2 of cells over
-1,674,054 um2) and 51.8% in the lane (386,690 um2 over 746,607 um2), inside
-the 50% to 52% that it asks. Release 2.2 adds no cell, so its figure is
-release 2.1's.
+(section Floorplan), is 51.4% in the spine (863,426 um2 of cells over
+1,678,206 um2) and 51.7% in the lane (387,423 um2 over 749,068 um2), inside
+the 50% to 52% that it asks.
 
 Pins
 ----
@@ -201,15 +214,15 @@ is 0.4 um wide, the trunk's double width, and the root buffer of the tree is
 placed in the first row over it. The memory port's pins alternate between
 Metal2 and Metal4 at 0.48 um, so each layer carries a pin every 0.96 um. The
 west and east pins are on Metal3 at a 1.26 um pitch, with a gap of 5.04 um
-between groups. Positions are in um from the lower left corner of ``vpu``,
-and they are the same in releases 2.1 and 2.2.
+between groups. Positions are in um from the lower left corner of ``vpu``
+in release 2.3 (run 034).
 
 ========================================================== ==== ===== ============== ========================
 Interface                                                  Pins Edge  Layer          Span
 ========================================================== ==== ===== ============== ========================
-memory write (``mem_aw*``, ``mem_w*``, ``mem_b*``)         224  south Metal2, Metal4 x = 1,691.90 to 1,807.78
-clock (``clk``)                                            1    south Metal4         x = 1,811.80 to 1,812.20
-memory read (``mem_ar*``, ``mem_r*``)                      206  south Metal2, Metal4 x = 1,815.74 to 1,918.66
+memory write (``mem_aw*``, ``mem_w*``, ``mem_b*``)         224  south Metal2, Metal4 x = 1,695.74 to 1,811.62
+clock (``clk``)                                            1    south Metal4         x = 1,815.64 to 1,816.04
+memory read (``mem_ar*``, ``mem_r*``)                      206  south Metal2, Metal4 x = 1,819.58 to 1,922.50
 resets and phase (``rst_n``, ``cfg_rst_n``, ``cfg_phase``) 3    west  Metal3         y = 11.24 to 13.96
 interrupt (``irq``)                                        1    west  Metal3         y = 18.80 to 19.00
 configuration write (``csr_aw*``, ``csr_w*``, ``csr_b*``)  56   west  Metal3         y = 23.84 to 93.34
@@ -224,7 +237,7 @@ scan outputs (``scan_out[48:0]``)                          49   east  Metal3    
 Within a group the pins follow the order of the floorplan script
 (``flow/vpu/floorplan.tcl``), and the exact shapes are in the top's LEF. The
 north edge has no pins. Every lane port is on the lane's south edge on Metal4
-(x = 90.14 to 643.30 um of the lane), facing the spine, and none of them is a
+(x = 91.58 to 650.50 um of the lane), facing the spine, and none of them is a
 pin of ``vpu``.
 
 Blockages and routing layers
@@ -251,7 +264,7 @@ Power
 The unit has one supply, ``VDD`` with ``VSS``, at 1.2 V nominal. The supply
 pins are horizontal TopMetal2 straps across the whole width. The chip's grid
 connects to them at the east and west ends of each strap (x = 4.80 um and
-x = 3,619.68 um).
+x = 3,627.36 um).
 
 =========== ================= ======= ======== =========== ======================
 Net         Layer             Straps  Width    Pitch       First to last strap
@@ -272,55 +285,52 @@ to the top (unit pins to the lanes' pins and the spine's cells) and 1.5% to
 each lane (from its own TopMetal1 pins). The chip's own drop up to the unit's
 pins is not part of this budget.
 
-=================================== =========== ================== ================= ===========
-Level                               Drop share  Drop               Workload power,   Leakage
-                                                                   typical
-=================================== =========== ================== ================= ===========
-``vpu_lane`` (run 028)              1.5%        0.035% (0.42 mV)   32.9 mW           0.005 mW
-``vpu``, release 2.1 (run 028)      1.5%        0.028% (0.34 mV)   157.9 mW          0.011 mW
-``vpu_sweep_done``, 2.2 (run 029)   1.5%        0.028% (0.34 mV)   158.0 mW          0.011 mW
-=================================== =========== ================== ================= ===========
+====================================== =========== ================== ================= ===========
+Level                                  Drop share  Drop               Workload power,   Leakage
+                                                                      typical
+====================================== =========== ================== ================= ===========
+``vpu_lane``, release 2.3 (run 034)    1.5%        0.053% (0.64 mV)   32.7 mW           0.005 mW
+``vpu``, release 2.3 (run 034)         1.5%        0.028% (0.34 mV)   157.4 mW          0.011 mW
+``vpu_lane``, 2.1 and 2.2 (run 028)    1.5%        0.035% (0.42 mV)   32.9 mW           0.005 mW
+``vpu_sweep_done``, 2.2 (run 029)      1.5%        0.028% (0.34 mV)   158.0 mW          0.011 mW
+====================================== =========== ================== ================= ===========
 
-The top's power includes its four lanes, each at the 32.9 mW of its own run
-(131.8 mW in macros altogether, the load buffers included), so the spine
-itself takes 26.2 mW. Release 2.2's top takes 0.01 mW more and has the same
-drop. The drops are static, with ideal supplies at every pin shape, at the
-power of the testbench's workload run (149.6 us). Glitch power is not counted.
+The top's power includes its four lanes, each at the 32.72 mW of its own run
+(130.9 mW in macros altogether, the load buffers included), so the spine
+itself takes 26.5 mW in release 2.3. The drops are static, with ideal
+supplies at every pin shape, at the power of the testbench's workload run
+(149.6 us). Glitch power is not counted.
 
 Clock
 -----
 
 ``clk`` enters at the middle of the south edge and is the only clock pin.
 The tree runs as a trunk along the spine with taps to each lane's ``clk``
-pin, to the load-buffer macros and to the spine's registers. The unit's
-registers are balanced inside the unit, so the chip sees one insertion delay
-from the ``clk`` pin:
+pin, to the load-buffer macros and to the spine's registers. A clock gate's
+leaf cluster never straddles a macro, because a cluster whose box overlaps
+one is split. The unit's registers are balanced inside the unit, so the chip
+sees one insertion delay from the ``clk`` pin:
 
 =================== ================ ============== ================ ==================
-Unit, run 028       Insertion, max   Skew           Mean arrival     Worst clock slew
+Unit, run 034       Insertion, max   Skew           Mean arrival     Worst clock slew
 =================== ================ ============== ================ ==================
-slow, aged          2.609 ns         0.565 ns       2.170 ns         0.362 ns
-typical             not measured     not measured   1.335 ns         118 ps at the pins
-fast                1.036 ns         0.196 ns       0.902 ns         0.232 ns
+slow, aged          2.361 ns         0.473 ns       2.028 ns         0.406 ns
+typical             not measured     not measured   1.274 ns         121 ps at the pins
+fast                1.092 ns         0.288 ns       0.879 ns         0.268 ns
 =================== ================ ============== ================ ==================
 
-Release 2.2's top gives the same figures in run 029. Its own checks read
-the same insertion, skew and worst slew, and its sign-off the same mean
-arrivals and typical slew. The change connects no clock pin, and the router
-moved only a short piece of one leaf net (``clknet_leaf_242_clk``) aside.
-
-Insertion and skew are measured flat over all 18,768 register and macro
+Insertion and skew are measured flat over all 18,862 register and macro
 clock pins of the unit, from the ``clk`` pin, and the worst slew over every
 pin of the tree. The mean arrivals are the sign-off's, over the top's own
 flops, and the typical slew is the sign-off's at the flops' clock pins (it
 allows 150 ps there). For the lane alone, from its own ``clk`` pin:
 
 =================== ================ ============== ================ ==================
-Lane, run 028       Insertion, max   Skew           Mean arrival     Worst clock slew
+Lane, run 034       Insertion, max   Skew           Mean arrival     Worst clock slew
 =================== ================ ============== ================ ==================
-slow, aged          1.479 ns         0.204 ns       1.239 ns         0.191 ns
-typical             not measured     not measured   0.766 ns         116 ps at the pins
-fast                0.615 ns         0.103 ns       0.525 ns         0.128 ns
+slow, aged          1.411 ns         0.329 ns       1.070 ns         0.314 ns
+typical             not measured     not measured   0.669 ns         120 ps at the pins
+fast                0.653 ns         0.202 ns       0.462 ns         0.228 ns
 =================== ================ ============== ================ ==================
 
 The specification caps the insertion at 5.1 ns and the skew at 0.7 ns, so
@@ -331,20 +341,18 @@ clock transition is limited to 0.5 ns on every clock path (1.2 ns on signal
 nets), and the chip's ``clk`` net must meet that at the pin too. The timing
 models hold the insertion in their arcs from ``clk``.
 
-All of the trunk wire outside pin access, 85,254.2 um at the top and
-33,790.3 um in the lane, is at twice the minimum width on Metal4 and Metal5
-in run 028, so both levels meet the 100% that the specification asks
-(section Clock tree). Release 2.2's top has the same 85,254.2 um of trunk, all
-at that width (run 029).
+All of the trunk wire outside pin access, 89,042.2 um at the top and
+33,289.0 um in the lane, is at twice the minimum width on Metal4 and Metal5
+in run 034, so both levels meet the 100% that the specification asks
+(section Clock tree).
 
 ``clk_cfg`` is made inside the unit by a clock gate on ``clk``, so the
 configuration port needs no clock pin. The chip drives ``cfg_phase`` from a
 register on ``clk`` that alternates 1 and 0 and is high in the cycle that
 starts at each rising edge of the control core's 66.5 MHz clock. The gate
-passes every second ``clk`` pulse, so ``clk_cfg`` rises with the control core's
-clock.
-``cfg_phase`` must keep alternating through both resets. In test mode the
-gate is held open and ``clk_cfg`` equals ``clk``. The gate's output pin
+passes every second ``clk`` pulse, so ``clk_cfg`` rises with the control
+core's clock. ``cfg_phase`` must keep alternating through both resets. In
+test mode the gate is held open and ``clk_cfg`` equals ``clk``. The gate's output pin
 (``u_cfg_gate.u_gate/GCLK``) carries the generated clock in the SDC, with
 edges 1, 2 and 5 of ``clk``.
 
@@ -402,10 +410,10 @@ Everything else, the cell and macro views and the extraction rules, comes
 from the kit.
 
 The derate is counted exactly once, in the session that reads the views. The
-Liberty files of both levels carry no derate: they are written from the
-routed level with the tree's own latency, and their early and late arcs agree
-within 0.2% (``vpu_lane_slow.lib``, ``clk`` to ``chk_fail`` falling, 1.624
-and 1.625 ns at the smallest slew and load), where the grade would set them
+Liberty files of both levels carry no derate. They are written from the
+routed level with the tree's own latency, and the two arcs from ``clk`` to
+``chk_fail`` falling in ``vpu_lane_slow.lib`` read 1.549 and 1.550 ns at the
+smallest slew and load (run 034), where the grade would set early and late
 17% apart. The SDC files carry no ``set_timing_derate`` and no
 ``set_max_transition`` either. A chip-level session reads the unit's views
 with its own netlist, parasitics and constraints, and then sources the grade
@@ -426,28 +434,20 @@ does. The unit's sign-off times the lanes through the same Liberty files in
 the same way.
 
 An own check also times the whole unit flat, with the lanes' netlists and
-parasitics in place of their views. In run 028 the top's worst setup path
+parasitics in place of their views. In run 034 the top's worst setup path
 through the views is the input path from ``cfg_phase`` to ``cfg_phase_q``, at
-+0.170 ns, and the flat check's worst is inside ``u_lane2`` (bank 2's SRAM
-read into its capture register) at +0.230 ns, the lane's own worst slack.
-The two sessions differ in the input delay's reference pin. The flat check
-takes the mean arrival over every register of the unit, the lanes'
-included, and the register nearest that mean clocks earlier than the one
-that the views' session picks among the top's own registers (1.901 against
-1.988 ns on the early path at the slow corner). So the flat check reads
-``cfg_phase`` with 0.09 ns less hold slack, and its worst hold slack,
-+0.054 ns, is on that path in the shift mode at the slow corner, where the
-views give +0.135 ns. The top's own worst hold through the views is
-+0.101 ns, on a path inside the load/store unit at the fast corner.
-
-In release 2.2 (run 029) the top's worst setup path through the views runs
-from the core reset synchronizer (``u_core_reset.stage2_n``) to
-``u_lsu.u_buffer.fifo_valid[6][1]``, at +0.091 ns at the slow corner. The
-change extends the synchronizer's output net from two loads to five (three
-spare inputs), and the same endpoint had +0.806 ns in release 2.1. Its other
-worst slacks move by 0.231 ns at most (table below). The flat check of run 029
-agrees. Its worst setup slack is +0.090 ns on the same path, and its worst
-hold slack is +0.054 ns on ``cfg_phase_q``, as in release 2.1.
++0.145 ns at the slow corner, and the flat check's worst setup is on the same
+path at +0.245 ns. The two sessions differ in the input delay's reference
+pin. The flat check takes the mean arrival over every register of the unit,
+the lanes' included, and the register nearest that mean clocks earlier than
+the one that the views' session picks among the top's own registers. So the
+flat check reads ``cfg_phase`` with 0.10 ns more setup slack and 0.08 ns less
+hold slack (+0.162 against +0.246 ns at the slow corner). The flat check's
+worst hold slack, +0.008 ns, is inside ``u_lane1`` at the fast corner in
+both modes, on the scan path from
+``g_bank[3].u_bank.u_buffer.entry_word[2][11]`` to ``entry_word[0][11]``,
+and it is the lane's own worst hold slack. The top's own worst hold through
+the views is +0.102 ns, on ``cfg_phase_q`` at the fast corner.
 
 The SDC files hold plain commands only, with no sourced file and no helper
 procedure. Each was written from a session set up like the sign-off's (the
@@ -456,8 +456,7 @@ propagated) and checked by ``make handoff-sdc-check``. That check opens a
 fresh timer with the level's netlist, the corner's Liberty files and SPEF,
 the hand-off SDC and the grade script. It compares the setup and hold slack
 of every endpoint (register and macro pins and output ports) with the
-sign-off's list for the same mode and corner, about 35,600 slacks at the
-top and 12,400 in the lane. It fails where any slack is more than 5 ps off,
+sign-off's list for the same mode and corner. It fails where any slack is more than 5 ps off,
 or where an endpoint is timed on one side only.
 
 A path from an input port shows in that comparison only where it is the
@@ -486,24 +485,18 @@ slacks, which the lines repeat, are:
 ========================== ====== ========= =============== ===============
 Level (run)                Mode   Corner    Setup slack     Hold slack
 ========================== ====== ========= =============== ===============
-``vpu_lane`` (028)         func   slow      +0.230 ns       +0.134 ns
-``vpu_lane`` (028)         func   typical   +2.374 ns       +0.125 ns
-``vpu_lane`` (028)         func   fast      +2.683 ns       +0.062 ns
-``vpu_lane`` (028)         shift  slow      +28.226 ns      +0.134 ns
-``vpu_lane`` (028)         shift  typical   +28.856 ns      +0.125 ns
-``vpu_lane`` (028)         shift  fast      +29.165 ns      +0.062 ns
-``vpu`` (028)              func   slow      +0.170 ns       +0.142 ns
-``vpu`` (028)              func   typical   +0.686 ns       +0.178 ns
-``vpu`` (028)              func   fast      +0.883 ns       +0.101 ns
-``vpu`` (028)              shift  slow      +22.830 ns      +0.135 ns
-``vpu`` (028)              shift  typical   +25.841 ns      +0.175 ns
-``vpu`` (028)              shift  fast      +27.257 ns      +0.101 ns
-``vpu_sweep_done`` (029)   func   slow      +0.091 ns       +0.142 ns
-``vpu_sweep_done`` (029)   func   typical   +0.686 ns       +0.178 ns
-``vpu_sweep_done`` (029)   func   fast      +0.884 ns       +0.101 ns
-``vpu_sweep_done`` (029)   shift  slow      +22.600 ns      +0.135 ns
-``vpu_sweep_done`` (029)   shift  typical   +25.723 ns      +0.175 ns
-``vpu_sweep_done`` (029)   shift  fast      +27.184 ns      +0.101 ns
+``vpu_lane`` (034)         func   slow      +0.258 ns       +0.171 ns
+``vpu_lane`` (034)         func   typical   +2.335 ns       +0.105 ns
+``vpu_lane`` (034)         func   fast      +2.671 ns       +0.008 ns
+``vpu_lane`` (034)         shift  slow      +28.117 ns      +0.171 ns
+``vpu_lane`` (034)         shift  typical   +28.817 ns      +0.105 ns
+``vpu_lane`` (034)         shift  fast      +29.153 ns      +0.008 ns
+``vpu`` (034)              func   slow      +0.145 ns       +0.246 ns
+``vpu`` (034)              func   typical   +0.685 ns       +0.202 ns
+``vpu`` (034)              func   fast      +0.904 ns       +0.103 ns
+``vpu`` (034)              shift  slow      +22.298 ns      +0.242 ns
+``vpu`` (034)              shift  typical   +25.564 ns      +0.200 ns
+``vpu`` (034)              shift  fast      +27.101 ns      +0.102 ns
 ========================== ====== ========= =============== ===============
 
 Resets
@@ -545,36 +538,34 @@ The unit has muxed-D full scan, stitched by placement. The SRAM macros are
 not on the chains, and their BIST ports are tied off.
 
 =================== ===================================================================
-Item                Value (runs 028 and 029)
+Item                Value (run 034)
 =================== ===================================================================
 chains              49, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 16 are
                     the top's, and chain 17 + 8 l + k is chain k of lane l
-longest chain       456 flops (top), 344 flops (lanes); limit 500
-flops on chains     18,748 (2,752 in each lane, 7,740 in the top), the spare flops
+longest chain       457 flops (top), 347 flops (lanes); limit 500
+flops on chains     18,842 (2,769 in each lane, 7,766 in the top), the spare flops
                     included
-shift clock         ``clk`` at 20 MHz, so one load takes 22.8 us
+shift clock         ``clk`` at 20 MHz, so one load takes 22.85 us
 shift settings      ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` = ``cfg_rst_n`` = 1
 functional mode     ``test_mode`` = 0, ``scan_en`` = 0
 =================== ===================================================================
 
 Test mode opens every clock gate, makes ``clk_cfg`` equal to ``clk`` and
 bypasses the reset synchronizers. ``scan_en`` is buffered inside the unit, so
-the chip drives it like any other input. Release 2.2 keeps every chain's
-order, and its three new registers are spare flops that were already on the
-chains. The own scan shift check
-shifts every chain of the routed netlists, and it passed in runs 028 and
-029.
+the chip drives it like any other input. The own scan shift check shifts every chain of the routed netlists, and it passed on both
+levels in run 034.
 
 Spares and revision
 -------------------
 
-From release 2.1 both levels carry groups of spare cells, so that a change
-can be made in the metal and via layers alone, and the revision byte of ID
-comes from tie cells that such a change can swap (*Knotweed-VPU
-specification*, section Spare cells). A chip-level ECO can use them like any
-other cell of the level. Note that the four lanes are one cell, so a change
-inside ``vpu_lane`` applies to every lane and needs the lane's layout, views
-and sign-off again, and then the top's.
+Both levels carry groups of spare cells, so that a change can be made in the
+metal and via layers alone, and the revision byte of ID comes from tie cells
+that such a change can swap (*Knotweed-VPU specification*, section Spare
+cells). Release 2.3's groups are its own, placed in its layout, and no change
+uses them yet. A chip-level ECO can use them like any other cell of the
+level. Note that the four lanes are one cell, so a change inside
+``vpu_lane`` applies to every lane and needs the lane's layout, views and
+sign-off again, and then the top's.
 
 =============== ======= ======= ==================================================
 Level           Groups  Spares  Placed
@@ -634,75 +625,59 @@ and stitched into the scan chains by place, which the chain lengths under Scan
 include. Note that the data pin of an unused spare flop is on the tie-high
 net, so in the functional mode it captures 1. A used flop keeps its reset pin
 on the tie-high net, because the design resets synchronously, and takes its
-reset through a gate in front of D, as release 2.2's flops do. Because the
-flops are free, the lane's ``spare_g22_flop`` is a ``sg13g2_sdfrbpq_2`` in the
-final layout.
+reset through a gate in front of D.
 
-A group's place below is the mean of its cells' centres in the final layout,
-and every cell of a group lies within 62 um (Manhattan) of it. Places of the
-top are in um from the lower left corner of ``vpu``. Places of the lane are
-in um from the lane's own lower left corner, so in the unit they move by the
-lane's place (see Outline and placement).
+A group's place below is the mean of its cells' centres in run 034's final
+DEF, and every cell of a group lies within 46 um (Manhattan) of it. Places
+of the top are in um from the lower left corner of ``vpu``. Places of the
+lane are in um from the lane's own lower left corner, so in the unit they
+move by the lane's place (see Outline and placement).
 
-``vpu``, releases 2.1 and 2.2 (run 028):
+``vpu``, release 2.3 (run 034):
 
 ===== ================== ===== ================== ===== ==================
 Group Place (um)         Group Place (um)         Group Place (um)
 ===== ================== ===== ================== ===== ==================
-00    103.6, 108.0       17    1,681.6, 310.0     34    1,913.0, 516.5
-01    328.4, 109.6       18    1,909.2, 312.9     35    2,136.6, 515.7
-02    550.6, 106.1       19    2,139.6, 312.7     36    2,360.7, 520.0
-03    780.2, 107.7       20    2,362.7, 313.7     37    2,586.1, 517.3
-04    1,681.6, 107.2     21    2,583.6, 312.7     38    2,814.5, 518.9
-05    1,901.9, 107.7     22    2,814.9, 312.9     39    3,042.3, 514.9
-06    2,814.6, 110.4     23    3,038.1, 309.4     40    3,269.0, 520.3
-07    3,039.8, 110.7     24    3,264.8, 310.2     41    3,491.1, 518.7
-08    3,276.0, 111.2     25    3,490.3, 311.3     42    333.1, 118.6
-09    3,487.2, 106.1     26    102.5, 518.9       43    333.7, 351.4
-10    99.7, 312.9        27    330.0, 517.1       44    947.3, 237.5
-11    328.4, 310.8       28    557.0, 520.0       45    957.9, 352.7
-12    555.4, 316.4       29    781.9, 516.2       46    2,259.7, 443.6
-13    775.9, 312.9       30    1,003.2, 521.1     47    776.1, 463.6
-14    1,001.8, 314.6     31    1,238.4, 520.0     48    524.3, 308.6
-15    1,228.2, 313.5     32    1,455.2, 517.9
-16    1,459.2, 309.4     33    1,682.7, 519.8
+00    102.1, 108.8       17    1,686.1, 310.5     34    1,916.1, 521.6
+01    331.3, 108.3       18    1,914.4, 314.3     35    2,140.8, 522.7
+02    548.1, 108.0       19    2,139.6, 310.2     36    2,365.6, 520.0
+03    790.9, 105.8       20    2,362.5, 308.1     37    2,591.4, 516.8
+04    1,689.1, 108.0     21    2,594.7, 315.1     38    2,819.7, 516.0
+05    1,912.1, 107.2     22    2,820.0, 317.5     39    3,041.2, 523.3
+06    2,830.1, 106.7     23    3,049.7, 314.3     40    3,281.6, 521.1
+07    3,048.3, 107.5     24    3,273.4, 314.3     41    3,498.5, 520.0
+08    3,285.2, 108.0     25    3,490.3, 310.0     42    289.9, 134.7
+09    3,495.3, 106.9     26    100.8, 518.9       43    300.0, 398.5
+10    100.5, 312.4       27    329.8, 519.8       44    814.6, 133.4
+11    326.5, 311.0       28    559.0, 517.3       45    887.9, 400.3
+12    560.7, 312.7       29    783.1, 519.8       46    1,530.8, 403.9
+13    782.5, 312.4       30    1,009.5, 519.5     47    738.7, 434.7
+14    1,010.8, 310.5     31    1,236.8, 516.5     48    550.2, 264.1
+15    1,237.9, 310.2     32    1,461.6, 517.6
+16    1,463.9, 311.9     33    1,686.1, 517.3
 ===== ================== ===== ================== ===== ==================
 
-``vpu_lane`` (run 028):
+``vpu_lane``, release 2.3 (run 034):
 
 ===== ================== ===== ================== ===== ==================
 Group Place (um)         Group Place (um)         Group Place (um)
 ===== ================== ===== ================== ===== ==================
-00    97.2, 112.9        08    92.8, 538.4        16    740.6, 965.3
-01    310.4, 115.0       09    314.2, 540.0       17    743.6, 1,175.9
-02    529.7, 109.1       10    530.2, 539.5       18    244.4, 62.1
-03    742.9, 109.1       11    742.7, 535.4       19    641.4, 356.4
-04    98.3, 322.1        12    89.5, 664.5        20    642.5, 1,281.7
-05    313.2, 325.4       13    312.4, 675.0       21    642.9, 856.4
-06    531.6, 321.8       14    525.2, 674.5       22    640.2, 1,068.1
-07    745.5, 324.0       15    745.6, 749.8
+00    101.6, 111.8       08    97.8, 535.7        16    745.1, 964.4
+01    312.5, 110.7       09    309.7, 540.8       17    748.0, 1,181.0
+02    529.9, 110.4       10    527.1, 535.7       18    237.7, 63.7
+03    743.6, 109.9       11    742.5, 538.6       19    687.9, 371.5
+04    98.1, 322.6        12    104.1, 665.0       20    642.2, 1,276.6
+05    309.0, 322.7       13    313.2, 674.2       21    640.5, 855.1
+06    528.8, 322.6       14    528.9, 672.8       22    646.6, 1,067.6
+07    743.2, 320.2       15    740.7, 750.3
 ===== ================== ===== ================== ===== ==================
 
-Release 2.2 uses 21 gates and three flops of six groups among the
-configuration registers, so these cells are no longer free in its top. The
-tie cells of those groups stay in use too, because the used gates keep some
-inputs on them. Every other spare of release 2.2, and every spare of the
-lanes, is as in release 2.1.
-
-========== ===================================================
-Group      Cells used by release 2.2
-========== ===================================================
-``g00``    ``nand2``, ``o21ai``, ``a21oi``, ``mux2``
-``g01``    ``mux2``, ``o21ai``, ``inv``, ``nor2``
-``g10``    ``nand2``, ``mux2``
-``g11``    ``xor2``, ``a21oi``, ``inv``, ``nor2``, ``flop``
-``g42``    ``nand2``, ``a21oi``, ``o21ai``, ``mux2``, ``flop_cfg``
-``g43``    ``mux2``, ``a21oi``, ``xor2``, ``flop_cfg``
-========== ===================================================
-
-The pins of the change are listed in ``eco/sweep_done/change.txt``. Apart
-from those spares and the revision cells of bit 0, the change moves only the
-D pins of ``u_csr.irq`` and ``u_csr.u_slave.rdata_q[5]`` to new nets.
+Release 2.2 was made on release 2.1's spares. It used 21 gates and three
+flops of six groups among the configuration registers of release 2.1's top,
+and moved revision bit 0 to its tie-high cell. Its plan and pin list are in
+*Release 2.2: SWEEP_DONE as a metal-only ECO* and in
+``eco/sweep_done/change.txt``, and its files run in a checkout of commit
+``99f9e4c``.
 
 ID bits 7:0 come from ``u_csr.u_revision`` in the top. Each bit ``i`` has a
 ``sg13g2_tiehi`` (``u_csr.u_revision.g_bit[i].u_high``) and a
@@ -710,44 +685,34 @@ ID bits 7:0 come from ``u_csr.u_revision`` in the top. Each bit ``i`` has a
 The bit's net, ``u_csr.u_revision.revision[i]``, runs from one of the two to a
 single gate of the read multiplexer, and the other cell drives a net of its
 own with no load. The lane has no revision cells. Places are lower left
-corners in um:
+corners in um in release 2.3 (run 034):
 
-==== ================== ================== ============= =============
-Bit  ``u_high``         ``u_low``          Release 2.1   Release 2.2
-==== ================== ================== ============= =============
-0    211.68, 230.58     195.84, 223.02     ``u_low``     ``u_high``
-1    316.32, 185.22     323.04, 181.44     ``u_high``    ``u_high``
-2    325.92, 207.90     325.44, 215.46     ``u_low``     ``u_low``
-3    327.84, 207.90     320.64, 215.46     ``u_low``     ``u_low``
-4    304.32, 200.34     316.80, 204.12     ``u_low``     ``u_low``
-5    187.68, 238.14     207.36, 230.58     ``u_low``     ``u_low``
-6    217.92, 230.58     203.04, 223.02     ``u_low``     ``u_low``
-7    203.52, 219.24     199.68, 226.80     ``u_low``     ``u_low``
-==== ================== ================== ============= =============
+==== ================== ================== =============
+Bit  ``u_high``         ``u_low``          Drives the bit
+==== ================== ================== =============
+0    318.72, 113.40     325.92, 105.84     ``u_low``
+1    342.72, 117.18     338.40, 117.18     ``u_low``
+2    303.36, 147.42     320.16, 147.42     ``u_high``
+3    334.08, 105.84     337.44, 113.40     ``u_low``
+4    335.52, 128.52     328.80, 120.96     ``u_low``
+5    341.28, 113.40     333.12, 120.96     ``u_low``
+6    320.16, 120.96     312.48, 117.18     ``u_low``
+7    319.20, 117.18     308.64, 117.18     ``u_low``
+==== ================== ================== =============
 
-So release 2.1 reads revision 0x02 and release 2.2 reads 0x03. The two cells
-of a pair lie within 28 um of each other, and all sixteen lie in the box
-from (187.68, 181.44) to (327.84, 238.14) um. A metal-only change sets another
-revision by moving each changed bit's net to the other cell of its pair, and
-that cell's open net to the cell that it leaves, as release 2.2 did for
-bit 0. Any value from 0x00 to 0xFF can be set this way.
+So release 2.3 reads revision 0x04. The two cells of a pair lie within 17 um
+of each other, and all sixteen lie in the box from (303.36, 105.84) to
+(342.72, 147.42) um. A metal-only change sets another revision by moving each
+changed bit's net to the other cell of its pair, and that cell's open net to
+the cell that it leaves. Any value from 0x00 to 0xFF can be set this way.
 
 Not checked here
 ----------------
 
-The sign-off of both levels of release 2.1 passed in run 028 (29 checks on the
-lane and 30 on the top), and all 19 own checks passed on both layouts. The
-sign-off of release 2.2's top in run 029 passed 30 checks, the frozen check
-among them, which holds the ports, pins, pin order, outline, base layers,
-Metal5, Via4 and the top metals to release 2.1's top, and failed one fault
-entry whose expected message named the wrong top; with the entry fixed, its
-release run passed all 32 checks (run 030), and all 11 own checks passed on
-the changed top. Release 2.2's package of run 030 holds 41 files (396 MiB),
-and its SDC check passed all twelve at 0.0 ps. In run 031 one ``make signoff``
-from a clean checkout gave SIGNOFF PASS on the lane (29 checks), release
-2.1's top (30) and the changed top (31), with all 30 own checks passing and
-every layout byte for byte as in runs 028 and 029; the three release runs
-passed again (30, 31 and 32 checks).
+The sign-off of both levels of release 2.3 passed in run 034 (29 checks on
+the lane and 30 on the top), and all 19 own checks passed on both layouts
+(8 on the lane and 11 on the top). The items below were not applicable or
+not compared in that run.
 
 ================================== ==========================================================
 Item                               Reason
@@ -755,10 +720,12 @@ Item                               Reason
 metal fill and density rules       neither level carries fill, so fill and the kit's density
                                    rules are left to the chip
 lock (sign-off)                    the locked limits did not lie beside the clean checkout, so
-                                   the clean runs compared none of them
-frozen (sign-off, release 2.1)     the configuration freezes nothing
+                                   the clean run compared none of them
+frozen (sign-off)                  the configuration freezes nothing
 rebuilt (sign-off)                 no rebuilt view is listed
 levels (sign-off, lane only)       the lane holds no hardened block
 record (sign-off)                  the figures were written to the run table, not compared
+rtl (sign-off)                     not a full proof: 101 of 25,271 compare points at the top
+                                   and 577 of 9,159 in the lane rest on 20,000 random cycles
 typical insertion delay            the own insertion check runs at slow and fast only
 ================================== ==========================================================
