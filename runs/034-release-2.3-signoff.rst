@@ -83,6 +83,21 @@ the unit's flat hold with it; both are met, and no path was traced. The
 top's setup slack came back from release 2.2's +0.091 ns, which its ECO had
 taken on the core reset net.
 
+Checks changed by the repairs
+-----------------------------
+
+Each assertion that the repairs changed was seen to fail on a bad input, in a
+copy of the sources outside the repository:
+
+* ``replay_share``, with a rewind frame whose failing element comes one cycle
+  late when its first bank is above 0: 104 firings in the operand run with
+  ``+then=replay_rounds`` and 109 in the faults run, while the bench itself
+  passed.
+* The store-space check, with lane 2's reservation one element short: 5
+  errors (``store element without reserved space``) in the order run.
+* ``no_buffer_overflow`` keeps its condition; it fired twice in lane 0 on
+  release 2.2's buffer in the ecc run with ``+then=scrub_rewind``.
+
 Mutants
 -------
 
