@@ -129,11 +129,16 @@ modes at every corner, twelve checks, each with a largest difference of
 The manifest reads the tree as dirty, since ``--record`` and the pictures had
 changed three committed files, and every sign-off input as unchanged.
 
-The lane's release run, ``signoff run signoff/vpu_lane.toml --release -j 6``
-in the same checkout, passed:
+The release runs in the same checkout, ``signoff run signoff/vpu_lane.toml
+--release -j 6`` (14 minutes) and ``signoff run signoff/vpu.toml --release -j
+8`` (22 minutes), passed. The top's faults check planted its release-only
+fault too, the lane's check report two cycles late in the routed netlist:
 
 .. code-block:: text
 
    SIGNOFF PASS vpu_lane: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   PASS  faults       13 of 13 items passed, 231 s
+   SIGNOFF PASS vpu: 31 passed; not applicable: lock, frozen, rebuilt
 
-The top's release run was still running when this record was written.
+The package was built from the sign-off runs' reports, before the release
+runs ended, so its manifest names ``build/signoff/LEVEL``.
