@@ -711,8 +711,9 @@ Not checked here
 
 The sign-off of both levels of release 2.3 passed in run 034 (29 checks on
 the lane and 30 on the top), and all 19 own checks passed on both layouts
-(8 on the lane and 11 on the top). The items below were not applicable or
-not compared in that run.
+(8 on the lane and 11 on the top). The release runs in the same checkout
+passed on both levels (30 checks on the lane, 31 on the top). The items below
+were not applicable or not compared in run 034.
 
 ================================== ==========================================================
 Item                               Reason
