@@ -53,25 +53,25 @@ Figures against release 2.2
 From the two sign-offs' reports and the own checks of this run, and from run
 029 for release 2.2's top:
 
-=============================== ================== ================== ==================
-Figure                          Lane, 2.3          Top, 2.3           Top, 2.2 (run 029)
-=============================== ================== ================== ==================
-setup, slow aged                +0.258 ns          +0.145 ns          +0.091 ns
-setup, flat over the unit                          +0.245 ns          +0.090 ns
-hold, every corner              +0.008 ns          +0.102 ns          +0.101 ns
-hold, flat over the unit                           +0.008 ns          +0.054 ns
-power, workload, typical        32.72 mW           157.37 mW          157.96 mW
-clock insertion / skew, flat    1.411 / 0.329 ns   2.361 / 0.473 ns   2.609 / 0.565 ns
-clock slew, every tree pin      0.314 ns           0.406 ns           0.362 ns
+=============================== ================== =================== ===================
+Figure                          Lane, 2.3          Top, 2.3            Top, 2.2 (run 029)
+=============================== ================== =================== ===================
+setup, slow aged                +0.258 ns          +0.145 ns           +0.091 ns
+setup, flat over the unit                          +0.245 ns           +0.090 ns
+hold, every corner              +0.008 ns          +0.102 ns           +0.101 ns
+hold, flat over the unit                           +0.008 ns           +0.054 ns
+power, workload, typical        32.72 mW           157.37 mW           157.96 mW
+clock insertion / skew, flat    1.411 / 0.329 ns   2.361 / 0.473 ns    2.609 / 0.565 ns
+clock slew, every tree pin      0.314 ns           0.406 ns            0.362 ns
 clock pins, typical (sign-off)  119.6 ps           121.1 ps
-utilization                     51.7%              51.4%              51.6%
+utilization                     51.7%              51.4%               51.6%
 die                             870.72 x 1,288.98  3,632.16 x 1,859.76 3,624.48 x 1,859.76
-cells, synthesized / final      19,299 / 24,109    29,689 / 45,363    29,576 / 44,948
-scan chains, longest            8, 347 flops       49, 457 flops      49, 456 flops
-coverage, lines and branches    100.0%, 99.7%      99.4%, 98.5%       99.0%, 97.9%
-mutants, all and control        93%, 100%          93%, 95%           93%, 95%
-replay, routed netlists                            12 over quiet 3    12 over quiet 3
-=============================== ================== ================== ==================
+cells, synthesized / final      19,299 / 24,109    29,689 / 45,363     29,576 / 44,948
+scan chains, longest            8, 347 flops       49, 457 flops       49, 456 flops
+coverage, lines and branches    100.0%, 99.7%      99.4%, 98.5%        99.0%, 97.9%
+mutants, all and control        93%, 100%          93%, 95%            93%, 95%
+replay, routed netlists                            12 over quiet 3     12 over quiet 3
+=============================== ================== =================== ===================
 
 The bench figures are the same at both levels: 4.0 results a cycle in the
 workload and in streamed loads, a first sweep of 16,650 cycles, 513 cycles
@@ -79,7 +79,10 @@ for 16 streamed loads at SCRUB_PACE 4 and 1,205 for 16 stores, and a replay
 cost of 12 cycles.
 
 The lane's hold slack at the fast corner fell from +0.062 to +0.008 ns, and
-the unit's flat hold with it; both are met, and no path was traced. The
+the unit's flat hold with it; both are met. The worst path in the sign-off's hold
+report runs along the scan chain between two write-buffer entries of bank 3 (``entry_word[2][11]`` to
+``entry_word[0][11]``), and the flat check finds the same +0.008 ns in
+``u_lane1``. The
 top's setup slack came back from release 2.2's +0.091 ns, which its ECO had
 taken on the core reset net.
 
