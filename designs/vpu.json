@@ -70,7 +70,7 @@
       "+test=random +seed=1",
       "+test=memory +then=streams",
       "+test=chain",
-      "+test=corners",
+      "+test=corners +then=stalled_sweeps",
       "+test=faults",
       "+test=ecc +then=scrub_rewind",
       "+test=hardfault",

@@ -554,7 +554,7 @@ module vpu_tb;
     outputs_checked = 1'b1;
     model.reset_core();
     wait_core_ready();
-    expect_csr(REG_ID, 32'h4B57_0004, "identification");
+    expect_csr(REG_ID, 32'h4B57_0005, "identification");
     expect_csr(REG_CTRL, 32'h1, "CTRL after reset");
     expect_csr(REG_IRQ_ENABLE, IRQ_ALL, "IRQ_ENABLE after reset");
     expect_csr(REG_SCRUB_PACE, 32'h40, "SCRUB_PACE after reset");
@@ -1018,6 +1018,54 @@ module vpu_tb;
     dump_and_compare("streams");
     check_event_counters("streams");
     expect_csr(REG_CNT_REPLAY, 0, "streams: CNT_REPLAY");
+  endtask
+
+  // Sweeps counted over 12,288 cycles at SCRUB_PACE 4 while the memory holds back a
+  // frame's grant. The interface gives one row in SCRUB_PACE cycles, so a sweep of 256
+  // rows takes 1,024 cycles and the window holds 12 sweeps, however long the wait.
+  task automatic stalled_sweeps(string what, output logic [31:0] rise);
+    logic [31:0] first_count;
+    logic [31:0] last_count;
+    repeat (64) @(negedge clk);
+    csr_read(REG_SCRUB_SWEEPS, first_count);
+    repeat (12288) @(negedge clk);
+    csr_read(REG_SCRUB_SWEEPS, last_count);
+    rise = last_count - first_count;
+    note($sformatf("%s: SCRUB_SWEEPS rose by %0d in 12288 cycles at SCRUB_PACE 4", what, rise));
+    if (rise < 12) fail($sformatf("%s: SCRUB_SWEEPS rose by %0d in 12288 cycles at SCRUB_PACE 4, expected 12", what, rise));
+  endtask
+
+  // The scrubber's pace while a load frame waits for its data and while a store
+  // frame waits for the write channel. Every handshake stays legal: addresses are
+  // accepted, and only RVALID or WREADY is held low.
+  task automatic test_stalled_sweeps();
+    logic [31:0] rise;
+    csr_write(REG_SCRUB_PACE, 4);
+    csr_write(REG_CTRL, CTRL_SCRUB_EN);
+    seed_registers(1, 2);
+    wait_idle();
+
+    u_memory.read_valid_percent = 0;
+    load(3, 32'h00B0_0000);
+    dispatch(vadd_vv(4, 1, 2));
+    stalled_sweeps("stalled_sweeps: RVALID held low under a vle32.v", rise);
+    $display("FIGURE stalled_load_sweeps %0d", rise);
+    u_memory.read_valid_percent = 100;
+    wait_idle();
+
+    u_memory.write_ready_percent = 0;
+    for (int i = 0; i < 4; i++) store(1, 32'h00B1_0000 + 32'h200 * i);
+    dispatch(vadd_vv(5, 1, 2));
+    stalled_sweeps("stalled_sweeps: WREADY held low under four vse32.v", rise);
+    $display("FIGURE stalled_store_sweeps %0d", rise);
+    u_memory.write_ready_percent = 100;
+    wait_idle();
+
+    csr_write(REG_SCRUB_PACE, 32'h40);
+    dump_and_compare("stalled_sweeps");
+    check_event_counters("stalled_sweeps");
+    expect_csr(REG_CNT_REPLAY, 0, "stalled_sweeps: CNT_REPLAY");
+    expect_csr(REG_IRQ_STATUS, 0, "stalled_sweeps: IRQ_STATUS", IRQ_ALL);
   endtask
 
   task automatic test_memory();
@@ -3275,7 +3323,7 @@ module vpu_tb;
     string       sweep;
 
     // reset values
-    expect_csr(REG_ID, 32'h4B57_0004, "ce_limit: reset values: ID");
+    expect_csr(REG_ID, 32'h4B57_0005, "ce_limit: reset values: ID");
     expect_csr(REG_IRQ_ENABLE, IRQ_ALL, "ce_limit: reset values: IRQ_ENABLE");
     expect_csr(REG_CE_LIMIT, 0, "ce_limit: reset values: CE_LIMIT");
     expect_csr(REG_IRQ_STATUS, 0, "ce_limit: reset values: IRQ_STATUS");
@@ -3755,7 +3803,7 @@ module vpu_tb;
     string       outcomes;
 
     // reset values
-    expect_csr(REG_ID, 32'h4B57_0004, "sweep_done: reset values: ID");
+    expect_csr(REG_ID, 32'h4B57_0005, "sweep_done: reset values: ID");
     expect_csr(REG_IRQ_ENABLE, IRQ_ALL, "sweep_done: reset values: IRQ_ENABLE");
     expect_csr(REG_IRQ_STATUS, 0, "sweep_done: reset values: IRQ_STATUS");
     expect_csr(REG_SCRUB_SWEEPS, 0, "sweep_done: reset values: SCRUB_SWEEPS");
@@ -4364,6 +4412,7 @@ module vpu_tb;
       "sweep_done": begin start_unit(); test_sweep_done(); end
       "ecc_counts": begin start_unit(); test_ecc_counts(); end
       "streams":    begin start_unit(); irq_quiet = 1'b1; test_streams(); end
+      "stalled_sweeps": begin start_unit(); irq_quiet = 1'b1; test_stalled_sweeps(); end
       "scrub_rewind": begin start_unit(); test_scrub_rewind(); end
       "replay_rounds": begin start_unit(); test_replay_rounds(); end
       default:      fail($sformatf("unknown second test %s", then_name));

@@ -382,9 +382,10 @@ module vpu_scheduler
 
   assign frame_due   = gap == 2'd3 && !init_busy;
   assign send_drain  = frame_due && hard_fault && reissue;
-  // A memory frame that waits for its grant holds off a steal for 15 cycles. A
-  // memory that answers at once grants within 11, and a steal that ends after
-  // the grant lets a load stream's beats run past the load FIFO.
+  // A memory frame that waits for its grant holds off steals for the first 15
+  // cycles of its wait in which a frame is due. A memory that answers at once
+  // grants within 11, and a steal that ends after the grant lets a load stream's
+  // beats run past the load FIFO.
   assign send_steal  = frame_due && !send_drain && scrub_behind && (!issue_ready || issue_reads_c)
                     && (!ask_valid || ask_wait == 4'd15);
   assign send_issue  = frame_due && !send_drain && !send_steal && issue_ready;
@@ -401,11 +402,13 @@ module vpu_scheduler
 
   assign queue_read_index = rewind ? rewind_entry : issue_entry;
 
-  // cycles that the asked memory frame has been due
+  // Cycles in which a frame was due while the asked memory frame waited for its
+  // grant. Stolen frames leave the count alone, so one wait holds steals off for
+  // its first 15 due cycles only, and the scrubber keeps its pace for the rest.
   always_ff @(posedge clk) begin
-    if (!rst_n || !ask_valid || gap != 2'd3) begin
+    if (!rst_n || !ask_valid || instr_frame) begin
       ask_wait <= 4'd0;
-    end else if (!init_busy && ask_wait != 4'd15) begin
+    end else if (frame_due && ask_wait != 4'd15) begin
       ask_wait <= ask_wait + 4'd1;
     end
   end
