@@ -10,28 +10,35 @@ south edge, next to the clock pin. The ports and registers are described in
 *Knotweed-VPU interface*, and the design behind them in *Knotweed-VPU
 specification*.
 
-This page describes release 2.3, the current build. Its figures come from run
+This page describes release 2.4, the current build. Its figures come from run
 034, the build and sign-off of both levels with ``make signoff`` in a clean
 checkout of commit ``d05a1d5``, and are taken from that run's sign-off
 reports, final DEF files and own checks. A figure of an earlier release names
 its run and release. Each group of figures has a table of its own, so that a
 later run only changes the tables.
 
-Releases 2.3, 2.2 and 2.1
--------------------------
+Releases 2.4, 2.3, 2.2 and 2.1
+------------------------------
 
-Release 2.3 has release 2.2's function, with SWEEP_DONE now in the RTL, and
-five repairs of the RTL. The lane's write buffer keeps room for a commit
-beside scrub write-backs, the register-file error counts take every word
-found in one cycle, a memory frame that waits for its grant holds off a
-stolen scrub frame for 15 cycles, the spine takes no rewind for an element
-that the frame in progress can still bring while the lane's replay check
-judges whichever frame brings the expected element, and the store check is
-held off in the hard fault. Its ID reads
-0x4B570004. Both levels were laid out again from the RTL, not changed in
-metal, so every cell, place and wire of both levels is new. The floorplans
-size the lane's width from its cell area, and the repairs made the lane
-larger, so both outlines grew.
+Release 2.4 has release 2.2's function, with SWEEP_DONE in the RTL, and
+differs from it in five points of the RTL. The lane's write buffer keeps room
+for a commit beside scrub write-backs, and the register-file error counts
+take every word found in one cycle. A load or store frame that waits for its
+memory grant holds stolen scrub frames off for the first 15 cycles of its
+wait in which a frame is due, so streamed loads keep four results a cycle,
+and through a longer wait the scrubber keeps one row in SCRUB_PACE cycles,
+SCRUB_PACE 4 included. The
+spine takes no rewind for an element that the frame in progress can still
+bring, and the lane's replay check judges whichever frame brings the expected
+element. The store check is held off in the hard fault. Both levels are laid
+out from the RTL, the lane from release 2.3's RTL by the same flow.
+
+Release 2.3 (ID 0x4B570004) has the RTL of release 2.4 except for the ID and
+the scheduler's hold-off, which there keeps each stolen frame waiting for 15
+cycles of the load or store frame's wait. It was laid out from the RTL, not
+changed in metal, so every cell, place and wire of both levels is new against
+release 2.2. The floorplans size the lane's width from its cell area, and
+release 2.3's lane is larger than release 2.2's, so both outlines grew.
 
 Release 2.2 is a metal-only ECO on release 2.1's routed top. It adds
 IRQ_STATUS.SWEEP_DONE (bit 5) with its enable in IRQ_ENABLE bit 5 and reads
@@ -41,7 +48,18 @@ lanes are release 2.1's. Release 2.1 has release 2.0's function and ports
 (ID 0x4B570002) and adds the spare cells and the revision's tie cells (see
 Spares and revision).
 
-For the chip, release 2.3 differs from releases 2.1 and 2.2 in these points:
+For the chip, release 2.4 differs from release 2.3 in these points:
+
+- ID reads 0x4B570005 (revision byte 0x05).
+- While a load or store frame waits more than 15 cycles for its memory
+  grant, the scrubber keeps its pace at every SCRUB_PACE, where release 2.3
+  falls behind a pace below 19 (*Knotweed-VPU interface*, Registers).
+  Streamed loads and stores keep release 2.3's rates.
+- Both levels are laid out again, so the chip takes every layout, view and
+  parasitics file from release 2.4's package, and test patterns made for
+  release 2.3 must be made again.
+
+Release 2.3 differs from releases 2.1 and 2.2 in these points:
 
 - The lane is 870.72 um wide (868.80 um before) at the same height, and the
   unit 3,632.16 x 1,859.76 um (3,624.48 x 1,859.76 um). The channels between
@@ -62,13 +80,14 @@ For the chip, release 2.3 differs from releases 2.1 and 2.2 in these points:
 - The spare groups and revision cells are placed anew, and no change uses
   them yet.
 
-Earlier releases build from their own commits. Release 2.2 is commit
-``993a800``. Its ECO's files stay in the tree outside the build and run in a
-checkout of commit ``99f9e4c``, where ``make signoff`` builds release 2.1 and
-makes the ECO on it (*Release 2.2: SWEEP_DONE as a metal-only ECO*).
-Release 2.1 is commit ``947958f``, release 2.0 ``82c3e82``, release 1.2
-``97e1508`` and release 1.1 ``45dd59b``. The registers differ between
-releases as follows (*Knotweed-VPU interface*, Registers):
+Earlier releases build from their own commits. Release 2.3 is commit
+``d05a1d5``. Release 2.2 is commit ``993a800``. Its ECO's files stay in the
+tree outside the build and run in a checkout of commit ``99f9e4c``, where
+``make signoff`` builds release 2.1 and makes the ECO on it (*Release 2.2:
+SWEEP_DONE as a metal-only ECO*). Release 2.1 is commit ``947958f``, release
+2.0 ``82c3e82``, release 1.2 ``97e1508`` and release 1.1 ``45dd59b``. The
+registers differ between releases as follows (*Knotweed-VPU interface*,
+Registers):
 
 ===================== ============================= ============================= ==============================
 Register              Release 2.1                   Release 2.2                   Release 2.3
@@ -88,13 +107,14 @@ CE_LIMIT              0x054, RW, reset 0: a nonzero as in release 2.1           
                       counts to it
 ===================== ============================= ============================= ==============================
 
-Releases 1.2 and 2.0 have release 2.1's registers. Release 1.1 (ID
+Release 2.4 has release 2.3's registers, with ID 0x4B570005, and releases
+1.2 and 2.0 have release 2.1's. Release 1.1 (ID
 0x4B570001) has no CE_LIMIT, and its IRQ_ENABLE resets to 0x0000000F. With
 LIMIT at its reset value of 0, CE_LIMIT is never set, and IRQ_ENABLE bit 5
 resets to 0, so no later release raises ``irq`` where release 1.1 would not.
-Note that releases 2.2 and 2.3 still set IRQ_STATUS bit 5 after every sweep
+Note that releases 2.2 to 2.4 still set IRQ_STATUS bit 5 after every sweep
 while its enable is 0, so software that compares the whole of IRQ_STATUS
-must mask that bit. Over the same work, release 2.3 can count more
+must mask that bit. Over the same work, releases 2.3 and 2.4 can count more
 register-file errors than release 2.2, because a cycle that finds several
 words adds them all.
 
@@ -108,11 +128,11 @@ takes each level's report from its release run
 (``build/signoff/LEVEL.release``) instead, and stops if a level has none.
 Nothing in the package is kept in the repository.
 
-Release 2.3's package is built with ``make handoff``, which hands off
-``vpu_lane`` and ``vpu`` under their own names, as it does for release 2.1 at
-``947958f``. Release 2.2's package is built in a checkout of
-``99f9e4c``, from the release runs of release 2.1's lane and of the changed
-top, with
+Release 2.4's package is built with ``make handoff``, which hands off
+``vpu_lane`` and ``vpu`` under their own names, as it does for release 2.3 at
+``d05a1d5`` and release 2.1 at ``947958f``. Release 2.2's package is built in
+a checkout of ``99f9e4c``, from the release runs of release 2.1's lane and of
+the changed top, with
 
 .. code-block:: sh
 
@@ -170,9 +190,9 @@ rules, in the same way as the sign-off extracts them, and their nets and
 values are exactly those that the sign-off timed. The corner scale is written
 in each file's ``*C_UNIT`` line, so a reader that honours the unit gets the
 scaled values. Resistance is nominal at every corner. The router's own
-extraction of the final layout is not handed off, because in run 026
-(release 2.0) it read 2.9% more net capacitance than the kit's rules at the
-top and 2.0% more in the lane, and would not reproduce the sign-off's slack.
+extraction of the final layout is not handed off, because it reads more net
+capacitance than the kit's rules (2.9% more at the top and 2.0% in the lane
+of release 2.0) and so does not reproduce the sign-off's slack.
 
 Outline and placement
 ---------------------
@@ -387,8 +407,7 @@ every port has 20.0 ns late and 0.0 ns early, 40% of the 50 ns period.
 The register nearest the mean is chosen again at each corner and mode, and
 each SDC file names its own pins in its delay commands, so the pin differs
 between the SDC files of one mode. That is why each corner has a file of its
-own. In run 015, with the slow file's pin at the fast corner, the top's worst
-setup slack (an output path) read 17 ps off the sign-off's.
+own, and a file must be used only at its own corner.
 
 The lane's own budgets are 4.0 ns late and 0.0 ns early on every port toward
 the spine in the functional mode, and 20.0 ns in shift, against the lane's
@@ -561,7 +580,7 @@ Spares and revision
 Both levels carry groups of spare cells, so that a change can be made in the
 metal and via layers alone, and the revision byte of ID comes from tie cells
 that such a change can swap (*Knotweed-VPU specification*, section Spare
-cells). Release 2.3's groups are its own, placed in its layout, and no change
+cells). Release 2.4's groups are its own, placed in its layout, and no change
 uses them yet. A chip-level ECO can use them like any other cell of the
 level. Note that the four lanes are one cell, so a change inside
 ``vpu_lane`` applies to every lane and needs the lane's layout, views and

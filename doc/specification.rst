@@ -209,9 +209,9 @@ Eight entries keep the lanes busy. A ``vl`` = 128 instruction holds its entry
 for its eight frames and about 16 cycles more, so a chained stream uses two or
 three entries. A one-frame instruction holds its entry for about four frames
 after it issues, which still leaves three or more entries waiting to issue.
-The queue depth was set to 8, the smallest that the requirement allows, after
-the first synthesis of the top came out at about twice its planned size (see
-Sizes), and the workload run still measures 4.0 results a cycle with it.
+The queue depth is 8, the smallest that the requirement allows, which keeps
+the top small (see Sizes), and the workload run measures 4.0 results a cycle
+with it.
 
 Lane pipeline
 -------------
@@ -686,18 +686,30 @@ them and the next frame then reads them again.
 
 When no instruction frame is ready, the scrubber reads its row in a frame of
 its own. Such a frame is not sent while a load or store frame waits for its
-grant, and that frame reads the row in its slot 2 instead. A stolen frame
-waits too, for up to 15 cycles of the load or store frame's wait. The grant
-can come in any cycle of the wait, and a load frame sent late lets the
-stream's beats run further ahead of the read head than the FIFO holds, so the
-stream's next frames read the macros. From a memory that answers at once, a
-load frame waits at most 10 cycles for its grant and a store frame in a
-stream 11, so such streams never give up a frame to the scrubber. A frame
-that waits longer lets a stolen frame go ahead of it. Every load and store
-frame reads a row in its slot 2, so whatever the memory does, the scrubber
-keeps any pace of one row in 19 cycles or slower, the default among them. At
-SCRUB_PACE 4 a stream that waits on memory gives the scrubber fewer rows than
-its pace, and a sweep takes longer meanwhile.
+grant, and that frame reads the row in its slot 2 instead. A stolen frame is
+held off for the first 15 cycles of the wait in which a frame is due, that
+is, cycles at least four after the last frame was sent and outside the
+initialization. The grant can come in any cycle of the wait, and a load frame
+sent late lets the stream's beats run further ahead of the read head than the
+FIFO holds, so the stream's next frames read the macros. From a memory that
+answers at once, a load frame waits at most 10 cycles for its grant and a
+store frame in a stream 11, so such streams never give up a frame to the
+scrubber.
+
+The count of due cycles restarts only when no load or store frame is asked
+for or when an instruction frame (an issued frame, a rewind or a drain frame)
+is sent, and a stolen frame leaves it as it is. Once a wait has passed its
+first 15 due cycles, a stolen frame goes in every due cycle in which the
+scrubber is three rows behind, however long the wait lasts. Through a long
+wait the scrubber therefore keeps its pace at every SCRUB_PACE, 4 included.
+
+A frame that is granted within its first 15 due cycles gives the scrubber one
+row, in its slot 2, and lets no stolen frame go. Such frames come at least
+once in 19 cycles, so whatever the memory does, the scrubber keeps any pace
+of one row in 19 cycles or slower, the default among them. At a faster pace,
+a stream of such frames reads fewer rows than the pace asks for, and the
+sweep takes longer while it lasts. A store stream, whose frames wait for room
+in the store queues, is one.
 
 The workload run of the testbench measures 16,650 cycles for the first sweep
 under a ``vadd.vv`` stream. That sweep is timed from the release of the core
@@ -743,8 +755,8 @@ added after the clear. The error counters and PERF_COMMITS saturate, while
 CYCLE wraps at 2^32 like any free-running cycle count. The first sweep in
 SCRUB_LAST is timed from the last cycle of the core reset.
 
-Release 1.2 adds the correctable-error limit (CE_LIMIT) to the configuration
-block, on ``clk_cfg`` like the counters that it watches. The 32-bit limit
+The correctable-error limit (CE_LIMIT) is part of the configuration block,
+on ``clk_cfg`` like the counters that it watches. The 32-bit limit
 register, bit 4 of IRQ_STATUS and bit 4 of IRQ_ENABLE are configuration
 registers, cleared (IRQ_ENABLE bit 4 set) by the configuration reset only. On
 a take edge the block decides, for CNT_RF_CE and CNT_MEM_CE, whether the
@@ -756,9 +768,7 @@ words to two, and a tree of generate and propagate pairs gives the carry into
 the sign bit. A sum past 32 bits saturates the counter, and the sign shows it
 reaching any limit. ``irq`` is the register on ``clk`` at the block's west end
 that holds whether any bit of IRQ_STATUS and IRQ_ENABLE is set in both, so it
-rises one ``clk`` cycle after the take edge that sets the bit. Release 1.2
-was laid out as an ECO on release 1.1's routed top, and release 2.0 builds
-the same function from the RTL. ID reads 0x4B570002 in both.
+rises one ``clk`` cycle after the take edge that sets the bit.
 
 Clocks
 ------
@@ -894,24 +904,20 @@ placement. No chain ends on the first stage of a synchronizer.
 Level              Chains Flops            Flops a      Port bits
                                            chain
 ================== ====== ================ ============ ========================
-vpu_lane, each     8      2,752            344 at most  lane ``scan_in[7:0]``
-vpu, own flops     17     7,740            456 at most  ``scan_in[16:0]``
-unit               49     18,748                        ``scan_in[48:0]``
+vpu_lane, each     8      2,769            347 at most  lane ``scan_in[7:0]``
+vpu, own flops     17     7,766            457 at most  ``scan_in[16:0]``
+unit               49     18,842                        ``scan_in[48:0]``
 ================== ====== ================ ============ ========================
 
-These are release 2.1's counts (run 028), with the spare flops, which are
-stitched like the others (23 in a lane, 53 in the top). Release 2.0 had 2,729
-and 7,687 flops with chains of at most 342 and 453. Release 2.0's two new lane
-flops hold the multiplier's isolation and its copy in EX2. The order of every chain is in
-``reports/scan_chains.txt`` of each level's build. Release 1.2's top, made as
-an ECO, had 7,685 flops with 494 on chain 0.
+These are the counts of run 035, with the spare flops, which are stitched
+like the others (23 in a lane, 53 in the top). The order of every chain is in
+``reports/scan_chains.txt`` of each level's build.
 
-Chain 17 + 8 l + k of the unit is chain k of lane l. The top's chain count
-follows its flop count at 450 a chain, which leaves 10% below the limit for
-flops added in layout. The synthesized top has 7,641 flops, so
-the top has 17 chains (``TOP_CHAINS``), sixteen of 450 flops and one of 441.
-A lane has seven chains of 341 and one of 340. One scan load of the longest
-chain takes 450 cycles, 22.5 us at 20 MHz.
+Chain 17 + 8 l + k of the unit is chain k of lane l. The top's own chains
+are the 17 scan inputs that the lanes leave free, and its flops are shared
+out evenly among them: sixteen chains of 457 flops and one of 454. A lane
+has seven chains of 347 and one of 340. One scan load of the longest chain
+takes 457 cycles, 22.9 us at 20 MHz.
 
 Floorplan
 ---------
@@ -946,8 +952,8 @@ size each outline from its synthesized netlist, with every flop counted at
 the area of its scan twin, times the growth to the final layout that a run
 on the same outline measured (12.0% in the lane and 18.6% at the top, run
 016: port buffers, the clock tree, repair, ties and antenna diodes), and aim
-at 51.5%. The lane keeps the 339 rows of its first outline and grows in
-width, so that the unit stays near 2 to 1. Widths are rounded up to the
+at 51.5%. The lane's height stays at 339 rows and its width follows its
+cells, so that the unit stays near 2 to 1. Widths are rounded up to the
 0.48 um site and heights to the 3.78 um row:
 
 ==================================== ============================================ ============
@@ -972,10 +978,8 @@ aspect                               3,628.32 / 1,855.98                        
 
 The die areas, 1,121,103 um2 for a lane and 6,734,089 um2 for the unit,
 stay under the specification's limits of 1,140,000 and 6,800,000 um2. The
-plan put the top at 300,000 um2 of cells in a spine of about 310 um and the
-outline at 2.04 to 1. The synthesized top is more than twice that, and the
-spine takes the height that its cells need, since the width is fixed by the
-four lanes. The lanes' channels are 39.84 um (83 sites).
+four lanes fix the width, and the spine takes the height that its cells need.
+The lanes' channels are 39.84 um (83 sites).
 
 Inside a lane the four banks are stacked in the north part, all R0, so their
 pins face south. Each has a pin channel of about 35 um under its pin edge for
@@ -1066,7 +1070,8 @@ The cap is 5.1 ns, which leaves 0.83 ns for the top's balancing delay and the
 ``clk_cfg`` gate. Skew is held to 0.7 ns over all registers of the unit,
 measured flat, and the clock transition to 0.5 ns, which the tree must meet at
 the slow corner. The bank clocks may be placed early within the skew limit to
-help the read path. These figures are estimates until the first clock tree.
+help the read path. These figures are estimates, and the measured insertion
+and skew are given under Targets.
 
 The gates are the tree's leaves. Before the tree is built, the flops of each
 enable are split by place into clusters of at most eight within 120 um, and
@@ -1111,76 +1116,30 @@ activity and no clock tree, are 0.30% (VDD) and 0.41% (VSS) in the lane and
 Power
 -----
 
-Release 2.0 keeps release 1.2's function, ports, cycle timing and targets and
-spends about 11% less: at most 35.0 mW for a lane and 168.0 mW for the unit,
-with the lanes' own figures, on the workload at the typical corner. The
-figures here are those of the sign-off's power check on release 1.2 (run
-022), which runs ``+test=workload`` (a chained ``vadd.vv`` stream at
-``vl`` = 128 with the scrubber on) on the routed netlists with extracted
-parasitics. Each instance's power is split by cell kind, and logic is given
+The unit must spend at most 35.0 mW a lane and 168.0 mW in all, with the
+lanes' own figures, on the workload at the typical corner. The sign-off's
+power check runs ``+test=workload`` (a chained ``vadd.vv`` stream at ``vl`` =
+128 with the scrubber on) on the routed netlists with extracted parasitics. Each instance's power is split by cell kind, and logic is given
 to the registers that its output reaches. Note that the power of a flop's
 clock pin is counted with the flops, and that of a clock net with the buffer
-or gate that drives it.
-
-======================= =============== =============== ================
-Class, release 1.2      Lane            Spine (own)     Unit
-======================= =============== =============== ================
-clock gates             2.32 mW (510)   3.25 mW (1,247)  12.53 mW
-clock buffers           4.80 mW (344)   9.73 mW (861)    28.93 mW
-flops                   10.86 mW        15.44 mW         58.88 mW
-                        (2,727)         (7,687)
-other logic             11.65 mW        2.95 mW          49.55 mW
-SRAM macros             9.73 mW (4)     0.01 mW (4)      38.93 mW
-total                   39.37 mW        31.38 mW         188.87 mW
-======================= =============== =============== ================
-
-Four findings drive the plan:
-
-- The workload issues no multiply, but the multiplier's partial-product rows
-  switch with every element. The logic whose only loads are the MAC's EX2
-  row registers (``u_mac.ex2_rows``) takes 3.3 mW in each lane. The row
-  registers themselves are gated and stand still.
-- A gate drives four or five flops, about half the fanout that the kit's
-  limit of eight allows, so there are about twice as many gates as needed.
-  In the lane 191 gates, and in the spine 338, drive a single tree buffer
-  (mostly ``sg13g2_buf_16``) that drives their flops. Those buffers take
-  1.70 mW in a lane and 0.53 mW in the spine, although each gate could
-  drive its flops itself.
-- The leaf buffers, which drive the flops and gates of the main tree, are
-  ``sg13g2_buf_8`` and ``sg13g2_buf_16`` for the most part: 2.60 mW in a
-  lane and 7.88 mW in the spine, of which about 40% is the buffers' own
-  internal power and the rest the clock pins and wires that they drive.
-- Some registers load in every cycle although their value is used only
-  with a rare valid bit. Each lane's ``res_data`` loads with every commit
-  (clock activity 0.9), and the spine's ``res_data_q`` in every cycle
-  (128 flops, 1.30 mW), while ``res_valid`` is high in 5% of the cycles.
-  Operand C (``x1_c`` and ``x2_c``, 67 flops and their input logic,
-  0.62 mW a lane) loads for every element, although only the four
-  multiply-adds read it.
-
-The banks were looked at too. Under the workload a bank is enabled in 68%
-of the cycles: two reads a frame for operands A and B (45%) and one write
-(23%). Slot 2 is read only for operand C or for a scrub row, and the
-scrubber reads one row in 64 cycles, so no unused read was found. The banks
-stay as they are.
-
-The spine's other free-running registers are left as they are in this
-release. The largest groups are the event counters' pending sums in
-``u_csr`` (192 flops, 1.09 mW), which move with the commits, and the load/store
-unit's read and write data registers (424 flops, 2.39 mW).
+or gate that drives it. The measured figures are given under Targets.
 
 Measures
 ~~~~~~~~
 
-Savings are estimated from the figures above and the workload's activity,
-for the unit, and each is counted once against the figure that it removes.
+Each measure below keeps still a register or logic whose value the workload
+does not use, or gives the clock network no more gates and leaf buffers than
+its flops need. The measures were chosen from the power check's breakdown of
+release 1.2 (run 022, 39.37 mW a lane and 188.87 mW for the unit), and each
+saving is estimated against it for the unit from the workload's activity,
+counted once against the figure that it removes.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 30 16 36
 
    * - Measure
-     - What changes
+     - Design
      - Saving
      - Cost and test
    * - P-MAC: multiplier operand isolation
@@ -1190,7 +1149,7 @@ for the unit, and each is counted once against the figure that it removes.
        operation's multiply bit. A difference fails the element at CK like
        an operand recheck, so it is replayed. The residues into the
        prediction, the ALU and the operand recheck are not touched.
-     - 3.0 mW a lane of the 3.3 mW, 12.0 mW
+     - 3.0 mW a lane, 12.0 mW
      - 96 AND gates, two flops and a compare. One gate delay on the EX1
        multiplier path, which had 0.40 ns of setup slack. The compare is
        needed because a product of zero has residue 0, so an isolation
@@ -1226,8 +1185,7 @@ for the unit, and each is counted once against the figure that it removes.
        switches only while the gate is open. The tree is then built on the
        root nets only (``clk`` and, at the top, the ``clk_cfg`` gate's
        output), so the builder puts no buffer behind a gate.
-     - 1.2 mW a lane of the 1.70 mW, 0.35 mW in the spine, 5.2 mW, less the
-       copied gates
+     - 1.2 mW a lane, 0.35 mW in the spine, 5.2 mW, less the copied gates
      - Gated flops lose a buffer delay and are not balanced against the
        others by the builder, which the skew, hold and read path figures
        show. The copies cost about 4 uW each, since a gate's clock pin
@@ -1248,35 +1206,33 @@ for the unit, and each is counted once against the figure that it removes.
      - about 4% of the logic that still switches after P-MAC, 1.3 mW
      - Setup slack is spent down to the margin.
 
-Together the measures come to about 30 mW for the unit: a lane at about
-32.7 mW and the spine at about 27.5 mW, 158 mW in all, against the goals of
-35.0 mW and 168.0 mW. The savings hold for the workload. P-MAC saves nothing
-in a multiply stream, P-OPC nothing in a multiply-add stream and P-RES
-nothing in a store stream, while the clock measures hold in any stream.
+The savings are those of the workload. P-MAC saves nothing in a multiply
+stream, P-OPC nothing in a multiply-add stream and P-RES nothing in a store
+stream, while the clock measures hold in any stream. The spine's
+``res_data_q`` keeps a multiplexer and a free-running clock, because its
+enable comes from the lanes' ports, which synthesis does not time. Its saving
+is in the store buffers behind it, whose words change only with an output.
 
-As built (run 026), a lane spends 32.36 mW and the unit 154.42 mW, 18% below
-release 1.2. The multiplier's logic fell from 3.52 to 0.40 mW a lane, the
-clock network from 7.12 to 5.27 mW a lane and from 12.98 to 11.25 mW in the
-spine, and the spine in all from 31.38 to 24.97 mW, most of it in the store
-buffers behind ``res_data_q``, whose words now change only with an output.
-The spine's ``res_data_q`` itself kept a multiplexer and a free-running
-clock, because its enable comes from the lanes' ports, which synthesis does
-not time. Runs 024 to 026 give the trials and the breakdown before and after.
+The banks need no measure. Under the workload a bank is enabled in 68% of the
+cycles, for two reads a frame for operands A and B (45%) and one write (23%).
+Slot 2 is read only for operand C or for a scrub row, and the scrubber reads
+one row in 64 cycles, so no bank read goes unused. The spine's other
+free-running registers have no measure either. The largest groups are the
+event counters' pending sums in ``u_csr`` (192 flops, 1.09 mW in the
+breakdown), which move with the commits, and the load/store unit's read and
+write data registers (424 flops, 2.39 mW).
 
 None of the measures changes what is seen at the ports, the registers or
-their cycle timing, and the ID stays 0x4B570002. In the scan modes every gate
-is held open by its test enable, as before, and the isolation gates are
-ordinary logic on the chains' capture paths. Each measure is judged on a
-placed or routed layout with the sign-off's power check before the next is
-built on it, and each such run has its record.
+their cycle timing. In the scan modes every gate is held open by its test
+enable, and the isolation gates are ordinary logic on the chains' capture
+paths.
 
 Spare cells
 -----------
 
-From release 2.1 both levels carry spare cells, so that a later change can be
-made in the metal and via layers alone, and the revision byte of ID comes from
-tie cells that such a change can swap. Function, ports, registers, cycle
-timing and ID (0x4B570002) are release 2.0's.
+Both levels carry spare cells, so that a later change can be made in the
+metal and via layers alone, and the revision byte of ID comes from tie cells
+that such a change can swap.
 
 Mix
 ~~~
@@ -1403,9 +1359,10 @@ ID bits 7:0 come from ``u_csr.u_revision``, which holds a ``sg13g2_tiehi``
 (``g_bit[i].u_high``) and a ``sg13g2_tielo`` (``g_bit[i].u_low``) for each bit
 i, both placed and held. The bit's net is on one of them, and the other's
 output is open. A metal-only change moves the net to the other cell, so any
-revision from 0x00 to 0xFF can be set without new base layers. Release 2.1
-sets 0x02. Synthesis keeps the cells and reads their outputs as unknown, so
-the read multiplexer has a real gate for every revision bit.
+revision from 0x00 to 0xFF can be set without new base layers. The RTL sets
+0x05, so ID reads 0x4B570005. Synthesis keeps the cells and reads their
+outputs as unknown, so the read multiplexer has a real gate for every
+revision bit.
 
 Timing budget
 -------------
@@ -1447,7 +1404,8 @@ the lane has a worst setup slack of +0.138 ns, on bank 1's SRAM read into its
 capture register, which is the path that the table gives as binding. The top
 has +0.083 ns. The load-buffer macro takes 5.85 ns from clock to data under
 the derate, and its capture registers are held beside its pins for that
-reason. Hold and the clock tree are not yet in these figures.
+reason. Hold and the clock tree are not in these figures, and the sign-off's
+are given under Targets.
 
 Each input and output port of both levels is registered next to its pin, so
 a port budget leaves the inside of the unit a whole register-to-pin path. The
@@ -1466,50 +1424,22 @@ Port                            Clock      Budget     Left inside
 Sizes
 -----
 
-The first estimates were 17,000 cells for a lane and 14,000 for the top. After
-the first synthesis the planned sizes were set again from the netlists, with
-the issue queue at 8 entries, the smallest depth allowed. The lane is planned
-at about 19,300 cells and the top at about 29,000. The sign-off limits carry
-28,000 cells for the top and 34,000 for the lane, twice the first estimates.
-Those figures are a ceiling on the synthesized netlist and not a planned size.
-The sign-off's size check allows one and a half times them, buffers and ties
-aside, and the netlists of run 015 hold 28,003 and 18,574 such cells.
+The sign-off limits carry 28,000 cells for the top and 34,000 for the lane,
+twice the first estimates of 14,000 and 17,000 cells. Those figures are a
+ceiling on the synthesized netlist and not a planned size. The sign-off's
+size check allows one and a half times them, buffers and ties aside, and the
+netlists of run 015 hold 28,003 and 18,574 such cells.
 
-============= ========== ============== ============== ============= ===========
-Level         First      Planned        Synthesized,   Final layout, Utilization
-              estimate                  run 015        run 016
-============= ========== ============== ============== ============= ===========
-vpu_lane      17,000     about 19,300   19,346 cells,  23,624 cells  51.8%
-                         cells, 2,730   2,727 flops
-                         flops
-vpu (own)     14,000     about 29,000   28,988 cells,  42,899 cells  51.1%
-                         cells, 7,640   7,643 flops                  (spine)
-                         flops
-unit          82,000     about 106,200  106,372 cells, 137,395 cells
-                         cells          18,551 flops
-============= ========== ============== ============== ============= ===========
-
-All counts are standard cells. The macros come on top of them, four banks in
-each lane and four load-buffer macros of 50,490 um2 in the spine, 20 in the
-unit. The final layout adds port buffers, the clock tree, repair buffers,
-tie cells and 1,028 antenna diodes in the top, and its counts leave out fill,
-decap and tap cells. Utilization is the cell area over the placement rows,
-387,162 / 747,838 um2 in the lane and 849,618 / 1,662,451 um2 in the spine
-(see Floorplan). The synthesized netlists are the same as in run 015.
-
-Release 2.0 (run 026) synthesizes to 19,200 cells with 2,729 flops in the
-lane and 29,589 cells with 7,687 flops in the top, and lays out to 23,735
-and 44,295 cells, at 51.7% utilization at both levels (381,200 / 737,996 um2
-and 850,202 / 1,645,962 um2). The lane's outline is 862.08 um wide, and the
-top's 3,597.60 um, since the floorplans size the lane from its cells and
-the top from four lanes and their channels.
-
-Release 2.1 (run 028) adds the spare cells of section Spare cells, 322 in a
-lane and 690 in the top, to release 2.0's netlists, and both floorplans size
-for them. The lane's outline grows to 868.80 x 1,288.98 um (1,119,866 um2,
-against the ceiling of 1,140,000) and the top's to 3,624.48 x 1,859.76 um
-(6,740,573 um2, against 6,800,000). Utilization is 51.8% in the lane
-(386,690 / 746,607 um2) and 51.6% in the spine (863,569 / 1,674,054 um2).
+The netlists of run 026 hold 19,200 cells with 2,729 flops in the lane and
+29,589 cells with 7,687 flops in the top. The layout of run 028 adds the
+spare cells of section Spare cells, 322 in a lane and 690 in the top, and both
+floorplans size for them (see Floorplan). All counts are standard cells. The
+macros come on top of them, four banks in each lane and four load-buffer
+macros of 50,490 um2 in the spine, 20 in the unit. The final layout also adds
+port buffers, the clock tree, repair buffers, tie cells and antenna diodes,
+and its counts leave out fill, decap and tap cells. Utilization is the cell
+area over the placement rows, 386,690 / 746,607 um2 in the lane and
+863,569 / 1,674,054 um2 in the spine in run 028.
 
 The tables below count the synthesized netlists of run 015 (commit 83aed8a)
 by unit. Flops carry the instance prefix of their unit (``u_lsu.``,
@@ -1631,9 +1561,6 @@ under Lane pipeline, and the storage around its banks:
 * The multiplier compresses its 19 rows to four of 64 bits in EX1 and adds
   them in EX2 and EX3. At 5,240 cells it is the lane's largest unit.
 
-The lane came out 14% above its first estimate and the top at about twice
-its own.
-
 Verification
 ------------
 
@@ -1658,7 +1585,12 @@ Run                  Covers
                      ``FIGURE stream_load_cycles`` and
                      ``FIGURE stream_store_cycles``
 +test=chain          producer-consumer distances from one to six frames
-+test=corners        all operations on corner operands, with no replay allowed
++test=corners        all operations on corner operands, with no replay allowed;
+                     then (``+then=stalled_sweeps``) SCRUB_SWEEPS over 12,288
+                     cycles at SCRUB_PACE 4 while the memory holds RVALID low
+                     under a ``vle32.v`` and WREADY low under four
+                     ``vse32.v``, printing ``FIGURE stalled_load_sweeps`` and
+                     ``FIGURE stalled_store_sweeps``
 +test=faults         residue faults at each bank of each lane, two lanes failing
                      adjacent banks, store order under replay, reissue to
                      healthy lanes
@@ -1703,23 +1635,26 @@ cycle and a first sweep of 16,650 cycles, counted from the release of the
 core reset, and the streamed loads of the memory run reach 4.0 results a
 cycle in steady state. At SCRUB_PACE 4 a batch of 16 streamed loads takes
 513 cycles for its 2,048 results at every phase, and a batch of 16 stores
-1,205 cycles.
+1,205 cycles. While the memory holds RVALID or WREADY low, SCRUB_SWEEPS rises
+by 12 in 12,288 cycles at SCRUB_PACE 4, the twelve sweeps that the pace
+gives.
 
 The replay protocol and the lane's commit pipeline were model-checked in
-Murphi before their RTL was written, as described in *Protocol models*. The
-models found these faults in the rules as first written, and each fix is part
-of this page:
+Murphi, as described in *Protocol models*. Each of the following rules closes
+a fault that the models found, and each is part of this page:
 
-* A second rewind for an element that the frame in progress already carries
-  strands the lane that failed first (see Replay).
-* An operand read two frames after its producer misses both the write buffer
-  and the bypass unless it snoops commits until EX1 (see Forwarding).
-* A scrub write-back must also be dropped for a commit that was waiting in the
+* The spine takes no second rewind for an element that the frame in progress
+  already carries. Such a rewind would strand the lane that failed first (see
+  Replay).
+* An operand snoops commits until EX1, because a read two frames after its
+  producer misses both the write buffer and the bypass (see Forwarding).
+* A scrub write-back is also dropped for a commit that was waiting in the
   write buffer at the scrub read (see Scrubber).
-* A rewind frame that arrives early makes two elements meet in one EX1 cycle
-  unless the lane refuses the elements of the frame cut short (see Replay).
-* A write buffer of two words a bank overflows when a stolen frame and a
-  rewind each take a slot 3 close together (see Commit).
+* The lane refuses the elements of a frame that a rewind frame cuts short.
+  Otherwise an early rewind frame makes two elements meet in one EX1 cycle
+  (see Replay).
+* The write buffer holds three words a bank. Two words overflow when a stolen
+  frame and a rewind each take a slot 3 close together (see Commit).
 
 The replay model does not check timing, so the 10-cycle latency rests on the
 table under Replay, the assertion and the faults run. Each counterexample is a
@@ -1744,35 +1679,35 @@ Targets
      - slow corner, 1.08 V, 125 C, 7% aging derate on late cell and clock
        delays, 0.23 ns uncertainty
      - sign-off timing
-     - +0.230 ns lane, +0.170 ns top, +0.230 ns flat (run 028)
+     - +0.258 ns lane, +0.201 ns top, +0.253 ns flat (run 035)
    * - hold
      - unaged at the fast and slow corners, 50 ps uncertainty
      - sign-off timing
-     - +0.062 ns lane, +0.101 ns top, +0.054 ns flat (run 028)
+     - +0.008 ns lane, +0.100 ns top, +0.008 ns flat (run 035)
    * - port budgets
      - as in the table under Timing budget
      - sign-off timing
-     - met in every mode and corner (run 028)
+     - met in every mode and corner (run 035)
    * - maximum transition
      - 1.2 ns on signal nets, 0.5 ns on clock nets
      - sign-off, clock slew script
-     - met; clock tree pins at most 0.191 ns lane and 0.362 ns unit (run 028)
+     - met; clock tree pins at most 0.314 ns lane and 0.309 ns unit (run 035)
    * - clock insertion
      - at most 5.1 ns from the ``clk`` pin
      - flat insertion script
-     - 2.609 ns over every register of the unit (run 028)
+     - 2.557 ns over every register of the unit (run 035)
    * - clock skew
      - at most 0.7 ns
      - flat insertion script
-     - 0.565 ns (run 028)
+     - 0.671 ns (run 035)
    * - clock trunks
      - Metal4 and Metal5 at twice the minimum width, 100% outside pin access
      - trunk report
-     - 100% lane and top (run 028)
+     - 100% lane and top (run 035)
    * - partition utilization
      - 52%
      - utilization report
-     - 51.8% lane and 51.6% spine over the placement rows (run 028)
+     - 51.7% lane and 51.5% spine over the placement rows (run 035)
    * - channels between partitions
      - at most 40 um
      - floorplan check
@@ -1780,11 +1715,11 @@ Targets
    * - static IR drop
      - 3% per rail, 1.5% in each level
      - sign-off
-     - 0.035% lane, 0.028% top (run 028)
+     - 0.053% lane, 0.023% top (run 035)
    * - TopMetal2 spacing
      - 5 um beside straps wider than 5 um over 50 um
      - spacing script
-     - no pair under the spacing, closest 10 um (run 028)
+     - no pair under the spacing, closest 10 um (run 035)
    * - throughput
      - 4 element results a cycle on chained ``vadd.vv`` at ``vl`` = 128
      - +test=workload
@@ -1801,11 +1736,11 @@ Targets
    * - scan
      - chains of at most 500 flops, 49 chains
      - scan shift simulation
-     - 49 chains, the longest 456 flops (run 028)
+     - 49 chains, the longest 457 flops (run 035)
    * - workload power
      - at most 35.0 mW a lane and 168.0 mW for the unit, typical corner
      - sign-off power check and goals
-     - 32.94 mW a lane, 157.95 mW for the unit (run 028)
+     - 32.72 mW a lane, 156.92 mW for the unit (run 035)
    * - spare cells
      - 1% to 2% of each level's cells, every row point within 250 um of a
        group (channel rows 1,000 um)
