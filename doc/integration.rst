@@ -11,8 +11,8 @@ south edge, next to the clock pin. The ports and registers are described in
 specification*.
 
 This page describes release 2.4, the current build. Its figures come from run
-034, the build and sign-off of both levels with ``make signoff`` in a clean
-checkout of commit ``d05a1d5``, and are taken from that run's sign-off
+035, the build and sign-off of both levels with ``make signoff`` in a clean
+checkout of commit ``f443579``, and are taken from that run's sign-off
 reports, final DEF files and own checks. A figure of an earlier release names
 its run and release. Each group of figures has a table of its own, so that a
 later run only changes the tables.
@@ -198,7 +198,7 @@ Outline and placement
 ---------------------
 
 ======================== ======================= ==============================
-Level                    Outline (run 034)       Origin
+Level                    Outline (run 035)       Origin
 ======================== ======================= ==============================
 ``vpu``                  3,632.16 x 1,859.76 um  lower left at (0, 0)
 ``vpu_lane``             870.72 x 1,288.98 um    lower left at (0, 0)
@@ -222,7 +222,7 @@ Instance                                         Lower left (um)       Orient
 ================================================ ===================== ======
 
 Utilization over the placement rows, as the specification counts it
-(section Floorplan), is 51.4% in the spine (863,426 um2 of cells over
+(section Floorplan), is 51.5% in the spine (864,015 um2 of cells over
 1,678,206 um2) and 51.7% in the lane (387,423 um2 over 749,068 um2), inside
 the 50% to 52% that it asks.
 
@@ -235,7 +235,7 @@ placed in the first row over it. The memory port's pins alternate between
 Metal2 and Metal4 at 0.48 um, so each layer carries a pin every 0.96 um. The
 west and east pins are on Metal3 at a 1.26 um pitch, with a gap of 5.04 um
 between groups. Positions are in um from the lower left corner of ``vpu``
-in release 2.3 (run 034).
+in release 2.4 (run 035).
 
 ========================================================== ==== ===== ============== ========================
 Interface                                                  Pins Edge  Layer          Span
@@ -309,15 +309,15 @@ pins is not part of this budget.
 Level                                  Drop share  Drop               Workload power,   Leakage
                                                                       typical
 ====================================== =========== ================== ================= ===========
-``vpu_lane``, release 2.3 (run 034)    1.5%        0.053% (0.64 mV)   32.7 mW           0.005 mW
-``vpu``, release 2.3 (run 034)         1.5%        0.028% (0.34 mV)   157.4 mW          0.011 mW
+``vpu_lane``, release 2.4 (run 035)    1.5%        0.053% (0.64 mV)   32.7 mW           0.005 mW
+``vpu``, release 2.4 (run 035)         1.5%        0.023% (0.27 mV)   156.9 mW          0.011 mW
 ``vpu_lane``, 2.1 and 2.2 (run 028)    1.5%        0.035% (0.42 mV)   32.9 mW           0.005 mW
 ``vpu_sweep_done``, 2.2 (run 029)      1.5%        0.028% (0.34 mV)   158.0 mW          0.011 mW
 ====================================== =========== ================== ================= ===========
 
 The top's power includes its four lanes, each at the 32.72 mW of its own run
 (130.9 mW in macros altogether, the load buffers included), so the spine
-itself takes 26.5 mW in release 2.3. The drops are static, with ideal
+itself takes 26.0 mW in release 2.4. The drops are static, with ideal
 supplies at every pin shape, at the power of the testbench's workload run
 (149.6 us). Glitch power is not counted.
 
@@ -332,11 +332,11 @@ one is split. The unit's registers are balanced inside the unit, so the chip
 sees one insertion delay from the ``clk`` pin:
 
 =================== ================ ============== ================ ==================
-Unit, run 034       Insertion, max   Skew           Mean arrival     Worst clock slew
+Unit, run 035       Insertion, max   Skew           Mean arrival     Worst clock slew
 =================== ================ ============== ================ ==================
-slow, aged          2.361 ns         0.473 ns       2.028 ns         0.406 ns
-typical             not measured     not measured   1.274 ns         121 ps at the pins
-fast                1.092 ns         0.288 ns       0.879 ns         0.268 ns
+slow, aged          2.557 ns         0.671 ns       2.002 ns         0.309 ns
+typical             not measured     not measured   1.231 ns         131 ps at the pins
+fast                1.050 ns         0.258 ns       0.833 ns         0.195 ns
 =================== ================ ============== ================ ==================
 
 Insertion and skew are measured flat over all 18,862 register and macro
@@ -346,7 +346,7 @@ flops, and the typical slew is the sign-off's at the flops' clock pins (it
 allows 150 ps there). For the lane alone, from its own ``clk`` pin:
 
 =================== ================ ============== ================ ==================
-Lane, run 034       Insertion, max   Skew           Mean arrival     Worst clock slew
+Lane, run 035       Insertion, max   Skew           Mean arrival     Worst clock slew
 =================== ================ ============== ================ ==================
 slow, aged          1.411 ns         0.329 ns       1.070 ns         0.314 ns
 typical             not measured     not measured   0.669 ns         120 ps at the pins
@@ -361,9 +361,9 @@ clock transition is limited to 0.5 ns on every clock path (1.2 ns on signal
 nets), and the chip's ``clk`` net must meet that at the pin too. The timing
 models hold the insertion in their arcs from ``clk``.
 
-All of the trunk wire outside pin access, 89,042.2 um at the top and
+All of the trunk wire outside pin access, 77,099.5 um at the top and
 33,289.0 um in the lane, is at twice the minimum width on Metal4 and Metal5
-in run 034, so both levels meet the 100% that the specification asks
+in run 035, so both levels meet the 100% that the specification asks
 (section Clock tree).
 
 ``clk_cfg`` is made inside the unit by a clock gate on ``clk``, so the
@@ -432,7 +432,7 @@ The derate is counted exactly once, in the session that reads the views. The
 Liberty files of both levels carry no derate. They are written from the
 routed level with the tree's own latency, and the two arcs from ``clk`` to
 ``chk_fail`` falling in ``vpu_lane_slow.lib`` read 1.549 and 1.550 ns at the
-smallest slew and load (run 034), where the grade would set early and late
+smallest slew and load (run 035), where the grade would set early and late
 17% apart. The SDC files carry no ``set_timing_derate`` and no
 ``set_max_transition`` either. A chip-level session reads the unit's views
 with its own netlist, parasitics and constraints, and then sources the grade
@@ -453,20 +453,22 @@ does. The unit's sign-off times the lanes through the same Liberty files in
 the same way.
 
 An own check also times the whole unit flat, with the lanes' netlists and
-parasitics in place of their views. In run 034 the top's worst setup path
+parasitics in place of their views. In run 035 the top's worst setup path
 through the views is the input path from ``cfg_phase`` to ``cfg_phase_q``, at
-+0.145 ns at the slow corner, and the flat check's worst setup is on the same
-path at +0.245 ns. The two sessions differ in the input delay's reference
-pin. The flat check takes the mean arrival over every register of the unit,
-the lanes' included, and the register nearest that mean clocks earlier than
-the one that the views' session picks among the top's own registers. So the
-flat check reads ``cfg_phase`` with 0.10 ns more setup slack and 0.08 ns less
-hold slack (+0.162 against +0.246 ns at the slow corner). The flat check's
-worst hold slack, +0.008 ns, is inside ``u_lane1`` at the fast corner in
++0.201 ns at the slow corner. The flat check reads that path at +0.294 ns,
+and its worst setup, +0.253 ns, is inside ``u_lane2`` on the path from
+``g_bank[2].u_bank.u_sram.u_macro`` to ``g_bank[2].u_bank.capture[19]``.
+The two sessions differ in the input delay's reference pin. The flat check
+takes the mean arrival over every register of the unit, the lanes' included,
+and the register nearest that mean clocks earlier than the one that the
+views' session picks among the top's own registers. So the flat check reads
+``cfg_phase`` with 0.09 ns more setup slack and 0.08 ns less hold slack
+(+0.083 against +0.162 ns at the slow corner). The flat check's worst hold
+slack, +0.008 ns, is inside ``u_lane2`` at the fast corner in
 both modes, on the scan path from
 ``g_bank[3].u_bank.u_buffer.entry_word[2][11]`` to ``entry_word[0][11]``,
 and it is the lane's own worst hold slack. The top's own worst hold through
-the views is +0.102 ns, on ``cfg_phase_q`` at the fast corner.
+the views is +0.100 ns, on ``cfg_phase_q`` at the fast corner.
 
 The SDC files hold plain commands only, with no sourced file and no helper
 procedure. Each was written from a session set up like the sign-off's (the
@@ -504,18 +506,18 @@ slacks, which the lines repeat, are:
 ========================== ====== ========= =============== ===============
 Level (run)                Mode   Corner    Setup slack     Hold slack
 ========================== ====== ========= =============== ===============
-``vpu_lane`` (034)         func   slow      +0.258 ns       +0.171 ns
-``vpu_lane`` (034)         func   typical   +2.335 ns       +0.105 ns
-``vpu_lane`` (034)         func   fast      +2.671 ns       +0.008 ns
-``vpu_lane`` (034)         shift  slow      +28.117 ns      +0.171 ns
-``vpu_lane`` (034)         shift  typical   +28.817 ns      +0.105 ns
-``vpu_lane`` (034)         shift  fast      +29.153 ns      +0.008 ns
-``vpu`` (034)              func   slow      +0.145 ns       +0.246 ns
-``vpu`` (034)              func   typical   +0.685 ns       +0.202 ns
-``vpu`` (034)              func   fast      +0.904 ns       +0.103 ns
-``vpu`` (034)              shift  slow      +22.298 ns      +0.242 ns
-``vpu`` (034)              shift  typical   +25.564 ns      +0.200 ns
-``vpu`` (034)              shift  fast      +27.101 ns      +0.102 ns
+``vpu_lane`` (035)         func   slow      +0.258 ns       +0.171 ns
+``vpu_lane`` (035)         func   typical   +2.335 ns       +0.105 ns
+``vpu_lane`` (035)         func   fast      +2.671 ns       +0.008 ns
+``vpu_lane`` (035)         shift  slow      +28.117 ns      +0.171 ns
+``vpu_lane`` (035)         shift  typical   +28.817 ns      +0.105 ns
+``vpu_lane`` (035)         shift  fast      +29.153 ns      +0.008 ns
+``vpu`` (035)              func   slow      +0.201 ns       +0.162 ns
+``vpu`` (035)              func   typical   +0.708 ns       +0.174 ns
+``vpu`` (035)              func   fast      +0.909 ns       +0.100 ns
+``vpu`` (035)              shift  slow      +23.087 ns      +0.163 ns
+``vpu`` (035)              shift  typical   +25.978 ns      +0.175 ns
+``vpu`` (035)              shift  fast      +27.318 ns      +0.102 ns
 ========================== ====== ========= =============== ===============
 
 Resets
@@ -557,7 +559,7 @@ The unit has muxed-D full scan, stitched by placement. The SRAM macros are
 not on the chains, and their BIST ports are tied off.
 
 =================== ===================================================================
-Item                Value (run 034)
+Item                Value (run 035)
 =================== ===================================================================
 chains              49, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 16 are
                     the top's, and chain 17 + 8 l + k is chain k of lane l
@@ -572,7 +574,7 @@ functional mode     ``test_mode`` = 0, ``scan_en`` = 0
 Test mode opens every clock gate, makes ``clk_cfg`` equal to ``clk`` and
 bypasses the reset synchronizers. ``scan_en`` is buffered inside the unit, so
 the chip drives it like any other input. The own scan shift check shifts every chain of the routed netlists, and it passed on both
-levels in run 034.
+levels in run 035.
 
 Spares and revision
 -------------------
@@ -646,37 +648,37 @@ net, so in the functional mode it captures 1. A used flop keeps its reset pin
 on the tie-high net, because the design resets synchronously, and takes its
 reset through a gate in front of D.
 
-A group's place below is the mean of its cells' centres in run 034's final
-DEF, and every cell of a group lies within 46 um (Manhattan) of it. Places
+A group's place below is the mean of its cells' centres in run 035's final
+DEF, and every cell of a group lies within 50 um (Manhattan) of it. Places
 of the top are in um from the lower left corner of ``vpu``. Places of the
 lane are in um from the lane's own lower left corner, so in the unit they
 move by the lane's place (see Outline and placement).
 
-``vpu``, release 2.3 (run 034):
+``vpu``, release 2.4 (run 035):
 
 ===== ================== ===== ================== ===== ==================
 Group Place (um)         Group Place (um)         Group Place (um)
 ===== ================== ===== ================== ===== ==================
-00    102.1, 108.8       17    1,686.1, 310.5     34    1,916.1, 521.6
-01    331.3, 108.3       18    1,914.4, 314.3     35    2,140.8, 522.7
-02    548.1, 108.0       19    2,139.6, 310.2     36    2,365.6, 520.0
-03    790.9, 105.8       20    2,362.5, 308.1     37    2,591.4, 516.8
-04    1,689.1, 108.0     21    2,594.7, 315.1     38    2,819.7, 516.0
-05    1,912.1, 107.2     22    2,820.0, 317.5     39    3,041.2, 523.3
-06    2,830.1, 106.7     23    3,049.7, 314.3     40    3,281.6, 521.1
-07    3,048.3, 107.5     24    3,273.4, 314.3     41    3,498.5, 520.0
-08    3,285.2, 108.0     25    3,490.3, 310.0     42    289.9, 134.7
-09    3,495.3, 106.9     26    100.8, 518.9       43    300.0, 398.5
-10    100.5, 312.4       27    329.8, 519.8       44    814.6, 133.4
-11    326.5, 311.0       28    559.0, 517.3       45    887.9, 400.3
-12    560.7, 312.7       29    783.1, 519.8       46    1,530.8, 403.9
-13    782.5, 312.4       30    1,009.5, 519.5     47    738.7, 434.7
-14    1,010.8, 310.5     31    1,236.8, 516.5     48    550.2, 264.1
-15    1,237.9, 310.2     32    1,461.6, 517.6
-16    1,463.9, 311.9     33    1,686.1, 517.3
+00    104.7, 108.0       17    1,688.1, 312.7     34    1,916.0, 522.2
+01    329.8, 108.8       18    1,912.9, 315.6     35    2,137.4, 516.5
+02    556.3, 106.1       19    2,143.1, 310.2     36    2,367.2, 518.1
+03    782.6, 108.0       20    2,369.1, 312.7     37    2,594.2, 515.4
+04    1,685.2, 107.7     21    2,591.2, 313.5     38    2,819.2, 519.5
+05    1,912.4, 108.5     22    2,820.1, 316.2     39    3,046.3, 514.4
+06    2,815.7, 104.2     23    3,049.7, 307.8     40    3,276.1, 517.6
+07    3,049.7, 107.2     24    3,274.7, 315.1     41    3,498.0, 518.7
+08    3,272.6, 111.8     25    3,483.6, 310.8     42    307.5, 132.9
+09    3,494.8, 108.3     26    99.4, 519.2        43    305.9, 394.5
+10    100.0, 312.9       27    328.4, 518.9       44    934.8, 237.0
+11    325.7, 313.5       28    550.5, 523.3       45    934.7, 395.3
+12    556.0, 310.0       29    781.8, 517.9       46    2,184.8, 439.8
+13    784.9, 312.7       30    1,009.2, 522.2     47    732.9, 453.3
+14    1,014.5, 310.0     31    1,234.9, 517.9     48    470.9, 327.2
+15    1,240.3, 312.1     32    1,463.8, 520.3
+16    1,462.0, 310.2     33    1,690.2, 515.7
 ===== ================== ===== ================== ===== ==================
 
-``vpu_lane``, release 2.3 (run 034):
+``vpu_lane``, release 2.4 (run 035):
 
 ===== ================== ===== ================== ===== ==================
 Group Place (um)         Group Place (um)         Group Place (um)
@@ -704,35 +706,35 @@ ID bits 7:0 come from ``u_csr.u_revision`` in the top. Each bit ``i`` has a
 The bit's net, ``u_csr.u_revision.revision[i]``, runs from one of the two to a
 single gate of the read multiplexer, and the other cell drives a net of its
 own with no load. The lane has no revision cells. Places are lower left
-corners in um in release 2.3 (run 034):
+corners in um in release 2.4 (run 035):
 
 ==== ================== ================== =============
 Bit  ``u_high``         ``u_low``          Drives the bit
 ==== ================== ================== =============
-0    318.72, 113.40     325.92, 105.84     ``u_low``
-1    342.72, 117.18     338.40, 117.18     ``u_low``
-2    303.36, 147.42     320.16, 147.42     ``u_high``
-3    334.08, 105.84     337.44, 113.40     ``u_low``
-4    335.52, 128.52     328.80, 120.96     ``u_low``
-5    341.28, 113.40     333.12, 120.96     ``u_low``
-6    320.16, 120.96     312.48, 117.18     ``u_low``
-7    319.20, 117.18     308.64, 117.18     ``u_low``
+0    200.64, 211.68     218.40, 211.68     ``u_high``
+1    310.56, 185.22     312.00, 196.56     ``u_low``
+2    331.68, 177.66     334.08, 185.22     ``u_high``
+3    315.36, 192.78     319.20, 192.78     ``u_low``
+4    285.60, 185.22     307.68, 185.22     ``u_low``
+5    306.24, 192.78     313.44, 192.78     ``u_low``
+6    216.00, 200.34     206.40, 196.56     ``u_low``
+7    216.00, 215.46     208.32, 211.68     ``u_low``
 ==== ================== ================== =============
 
-So release 2.3 reads revision 0x04. The two cells of a pair lie within 17 um
-of each other, and all sixteen lie in the box from (303.36, 105.84) to
-(342.72, 147.42) um. A metal-only change sets another revision by moving each
+So release 2.4 reads revision 0x05. The two cells of a pair lie within 23 um
+of each other, and all sixteen lie in the box from (200.64, 177.66) to
+(334.08, 215.46) um. A metal-only change sets another revision by moving each
 changed bit's net to the other cell of its pair, and that cell's open net to
 the cell that it leaves. Any value from 0x00 to 0xFF can be set this way.
 
 Not checked here
 ----------------
 
-The sign-off of both levels of release 2.3 passed in run 034 (29 checks on
+The sign-off of both levels of release 2.4 passed in run 035 (29 checks on
 the lane and 30 on the top), and all 19 own checks passed on both layouts
 (8 on the lane and 11 on the top). The release runs in the same checkout
 passed on both levels (30 checks on the lane, 31 on the top). The items below
-were not applicable or not compared in run 034.
+were not applicable or not compared in run 035.
 
 ================================== ==========================================================
 Item                               Reason
@@ -745,7 +747,7 @@ frozen (sign-off)                  the configuration freezes nothing
 rebuilt (sign-off)                 no rebuilt view is listed
 levels (sign-off, lane only)       the lane holds no hardened block
 record (sign-off)                  the figures were written to the run table, not compared
-rtl (sign-off)                     not a full proof: 101 of 25,271 compare points at the top
-                                   and 577 of 9,159 in the lane rest on 20,000 random cycles
+rtl (sign-off)                     not a full proof: 98 of 25,271 compare points at the top
+                                   and 358 of 9,159 in the lane rest on 20,000 random cycles
 typical insertion delay            the own insertion check runs at slow and fast only
 ================================== ==========================================================

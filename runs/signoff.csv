@@ -4,21 +4,23 @@ vpu,bench_load_results_per_cycle,4
 vpu,bench_replay_extra_cycles,12
 vpu,bench_results_per_cycle,4
 vpu,bench_scrub_sweep_cycles,16650
+vpu,bench_stalled_load_sweeps,12
+vpu,bench_stalled_store_sweeps,12
 vpu,bench_stream_load_cycles,513
 vpu,bench_stream_store_cycles,1205
-vpu,cell_area_um2,863426
+vpu,cell_area_um2,864015
 vpu,core_area_um2,1.95814e+06
 vpu,die_area_um2,6.75495e+06
-vpu,excepted_endpoints,10
+vpu,excepted_endpoints,8
 vpu,exceptions,8
-vpu,hold_slack_ns,0.101999
+vpu,hold_slack_ns,0.100016
 vpu,max_delays_ns,3.759
 vpu,period_ns,7.518
-vpu,power_mw,157.371
-vpu,setup_slack_ns,0.145197
-vpu,synth_cells,29689
-vpu,timed_endpoints,35772
-vpu,wire_length_um,4.07583e+06
+vpu,power_mw,156.918
+vpu,setup_slack_ns,0.200911
+vpu,synth_cells,29771
+vpu,timed_endpoints,35767
+vpu,wire_length_um,4.03748e+06
 vpu_ce_limit,bench_cycles,16982
 vpu_ce_limit,bench_load_results_per_cycle,4
 vpu_ce_limit,bench_replay_extra_cycles,12
