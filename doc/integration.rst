@@ -165,12 +165,14 @@ whether the working tree was clean and whether every file that the sign-off
 read is unchanged. The package carries no list of the spare cells, so their
 groups are given below (see Spares and revision).
 
-Release 2.3's package, built with ``make handoff`` from run 034's sign-off
-reports in that run's checkout, holds 41 files and the manifest, 396 MiB in
+Release 2.4's package, built with ``make handoff`` from run 035's sign-off
+reports in that run's checkout, holds 41 files and the manifest, 392 MiB in
 all, and its SDC check passed for both levels in both modes at every corner
 with the largest difference 0.0 ps (limit 5 ps). Its manifest reads the
-working tree as dirty, since the run had rewritten the layout pictures and
-the run table, and every sign-off input as unchanged. Release 2.2's package,
+working tree as dirty, since the run had rewritten the top's layout picture
+and the run table, and every sign-off input as unchanged. Release 2.3's
+package, built in run 034 at ``d05a1d5``, held 41 files and the manifest,
+396 MiB in all. Release 2.2's package,
 built in run 030 at ``993a800``, held 41 files and the manifest, 396 MiB in
 all.
 

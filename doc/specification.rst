@@ -1745,5 +1745,5 @@ Targets
      - 1% to 2% of each level's cells, every row point within 250 um of a
        group (channel rows 1,000 um)
      - spare check
-     - 1.33% lane, 1.54% top; 226.6 um and 232.9 um, channels 559.9 um and
-       332.4 um (run 028)
+     - 1.34% lane, 1.52% top; 231.5 um and 239.4 um, channels 573.9 um and
+       330.9 um (run 035)
