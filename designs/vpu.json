@@ -69,7 +69,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=memory +then=streams",
-      "+test=chain",
+      "+test=chain +then=streamed_sweeps",
       "+test=corners +then=stalled_sweeps",
       "+test=faults",
       "+test=ecc +then=scrub_rewind",

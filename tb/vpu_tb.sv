@@ -554,7 +554,7 @@ module vpu_tb;
     outputs_checked = 1'b1;
     model.reset_core();
     wait_core_ready();
-    expect_csr(REG_ID, 32'h4B57_0005, "identification");
+    expect_csr(REG_ID, 32'h4B57_0006, "identification");
     expect_csr(REG_CTRL, 32'h1, "CTRL after reset");
     expect_csr(REG_IRQ_ENABLE, IRQ_ALL, "IRQ_ENABLE after reset");
     expect_csr(REG_SCRUB_PACE, 32'h40, "SCRUB_PACE after reset");
@@ -940,6 +940,19 @@ module vpu_tb;
     port_watch = 1'b1;
   endfunction
 
+  // A memory that answers at once: every address and beat ready, read data two
+  // cycles after the address and the write response one cycle after the last beat.
+  task automatic memory_at_once();
+    u_memory.address_ready_percent = 100;
+    u_memory.read_valid_percent = 100;
+    u_memory.write_ready_percent = 100;
+    u_memory.response_valid_percent = 100;
+    u_memory.read_latency_min = 2;
+    u_memory.read_latency_max = 2;
+    u_memory.write_latency_min = 1;
+    u_memory.write_latency_max = 1;
+  endtask
+
   // Batches of sixteen back-to-back unit-stride loads or stores at vl = 128, each
   // batch after 0 to 8 idle cycles so that it starts at a new phase of the scrub
   // pace. The memory answers at once with every beat ready. Each batch's span from
@@ -952,14 +965,7 @@ module vpu_tb;
 
     spans = "";
     worst = 0;
-    u_memory.address_ready_percent = 100;
-    u_memory.read_valid_percent = 100;
-    u_memory.write_ready_percent = 100;
-    u_memory.response_valid_percent = 100;
-    u_memory.read_latency_min = 2;
-    u_memory.read_latency_max = 2;
-    u_memory.write_latency_min = 1;
-    u_memory.write_latency_max = 1;
+    memory_at_once();
     set_vl(VLMAX);
     wait_idle();
     csr_write(REG_SCRUB_PACE, pace);
@@ -988,11 +994,14 @@ module vpu_tb;
     end
   endtask
 
-  // Streams at the fastest scrub pace. The 2,048 results of a load batch fill 512
+  // Streams at the fastest scrub paces. The 2,048 results of a load batch fill 512
   // cycles at four a cycle, and the first load's last quad is granted one cycle
   // late, so 513 cycles is the steady rate, and a frame lost to the scrubber costs
-  // four or more. A store stream is held to the rate of its store queues, so it
-  // must match the same batches at the default pace.
+  // four or more. A store stream is held to the rate of its store queues, which
+  // gives the scrubber one row a frame. Below SCRUB_PACE 10 that is slower than the
+  // pace, and the scrubber takes stolen frames from the stream to keep it: the
+  // batches may take at most 64 cycles (16 frames) more than the same batches at
+  // the default pace, and at SCRUB_PACE 10 they take the same.
   task automatic test_streams();
     int unsigned worst;
     int unsigned reference;
@@ -1007,11 +1016,20 @@ module vpu_tb;
 
     stream_batches(1'b1, 64, 4, reference, spans);
     note($sformatf("stores at SCRUB_PACE 64: spans%s cycles", spans));
+    for (int pace = 10; pace >= 5; pace--) begin
+      stream_batches(1'b1, pace, 2, worst, spans);
+      note($sformatf("stores at SCRUB_PACE %0d: spans%s cycles", pace, spans));
+      if (pace == 10 ? worst != reference : worst > reference + 64) begin
+        fail($sformatf("stores at SCRUB_PACE %0d: 2048 results took %0d cycles, %0d at SCRUB_PACE 64",
+                       pace, worst, reference));
+      end
+    end
     stream_batches(1'b1, 4, 16, worst, spans);
     note($sformatf("stores at SCRUB_PACE 4: spans%s cycles", spans));
     $display("FIGURE stream_store_cycles %0d", worst);
-    if (worst > reference) begin
-      fail($sformatf("stores at SCRUB_PACE 4: 2048 results took %0d cycles, %0d at SCRUB_PACE 64", worst, reference));
+    if (worst > reference + 64) begin
+      fail($sformatf("stores at SCRUB_PACE 4: 2048 results took %0d cycles, %0d at SCRUB_PACE 64, at most 64 more allowed",
+                     worst, reference));
     end
 
     csr_write(REG_SCRUB_PACE, 32'h40);
@@ -1066,6 +1084,96 @@ module vpu_tb;
     check_event_counters("stalled_sweeps");
     expect_csr(REG_CNT_REPLAY, 0, "stalled_sweeps: CNT_REPLAY");
     expect_csr(REG_IRQ_STATUS, 0, "stalled_sweeps: IRQ_STATUS", IRQ_ALL);
+  endtask
+
+  // Sweeps timed wholly inside a stream. SCRUB_SWEEPS is read every few cycles
+  // from 64 cycles after the stream is queued. The first rise ends a sweep that
+  // began before that point and is not timed; each later rise ends a sweep that
+  // began at the rise before it, and SCRUB_LAST gives its length. The stream is
+  // still running when each sweep ends: instructions are still waiting to be
+  // dispatched, so the unit's dispatch queue is full. The interface gives one
+  // row in SCRUB_PACE cycles, so each sweep must take 256 x SCRUB_PACE cycles,
+  // give or take the three rows that one stolen frame reads.
+  task automatic stream_sweeps(string what, int unsigned pace, int unsigned sweeps,
+                               output int unsigned shortest, output int unsigned longest);
+    logic [31:0] seen;
+    logic [31:0] count;
+    logic [31:0] length;
+    int unsigned timed;
+    int unsigned polls;
+    string       lengths;
+
+    shortest = '1;
+    longest = 0;
+    timed = 0;
+    polls = 0;
+    lengths = "";
+    repeat (64) @(negedge clk);
+    csr_read(REG_SCRUB_SWEEPS, seen);
+    while (timed < sweeps + 1) begin
+      csr_read(REG_SCRUB_SWEEPS, count);
+      if (dispatch_queue.size() == 0) begin
+        fail($sformatf("%s: the stream ran out after %0d of %0d sweeps were timed", what, timed == 0 ? 0 : timed - 1, sweeps));
+        return;
+      end
+      if (++polls > 200000) begin
+        fail($sformatf("%s: SCRUB_SWEEPS did not rise %0d times", what, sweeps + 1));
+        return;
+      end
+      if (count == seen) continue;
+      if (count != seen + 1) fail($sformatf("%s: SCRUB_SWEEPS rose by %0d between two reads", what, count - seen));
+      seen = count;
+      if (timed > 0) begin
+        csr_read(REG_SCRUB_LAST, length);
+        if (dispatch_queue.size() == 0) begin
+          fail($sformatf("%s: the stream ran out before sweep %0d's length was read", what, timed));
+          return;
+        end
+        lengths = {lengths, $sformatf(" %0d", length)};
+        if (length < shortest) shortest = length;
+        if (length > longest) longest = length;
+      end
+      timed++;
+    end
+    note($sformatf("%s at SCRUB_PACE %0d: sweeps of%s cycles", what, pace, lengths));
+    if (shortest < 253 * pace || longest > 259 * pace) begin
+      fail($sformatf("%s at SCRUB_PACE %0d: sweeps of %0d to %0d cycles, expected %0d to %0d",
+                     what, pace, shortest, longest, 253 * pace, 259 * pace));
+    end
+  endtask
+
+  // The scrubber's pace under streams whose frames are each granted within a few
+  // cycles, at the fastest pace: a vse32.v stream from a memory that answers at
+  // once, and a vle32.v stream reading the stored blocks back with RVALID in 40%
+  // of cycles. Every result and memory word is compared afterwards.
+  task automatic test_streamed_sweeps();
+    int unsigned shortest;
+    int unsigned longest;
+
+    memory_at_once();
+    csr_write(REG_SCRUB_PACE, 4);
+    csr_write(REG_CTRL, CTRL_SCRUB_EN);
+    seed_registers(8, 23);
+    set_vl(VLMAX);
+    wait_idle();
+
+    for (int i = 0; i < 160; i++) store(8 + i % 16, 32'h0020_0000 + 32'h200 * i);
+    stream_sweeps("streamed_sweeps: vse32.v stream", 4, 3, shortest, longest);
+    $display("FIGURE streamed_store_sweep_cycles %0d", longest);
+    wait_idle();
+
+    u_memory.read_valid_percent = 40;
+    for (int i = 0; i < 160; i++) load(8 + i % 16, 32'h0020_0000 + 32'h200 * i);
+    stream_sweeps("streamed_sweeps: vle32.v stream, RVALID in 40% of cycles", 4, 3, shortest, longest);
+    $display("FIGURE streamed_load_sweep_cycles %0d", longest);
+    wait_idle();
+    u_memory.read_valid_percent = 100;
+
+    csr_write(REG_SCRUB_PACE, 32'h40);
+    dump_and_compare("streamed_sweeps");
+    check_event_counters("streamed_sweeps");
+    expect_csr(REG_CNT_REPLAY, 0, "streamed_sweeps: CNT_REPLAY");
+    expect_csr(REG_IRQ_STATUS, 0, "streamed_sweeps: IRQ_STATUS", IRQ_ALL);
   endtask
 
   task automatic test_memory();
@@ -3323,7 +3431,7 @@ module vpu_tb;
     string       sweep;
 
     // reset values
-    expect_csr(REG_ID, 32'h4B57_0005, "ce_limit: reset values: ID");
+    expect_csr(REG_ID, 32'h4B57_0006, "ce_limit: reset values: ID");
     expect_csr(REG_IRQ_ENABLE, IRQ_ALL, "ce_limit: reset values: IRQ_ENABLE");
     expect_csr(REG_CE_LIMIT, 0, "ce_limit: reset values: CE_LIMIT");
     expect_csr(REG_IRQ_STATUS, 0, "ce_limit: reset values: IRQ_STATUS");
@@ -3803,7 +3911,7 @@ module vpu_tb;
     string       outcomes;
 
     // reset values
-    expect_csr(REG_ID, 32'h4B57_0005, "sweep_done: reset values: ID");
+    expect_csr(REG_ID, 32'h4B57_0006, "sweep_done: reset values: ID");
     expect_csr(REG_IRQ_ENABLE, IRQ_ALL, "sweep_done: reset values: IRQ_ENABLE");
     expect_csr(REG_IRQ_STATUS, 0, "sweep_done: reset values: IRQ_STATUS");
     expect_csr(REG_SCRUB_SWEEPS, 0, "sweep_done: reset values: SCRUB_SWEEPS");
@@ -4379,6 +4487,7 @@ module vpu_tb;
       "ecc":       watchdog_cycles = 60000;
       "faults":    watchdog_cycles = 80000;
       "resets":    watchdog_cycles = 60000;
+      "memory":    watchdog_cycles = 70000;
       default:     watchdog_cycles = 50000;
     endcase
     // A run may take a second test after a fresh start of both domains, so that the
@@ -4413,6 +4522,7 @@ module vpu_tb;
       "ecc_counts": begin start_unit(); test_ecc_counts(); end
       "streams":    begin start_unit(); irq_quiet = 1'b1; test_streams(); end
       "stalled_sweeps": begin start_unit(); irq_quiet = 1'b1; test_stalled_sweeps(); end
+      "streamed_sweeps": begin start_unit(); irq_quiet = 1'b1; test_streamed_sweeps(); end
       "scrub_rewind": begin start_unit(); test_scrub_rewind(); end
       "replay_rounds": begin start_unit(); test_replay_rounds(); end
       default:      fail($sformatf("unknown second test %s", then_name));

@@ -411,6 +411,7 @@ module vpu
   // scrubber and register-file initialization
   logic       scrub_want;
   logic       scrub_behind;
+  logic       scrub_far_behind;
   logic [7:0] scrub_row;
   logic       scrub_done_one;
   logic       scrub_done_three;
@@ -426,6 +427,7 @@ module vpu
     .done_three(scrub_done_three),
     .want      (scrub_want),
     .behind    (scrub_behind),
+    .far_behind(scrub_far_behind),
     .row       (scrub_row),
     .sweep_done(st_sweep_done),
     .init_busy (init_busy),
@@ -514,6 +516,7 @@ module vpu
     .queue_peek_last_quad(queue_peek_last_quad),
     .scrub_want      (scrub_want),
     .scrub_behind    (scrub_behind),
+    .scrub_far_behind(scrub_far_behind),
     .scrub_row       (scrub_row),
     .scrub_done_one  (scrub_done_one),
     .scrub_done_three(scrub_done_three),

@@ -538,7 +538,7 @@ module vpu_csr (
   logic [7:0] revision;
 
   vpu_csr_revision #(
-    .VALUE(8'h05)
+    .VALUE(8'h06)
   ) u_revision (
     .revision(revision)
   );

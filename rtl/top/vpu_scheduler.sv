@@ -52,6 +52,7 @@ module vpu_scheduler
   // scrubber
   input  logic                scrub_want,
   input  logic                scrub_behind,
+  input  logic                scrub_far_behind,
   input  logic [7:0]          scrub_row,
   output logic                scrub_done_one,
   output logic                scrub_done_three,
@@ -383,11 +384,15 @@ module vpu_scheduler
   assign frame_due   = gap == 2'd3 && !init_busy;
   assign send_drain  = frame_due && hard_fault && reissue;
   // A memory frame that waits for its grant holds off steals for the first 15
-  // cycles of its wait in which a frame is due. A memory that answers at once
-  // grants within 11, and a steal that ends after the grant lets a load stream's
-  // beats run past the load FIFO.
+  // cycles of its wait in which a frame is due, unless the scrubber is six rows
+  // behind. A memory that answers at once grants within 11, and a steal that ends
+  // after the grant lets a load stream's beats run past the load FIFO; such a
+  // stream reads a row in each frame and never falls six rows behind. Frames that
+  // are each granted within 15 due cycles give the scrubber one row apiece, so
+  // without the six-row term they would hold it below a pace faster than one row
+  // a frame.
   assign send_steal  = frame_due && !send_drain && scrub_behind && (!issue_ready || issue_reads_c)
-                    && (!ask_valid || ask_wait == 4'd15);
+                    && (!ask_valid || ask_wait == 4'd15 || scrub_far_behind);
   assign send_issue  = frame_due && !send_drain && !send_steal && issue_ready;
   // No scrub-only frame while a memory frame is asked for. Its grant can come in the
   // next cycle, and a frame lost there lets a load stream's beats run past the load
@@ -404,7 +409,7 @@ module vpu_scheduler
 
   // Cycles in which a frame was due while the asked memory frame waited for its
   // grant. Stolen frames leave the count alone, so one wait holds steals off for
-  // its first 15 due cycles only, and the scrubber keeps its pace for the rest.
+  // its first 15 due cycles at most.
   always_ff @(posedge clk) begin
     if (!rst_n || !ask_valid || instr_frame) begin
       ask_wait <= 4'd0;

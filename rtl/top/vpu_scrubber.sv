@@ -13,6 +13,7 @@ module vpu_scrubber (
   input  logic        done_three,
   output logic        want,
   output logic        behind,
+  output logic        far_behind,
   output logic [7:0]  row,
   output logic        sweep_done,
 
@@ -84,7 +85,8 @@ module vpu_scrubber (
   end
 
   assign want   = credit != 3'd0;
-  assign behind = credit >= 3'd3;
+  assign behind     = credit >= 3'd3;
+  assign far_behind = credit >= 3'd6;
 
   // rows
   logic [8:0] row_next;
