@@ -6,8 +6,11 @@ set block [ord::get_db_block]
 set halo 10.0
 
 # The scan chains are new nets, and the test pins are freed of case analysis again so
-# that their trees are kept within limits.
+# that their trees are kept within limits. Every port keeps its own buffer, so the port
+# nets are held as in the clock tree stage: timing repair would otherwise fold a port's
+# buffer into the gate behind it.
 estimate_parasitics -placement
+set_dont_touch [get_nets -of_objects [get_ports * -filter "name != clk && name !~ scan_in* && name != VDD && name != VSS"]]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
