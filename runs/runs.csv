@@ -44,3 +44,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 033,vpu_lane,signoff,0.258,0,0.008,0,0,387423,release 2.3 first clean checkout of 5fb044f: lane SIGNOFF FAIL on the goal of release 2.1 outline (870.72 um wide); top clocks check failed at 2 pins (203.7 ps typical; limit 150) behind a gate cluster across a load-buffer macro; top sign-off stopped in DRC
 034,vpu,signoff,0.145,0,0.102,0,0,863426,release 2.3 clean checkout of d05a1d5 through make signoff: SIGNOFF PASS lane (29) and top (30); 19 of 19 own checks; 157.37 mW with the lanes; flat +0.245/+0.008 ns; clock pins 121.1 ps; hand-off 41 files with 12 SDC checks at 0.0 ps; release runs PASS lane (30) and top (31)
 035,vpu,signoff,0.201,0,0.100,0,0,864015,release 2.4 clean checkout of f443579 through make signoff: SIGNOFF PASS lane (29) and top (30); 19 of 19 own checks; lane DEF identical to run 034; 156.92 mW with the lanes; flat +0.253/+0.008 ns; flat skew 0.671 ns (limit 0.7); stalled_sweeps 12 and 12 (7 and 8 on the old scheduler); hand-off 41 files with 12 SDC checks at 0.0 ps; release runs PASS lane (30) and top (31)
+036,vpu,signoff,0.073,0,0.117,0,0,,release 2.5 first clean checkout of e4b4f16: lane SIGNOFF PASS (29) and release run PASS (30); lane DEF identical to run 035; top electrical check failed on port_buffers (sres_ready's input buffer folded into a nor2b by the detailed-placement stage's setup repair); stopped with 25 top checks passed (slacks from its timing reports, func mode; no area figure was written)
+037,vpu,signoff,0.021,0,0.107,0,0,864235,release 2.5 clean checkout of 2a0548c through make signoff: SIGNOFF PASS lane (29) and top (30); 19 of 19 own checks; lane DEF identical to run 035; 157.27 mW with the lanes; flat +0.148/+0.008 ns; flat skew 0.512 ns; streamed_sweeps 1020-1032 and 1018-1028 cycles (2432 and 2168-2461 on release 2.4's RTL); hand-off 41 files with 12 SDC checks at 0.0 ps; release runs PASS lane (30) and top (31)

@@ -7,20 +7,22 @@ vpu,bench_scrub_sweep_cycles,16650
 vpu,bench_stalled_load_sweeps,12
 vpu,bench_stalled_store_sweeps,12
 vpu,bench_stream_load_cycles,513
-vpu,bench_stream_store_cycles,1205
-vpu,cell_area_um2,864015
+vpu,bench_stream_store_cycles,1267
+vpu,bench_streamed_load_sweep_cycles,1028
+vpu,bench_streamed_store_sweep_cycles,1032
+vpu,cell_area_um2,864235
 vpu,core_area_um2,1.95814e+06
 vpu,die_area_um2,6.75495e+06
 vpu,excepted_endpoints,8
 vpu,exceptions,8
-vpu,hold_slack_ns,0.100016
+vpu,hold_slack_ns,0.107333
 vpu,max_delays_ns,3.759
 vpu,period_ns,7.518
-vpu,power_mw,156.918
-vpu,setup_slack_ns,0.200911
-vpu,synth_cells,29771
-vpu,timed_endpoints,35767
-vpu,wire_length_um,4.03748e+06
+vpu,power_mw,157.273
+vpu,setup_slack_ns,0.020782
+vpu,synth_cells,30208
+vpu,timed_endpoints,35755
+vpu,wire_length_um,3.95295e+06
 vpu_ce_limit,bench_cycles,16982
 vpu_ce_limit,bench_load_results_per_cycle,4
 vpu_ce_limit,bench_replay_extra_cycles,12
@@ -45,7 +47,7 @@ vpu_lane,bench_replay_extra_cycles,12
 vpu_lane,bench_results_per_cycle,4
 vpu_lane,bench_scrub_sweep_cycles,16650
 vpu_lane,bench_stream_load_cycles,513
-vpu_lane,bench_stream_store_cycles,1205
+vpu_lane,bench_stream_store_cycles,1267
 vpu_lane,cell_area_um2,387423
 vpu_lane,core_area_um2,1.10346e+06
 vpu_lane,die_area_um2,1.12234e+06
