@@ -10,35 +10,40 @@ south edge, next to the clock pin. The ports and registers are described in
 *Knotweed-VPU interface*, and the design behind them in *Knotweed-VPU
 specification*.
 
-This page describes release 2.4, the current build. Its figures come from run
-035, the build and sign-off of both levels with ``make signoff`` in a clean
-checkout of commit ``f443579``, and are taken from that run's sign-off
+This page describes release 2.5, the current build. Its figures come from run
+037, the build and sign-off of both levels with ``make signoff`` in a clean
+checkout of commit ``2a0548c``, and are taken from that run's sign-off
 reports, final DEF files and own checks. A figure of an earlier release names
 its run and release. Each group of figures has a table of its own, so that a
 later run only changes the tables.
 
-Releases 2.4, 2.3, 2.2 and 2.1
-------------------------------
+Releases 2.5, 2.4, 2.3, 2.2 and 2.1
+-----------------------------------
 
-Release 2.4 has release 2.2's function, with SWEEP_DONE in the RTL, and
+Release 2.5 has release 2.2's function, with SWEEP_DONE in the RTL, and
 differs from it in five points of the RTL. The lane's write buffer keeps room
 for a commit beside scrub write-backs, and the register-file error counts
 take every word found in one cycle. A load or store frame that waits for its
 memory grant holds stolen scrub frames off for the first 15 cycles of its
-wait in which a frame is due, so streamed loads keep four results a cycle,
-and through a longer wait the scrubber keeps one row in SCRUB_PACE cycles,
-SCRUB_PACE 4 included. The
-spine takes no rewind for an element that the frame in progress can still
-bring, and the lane's replay check judges whichever frame brings the expected
-element. The store check is held off in the hard fault. Both levels are laid
-out from the RTL, the lane from release 2.3's RTL by the same flow.
+wait in which a frame is due, unless the scrubber is six rows behind, so
+streamed loads keep four results a cycle and the scrubber keeps one row in
+SCRUB_PACE cycles at every pace, SCRUB_PACE 4 included, through long waits
+and streams alike. The spine takes no rewind for an element that the frame
+in progress can still bring, and the lane's replay check judges whichever
+frame brings the expected element. The store check is held off in the hard
+fault. Both levels are laid out from the RTL, the lane from release 2.3's
+RTL by the same flow.
 
-Release 2.3 (ID 0x4B570004) has the RTL of release 2.4 except for the ID and
-the scheduler's hold-off, which there keeps each stolen frame waiting for 15
-cycles of the load or store frame's wait. It was laid out from the RTL, not
-changed in metal, so every cell, place and wire of both levels is new against
-release 2.2. The floorplans size the lane's width from its cell area, and
-release 2.3's lane is larger than release 2.2's, so both outlines grew.
+Release 2.4 (ID 0x4B570005) has the RTL of release 2.5 except for the ID and
+the six-row term of the hold-off: a stream whose frames are each granted
+within 15 due cycles lets no stolen frame go there, so a store stream slows
+the scrubber below SCRUB_PACE 10. Release 2.3 (ID 0x4B570004) differs from
+release 2.4 in the hold-off too, which there keeps each stolen frame waiting
+for 15 cycles of the load or store frame's wait. Each was laid out from the
+RTL, not changed in metal. The floorplans size the lane's width from its
+cell area, and release 2.3's lane is larger than release 2.2's, so both
+outlines grew in release 2.3; releases 2.4 and 2.5 keep release 2.3's
+outlines.
 
 Release 2.2 is a metal-only ECO on release 2.1's routed top. It adds
 IRQ_STATUS.SWEEP_DONE (bit 5) with its enable in IRQ_ENABLE bit 5 and reads
@@ -48,16 +53,22 @@ lanes are release 2.1's. Release 2.1 has release 2.0's function and ports
 (ID 0x4B570002) and adds the spare cells and the revision's tie cells (see
 Spares and revision).
 
-For the chip, release 2.4 differs from release 2.3 in these points:
+For the chip, release 2.5 differs from release 2.4 in these points:
 
-- ID reads 0x4B570005 (revision byte 0x05).
-- While a load or store frame waits more than 15 cycles for its memory
-  grant, the scrubber keeps its pace at every SCRUB_PACE, where release 2.3
-  falls behind a pace below 19 (*Knotweed-VPU interface*, Registers).
-  Streamed loads and stores keep release 2.3's rates.
-- Both levels are laid out again, so the chip takes every layout, view and
-  parasitics file from release 2.4's package, and test patterns made for
-  release 2.3 must be made again.
+- ID reads 0x4B570006 (revision byte 0x06).
+- Under a stream whose frames are each granted within 15 due cycles, a
+  store stream from a memory that answers at once among them, the scrubber
+  keeps its pace at every SCRUB_PACE, where release 2.4 falls behind a pace
+  below 10 (*Knotweed-VPU interface*, Registers). Streamed loads keep their
+  rate. Below SCRUB_PACE 10 a store stream gives up frames to the scrubber:
+  16 stores take up to 1,267 cycles at SCRUB_PACE 4 against 1,205.
+- The top is laid out again, so the chip takes the top's layout, views and
+  parasitics from release 2.5's package, and test patterns made for release
+  2.4 must be made again. The lane's layout is release 2.4's, byte for byte.
+
+Release 2.4 differs from release 2.3 in its ID and in keeping the pace
+through waits of more than 15 due cycles, where release 2.3 falls behind a
+pace below 19; both levels were laid out again.
 
 Release 2.3 differs from releases 2.1 and 2.2 in these points:
 
@@ -80,8 +91,9 @@ Release 2.3 differs from releases 2.1 and 2.2 in these points:
 - The spare groups and revision cells are placed anew, and no change uses
   them yet.
 
-Earlier releases build from their own commits. Release 2.3 is commit
-``d05a1d5``. Release 2.2 is commit ``993a800``. Its ECO's files stay in the
+Earlier releases build from their own commits. Release 2.4 is commit
+``f443579`` and release 2.3 commit ``d05a1d5``. Release 2.2 is commit
+``993a800``. Its ECO's files stay in the
 tree outside the build and run in a checkout of commit ``99f9e4c``, where
 ``make signoff`` builds release 2.1 and makes the ECO on it (*Release 2.2:
 SWEEP_DONE as a metal-only ECO*). Release 2.1 is commit ``947958f``, release
@@ -107,14 +119,14 @@ CE_LIMIT              0x054, RW, reset 0: a nonzero as in release 2.1           
                       counts to it
 ===================== ============================= ============================= ==============================
 
-Release 2.4 has release 2.3's registers, with ID 0x4B570005, and releases
-1.2 and 2.0 have release 2.1's. Release 1.1 (ID
+Releases 2.4 and 2.5 have release 2.3's registers, with ID 0x4B570005 and
+0x4B570006, and releases 1.2 and 2.0 have release 2.1's. Release 1.1 (ID
 0x4B570001) has no CE_LIMIT, and its IRQ_ENABLE resets to 0x0000000F. With
 LIMIT at its reset value of 0, CE_LIMIT is never set, and IRQ_ENABLE bit 5
 resets to 0, so no later release raises ``irq`` where release 1.1 would not.
-Note that releases 2.2 to 2.4 still set IRQ_STATUS bit 5 after every sweep
+Note that releases 2.2 to 2.5 still set IRQ_STATUS bit 5 after every sweep
 while its enable is 0, so software that compares the whole of IRQ_STATUS
-must mask that bit. Over the same work, releases 2.3 and 2.4 can count more
+must mask that bit. Over the same work, releases 2.3 to 2.5 can count more
 register-file errors than release 2.2, because a cycle that finds several
 words adds them all.
 
@@ -128,9 +140,10 @@ takes each level's report from its release run
 (``build/signoff/LEVEL.release``) instead, and stops if a level has none.
 Nothing in the package is kept in the repository.
 
-Release 2.4's package is built with ``make handoff``, which hands off
-``vpu_lane`` and ``vpu`` under their own names, as it does for release 2.3 at
-``d05a1d5`` and release 2.1 at ``947958f``. Release 2.2's package is built in
+Release 2.5's package is built with ``make handoff``, which hands off
+``vpu_lane`` and ``vpu`` under their own names, as it does for release 2.4 at
+``f443579``, release 2.3 at ``d05a1d5`` and release 2.1 at ``947958f``.
+Release 2.2's package is built in
 a checkout of ``99f9e4c``, from the release runs of release 2.1's lane and of
 the changed top, with
 
@@ -165,12 +178,14 @@ whether the working tree was clean and whether every file that the sign-off
 read is unchanged. The package carries no list of the spare cells, so their
 groups are given below (see Spares and revision).
 
-Release 2.4's package, built with ``make handoff`` from run 035's sign-off
-reports in that run's checkout, holds 41 files and the manifest, 392 MiB in
+Release 2.5's package, built with ``make handoff`` from run 037's sign-off
+reports in that run's checkout, holds 41 files and the manifest, 386 MiB in
 all, and its SDC check passed for both levels in both modes at every corner
 with the largest difference 0.0 ps (limit 5 ps). Its manifest reads the
 working tree as dirty, since the run had rewritten the top's layout picture
-and the run table, and every sign-off input as unchanged. Release 2.3's
+and the run table, and every sign-off input as unchanged. Release 2.4's
+package, built in run 035 at ``f443579``, held 41 files and the manifest,
+392 MiB in all. Release 2.3's
 package, built in run 034 at ``d05a1d5``, held 41 files and the manifest,
 396 MiB in all. Release 2.2's package,
 built in run 030 at ``993a800``, held 41 files and the manifest, 396 MiB in
@@ -200,7 +215,7 @@ Outline and placement
 ---------------------
 
 ======================== ======================= ==============================
-Level                    Outline (run 035)       Origin
+Level                    Outline (run 037)       Origin
 ======================== ======================= ==============================
 ``vpu``                  3,632.16 x 1,859.76 um  lower left at (0, 0)
 ``vpu_lane``             870.72 x 1,288.98 um    lower left at (0, 0)
@@ -224,7 +239,7 @@ Instance                                         Lower left (um)       Orient
 ================================================ ===================== ======
 
 Utilization over the placement rows, as the specification counts it
-(section Floorplan), is 51.5% in the spine (864,015 um2 of cells over
+(section Floorplan), is 51.5% in the spine (864,235 um2 of cells over
 1,678,206 um2) and 51.7% in the lane (387,423 um2 over 749,068 um2), inside
 the 50% to 52% that it asks.
 
@@ -237,7 +252,7 @@ placed in the first row over it. The memory port's pins alternate between
 Metal2 and Metal4 at 0.48 um, so each layer carries a pin every 0.96 um. The
 west and east pins are on Metal3 at a 1.26 um pitch, with a gap of 5.04 um
 between groups. Positions are in um from the lower left corner of ``vpu``
-in release 2.4 (run 035).
+in release 2.5 (run 037).
 
 ========================================================== ==== ===== ============== ========================
 Interface                                                  Pins Edge  Layer          Span
@@ -311,15 +326,15 @@ pins is not part of this budget.
 Level                                  Drop share  Drop               Workload power,   Leakage
                                                                       typical
 ====================================== =========== ================== ================= ===========
-``vpu_lane``, release 2.4 (run 035)    1.5%        0.053% (0.64 mV)   32.7 mW           0.005 mW
-``vpu``, release 2.4 (run 035)         1.5%        0.023% (0.27 mV)   156.9 mW          0.011 mW
+``vpu_lane``, release 2.5 (run 037)    1.5%        0.053% (0.64 mV)   32.7 mW           0.005 mW
+``vpu``, release 2.5 (run 037)         1.5%        0.032% (0.38 mV)   157.3 mW          0.011 mW
 ``vpu_lane``, 2.1 and 2.2 (run 028)    1.5%        0.035% (0.42 mV)   32.9 mW           0.005 mW
 ``vpu_sweep_done``, 2.2 (run 029)      1.5%        0.028% (0.34 mV)   158.0 mW          0.011 mW
 ====================================== =========== ================== ================= ===========
 
 The top's power includes its four lanes, each at the 32.72 mW of its own run
 (130.9 mW in macros altogether, the load buffers included), so the spine
-itself takes 26.0 mW in release 2.4. The drops are static, with ideal
+itself takes 26.4 mW in release 2.5. The drops are static, with ideal
 supplies at every pin shape, at the power of the testbench's workload run
 (149.6 us). Glitch power is not counted.
 
@@ -334,11 +349,11 @@ one is split. The unit's registers are balanced inside the unit, so the chip
 sees one insertion delay from the ``clk`` pin:
 
 =================== ================ ============== ================ ==================
-Unit, run 035       Insertion, max   Skew           Mean arrival     Worst clock slew
+Unit, run 037       Insertion, max   Skew           Mean arrival     Worst clock slew
 =================== ================ ============== ================ ==================
-slow, aged          2.557 ns         0.671 ns       2.002 ns         0.309 ns
-typical             not measured     not measured   1.231 ns         131 ps at the pins
-fast                1.050 ns         0.258 ns       0.833 ns         0.195 ns
+slow, aged          2.474 ns         0.512 ns       2.120 ns         0.401 ns
+typical             not measured     not measured   1.330 ns         124 ps at the pins
+fast                1.102 ns         0.260 ns       0.915 ns         0.267 ns
 =================== ================ ============== ================ ==================
 
 Insertion and skew are measured flat over all 18,862 register and macro
@@ -348,7 +363,7 @@ flops, and the typical slew is the sign-off's at the flops' clock pins (it
 allows 150 ps there). For the lane alone, from its own ``clk`` pin:
 
 =================== ================ ============== ================ ==================
-Lane, run 035       Insertion, max   Skew           Mean arrival     Worst clock slew
+Lane, run 037       Insertion, max   Skew           Mean arrival     Worst clock slew
 =================== ================ ============== ================ ==================
 slow, aged          1.411 ns         0.329 ns       1.070 ns         0.314 ns
 typical             not measured     not measured   0.669 ns         120 ps at the pins
@@ -363,9 +378,9 @@ clock transition is limited to 0.5 ns on every clock path (1.2 ns on signal
 nets), and the chip's ``clk`` net must meet that at the pin too. The timing
 models hold the insertion in their arcs from ``clk``.
 
-All of the trunk wire outside pin access, 77,099.5 um at the top and
+All of the trunk wire outside pin access, 81,624.6 um at the top and
 33,289.0 um in the lane, is at twice the minimum width on Metal4 and Metal5
-in run 035, so both levels meet the 100% that the specification asks
+in run 037, so both levels meet the 100% that the specification asks
 (section Clock tree).
 
 ``clk_cfg`` is made inside the unit by a clock gate on ``clk``, so the
@@ -434,7 +449,7 @@ The derate is counted exactly once, in the session that reads the views. The
 Liberty files of both levels carry no derate. They are written from the
 routed level with the tree's own latency, and the two arcs from ``clk`` to
 ``chk_fail`` falling in ``vpu_lane_slow.lib`` read 1.549 and 1.550 ns at the
-smallest slew and load (run 035), where the grade would set early and late
+smallest slew and load (run 037), where the grade would set early and late
 17% apart. The SDC files carry no ``set_timing_derate`` and no
 ``set_max_transition`` either. A chip-level session reads the unit's views
 with its own netlist, parasitics and constraints, and then sources the grade
@@ -455,22 +470,21 @@ does. The unit's sign-off times the lanes through the same Liberty files in
 the same way.
 
 An own check also times the whole unit flat, with the lanes' netlists and
-parasitics in place of their views. In run 035 the top's worst setup path
+parasitics in place of their views. In run 037 the top's worst setup path
 through the views is the input path from ``cfg_phase`` to ``cfg_phase_q``, at
-+0.201 ns at the slow corner. The flat check reads that path at +0.294 ns,
-and its worst setup, +0.253 ns, is inside ``u_lane2`` on the path from
-``g_bank[2].u_bank.u_sram.u_macro`` to ``g_bank[2].u_bank.capture[19]``.
-The two sessions differ in the input delay's reference pin. The flat check
-takes the mean arrival over every register of the unit, the lanes' included,
-and the register nearest that mean clocks earlier than the one that the
-views' session picks among the top's own registers. So the flat check reads
-``cfg_phase`` with 0.09 ns more setup slack and 0.08 ns less hold slack
-(+0.083 against +0.162 ns at the slow corner). The flat check's worst hold
-slack, +0.008 ns, is inside ``u_lane2`` at the fast corner in
-both modes, on the scan path from
-``g_bank[3].u_bank.u_buffer.entry_word[2][11]`` to ``entry_word[0][11]``,
-and it is the lane's own worst hold slack. The top's own worst hold through
-the views is +0.100 ns, on ``cfg_phase_q`` at the fast corner.
++0.021 ns at the slow corner. The flat check reads that path at +0.148 ns, and
+that is also the flat check's worst setup. The two sessions differ in the
+input delay's reference pin. The flat check takes the mean arrival over every
+register of the unit, the lanes' included, and the register nearest that mean
+clocks earlier than the one that the views' session picks among the top's own
+registers. So the flat check reads ``cfg_phase`` with 0.13 ns more setup slack
+and 0.11 ns less hold slack (+0.206 against +0.313 ns at the slow corner). The
+flat check's worst hold slack, +0.008 ns, is inside ``u_lane2`` at the fast
+corner in both modes, on the scan path from
+``g_bank[3].u_bank.u_buffer.entry_word[2][11]`` to ``entry_word[0][11]``, and
+it is the lane's own worst hold slack. The top's own worst hold through the
+views is +0.107 ns, on the path from ``u_lsu.u_buffer.fifo_word[0][71]`` to
+``fifo_word[1][71]`` at the fast corner in both modes.
 
 The SDC files hold plain commands only, with no sourced file and no helper
 procedure. Each was written from a session set up like the sign-off's (the
@@ -508,18 +522,18 @@ slacks, which the lines repeat, are:
 ========================== ====== ========= =============== ===============
 Level (run)                Mode   Corner    Setup slack     Hold slack
 ========================== ====== ========= =============== ===============
-``vpu_lane`` (035)         func   slow      +0.258 ns       +0.171 ns
-``vpu_lane`` (035)         func   typical   +2.335 ns       +0.105 ns
-``vpu_lane`` (035)         func   fast      +2.671 ns       +0.008 ns
-``vpu_lane`` (035)         shift  slow      +28.117 ns      +0.171 ns
-``vpu_lane`` (035)         shift  typical   +28.817 ns      +0.105 ns
-``vpu_lane`` (035)         shift  fast      +29.153 ns      +0.008 ns
-``vpu`` (035)              func   slow      +0.201 ns       +0.162 ns
-``vpu`` (035)              func   typical   +0.708 ns       +0.174 ns
-``vpu`` (035)              func   fast      +0.909 ns       +0.100 ns
-``vpu`` (035)              shift  slow      +23.087 ns      +0.163 ns
-``vpu`` (035)              shift  typical   +25.978 ns      +0.175 ns
-``vpu`` (035)              shift  fast      +27.318 ns      +0.102 ns
+``vpu_lane`` (037)         func   slow      +0.258 ns       +0.171 ns
+``vpu_lane`` (037)         func   typical   +2.335 ns       +0.105 ns
+``vpu_lane`` (037)         func   fast      +2.671 ns       +0.008 ns
+``vpu_lane`` (037)         shift  slow      +28.117 ns      +0.171 ns
+``vpu_lane`` (037)         shift  typical   +28.817 ns      +0.105 ns
+``vpu_lane`` (037)         shift  fast      +29.153 ns      +0.008 ns
+``vpu`` (037)              func   slow      +0.021 ns       +0.313 ns
+``vpu`` (037)              func   typical   +0.617 ns       +0.202 ns
+``vpu`` (037)              func   fast      +0.860 ns       +0.107 ns
+``vpu`` (037)              shift  slow      +22.859 ns      +0.310 ns
+``vpu`` (037)              shift  typical   +25.833 ns      +0.202 ns
+``vpu`` (037)              shift  fast      +27.231 ns      +0.107 ns
 ========================== ====== ========= =============== ===============
 
 Resets
@@ -561,7 +575,7 @@ The unit has muxed-D full scan, stitched by placement. The SRAM macros are
 not on the chains, and their BIST ports are tied off.
 
 =================== ===================================================================
-Item                Value (run 035)
+Item                Value (run 037)
 =================== ===================================================================
 chains              49, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 16 are
                     the top's, and chain 17 + 8 l + k is chain k of lane l
@@ -576,7 +590,7 @@ functional mode     ``test_mode`` = 0, ``scan_en`` = 0
 Test mode opens every clock gate, makes ``clk_cfg`` equal to ``clk`` and
 bypasses the reset synchronizers. ``scan_en`` is buffered inside the unit, so
 the chip drives it like any other input. The own scan shift check shifts every chain of the routed netlists, and it passed on both
-levels in run 035.
+levels in run 037.
 
 Spares and revision
 -------------------
@@ -584,7 +598,7 @@ Spares and revision
 Both levels carry groups of spare cells, so that a change can be made in the
 metal and via layers alone, and the revision byte of ID comes from tie cells
 that such a change can swap (*Knotweed-VPU specification*, section Spare
-cells). Release 2.4's groups are its own, placed in its layout, and no change
+cells). Release 2.5's groups are its own, placed in its layout, and no change
 uses them yet. A chip-level ECO can use them like any other cell of the
 level. Note that the four lanes are one cell, so a change inside
 ``vpu_lane`` applies to every lane and needs the lane's layout, views and
@@ -650,37 +664,37 @@ net, so in the functional mode it captures 1. A used flop keeps its reset pin
 on the tie-high net, because the design resets synchronously, and takes its
 reset through a gate in front of D.
 
-A group's place below is the mean of its cells' centres in run 035's final
+A group's place below is the mean of its cells' centres in run 037's final
 DEF, and every cell of a group lies within 50 um (Manhattan) of it. Places
 of the top are in um from the lower left corner of ``vpu``. Places of the
 lane are in um from the lane's own lower left corner, so in the unit they
 move by the lane's place (see Outline and placement).
 
-``vpu``, release 2.4 (run 035):
+``vpu``, release 2.5 (run 037):
 
 ===== ================== ===== ================== ===== ==================
 Group Place (um)         Group Place (um)         Group Place (um)
 ===== ================== ===== ================== ===== ==================
-00    104.7, 108.0       17    1,688.1, 312.7     34    1,916.0, 522.2
-01    329.8, 108.8       18    1,912.9, 315.6     35    2,137.4, 516.5
-02    556.3, 106.1       19    2,143.1, 310.2     36    2,367.2, 518.1
-03    782.6, 108.0       20    2,369.1, 312.7     37    2,594.2, 515.4
-04    1,685.2, 107.7     21    2,591.2, 313.5     38    2,819.2, 519.5
-05    1,912.4, 108.5     22    2,820.1, 316.2     39    3,046.3, 514.4
-06    2,815.7, 104.2     23    3,049.7, 307.8     40    3,276.1, 517.6
-07    3,049.7, 107.2     24    3,274.7, 315.1     41    3,498.0, 518.7
-08    3,272.6, 111.8     25    3,483.6, 310.8     42    307.5, 132.9
-09    3,494.8, 108.3     26    99.4, 519.2        43    305.9, 394.5
-10    100.0, 312.9       27    328.4, 518.9       44    934.8, 237.0
-11    325.7, 313.5       28    550.5, 523.3       45    934.7, 395.3
-12    556.0, 310.0       29    781.8, 517.9       46    2,184.8, 439.8
-13    784.9, 312.7       30    1,009.2, 522.2     47    732.9, 453.3
-14    1,014.5, 310.0     31    1,234.9, 517.9     48    470.9, 327.2
-15    1,240.3, 312.1     32    1,463.8, 520.3
-16    1,462.0, 310.2     33    1,690.2, 515.7
+00    106.5, 107.2       17    1,688.2, 312.7     34    1,914.7, 517.9
+01    336.3, 109.9       18    1,915.3, 312.4     35    2,143.2, 514.6
+02    556.3, 107.2       19    2,138.5, 312.7     36    2,367.2, 515.7
+03    780.4, 107.5       20    2,367.4, 312.1     37    2,595.8, 516.5
+04    1,687.2, 108.8     21    2,595.0, 310.2     38    2,820.3, 517.3
+05    1,910.1, 109.9     22    2,816.5, 312.9     39    3,042.7, 520.6
+06    2,818.8, 106.4     23    3,044.4, 312.4     40    3,273.4, 522.7
+07    3,044.3, 107.2     24    3,275.3, 315.6     41    3,497.2, 520.0
+08    3,280.1, 106.7     25    3,484.5, 311.0     42    512.1, 128.4
+09    3,498.2, 107.7     26    101.3, 518.7       43    507.8, 375.6
+10    101.8, 312.1       27    324.3, 520.3       44    1,526.1, 234.5
+11    327.4, 313.2       28    561.9, 518.4       45    1,527.8, 370.3
+12    558.8, 311.6       29    781.9, 521.6       46    2,205.3, 452.5
+13    784.4, 314.8       30    1,009.1, 519.8     47    750.9, 457.9
+14    1,010.0, 308.3     31    1,236.0, 516.5     48    498.6, 309.4
+15    1,231.9, 313.5     32    1,465.1, 515.4
+16    1,458.4, 314.3     33    1,687.5, 514.1
 ===== ================== ===== ================== ===== ==================
 
-``vpu_lane``, release 2.4 (run 035):
+``vpu_lane``, release 2.5 (run 037):
 
 ===== ================== ===== ================== ===== ==================
 Group Place (um)         Group Place (um)         Group Place (um)
@@ -708,35 +722,35 @@ ID bits 7:0 come from ``u_csr.u_revision`` in the top. Each bit ``i`` has a
 The bit's net, ``u_csr.u_revision.revision[i]``, runs from one of the two to a
 single gate of the read multiplexer, and the other cell drives a net of its
 own with no load. The lane has no revision cells. Places are lower left
-corners in um in release 2.4 (run 035):
+corners in um in release 2.5 (run 037):
 
 ==== ================== ================== =============
 Bit  ``u_high``         ``u_low``          Drives the bit
 ==== ================== ================== =============
-0    200.64, 211.68     218.40, 211.68     ``u_high``
-1    310.56, 185.22     312.00, 196.56     ``u_low``
-2    331.68, 177.66     334.08, 185.22     ``u_high``
-3    315.36, 192.78     319.20, 192.78     ``u_low``
-4    285.60, 185.22     307.68, 185.22     ``u_low``
-5    306.24, 192.78     313.44, 192.78     ``u_low``
-6    216.00, 200.34     206.40, 196.56     ``u_low``
-7    216.00, 215.46     208.32, 211.68     ``u_low``
+0    204.96, 298.62     199.20, 298.62     ``u_low``
+1    342.24, 260.82     353.76, 257.04     ``u_high``
+2    348.48, 264.60     355.68, 268.38     ``u_high``
+3    361.92, 279.72     353.76, 268.38     ``u_low``
+4    357.60, 264.60     353.28, 260.82     ``u_low``
+5    358.08, 279.72     352.32, 272.16     ``u_low``
+6    195.36, 253.26     196.32, 260.82     ``u_low``
+7    192.48, 272.16     202.08, 272.16     ``u_low``
 ==== ================== ================== =============
 
-So release 2.4 reads revision 0x05. The two cells of a pair lie within 23 um
-of each other, and all sixteen lie in the box from (200.64, 177.66) to
-(334.08, 215.46) um. A metal-only change sets another revision by moving each
+So release 2.5 reads revision 0x06. The two cells of a pair lie within 20 um
+of each other, and all sixteen lie in the box from (192.48, 253.26) to
+(361.92, 298.62) um. A metal-only change sets another revision by moving each
 changed bit's net to the other cell of its pair, and that cell's open net to
 the cell that it leaves. Any value from 0x00 to 0xFF can be set this way.
 
 Not checked here
 ----------------
 
-The sign-off of both levels of release 2.4 passed in run 035 (29 checks on
+The sign-off of both levels of release 2.5 passed in run 037 (29 checks on
 the lane and 30 on the top), and all 19 own checks passed on both layouts
 (8 on the lane and 11 on the top). The release runs in the same checkout
 passed on both levels (30 checks on the lane, 31 on the top). The items below
-were not applicable or not compared in run 035.
+were not applicable or not compared in run 037.
 
 ================================== ==========================================================
 Item                               Reason
@@ -749,7 +763,7 @@ frozen (sign-off)                  the configuration freezes nothing
 rebuilt (sign-off)                 no rebuilt view is listed
 levels (sign-off, lane only)       the lane holds no hardened block
 record (sign-off)                  the figures were written to the run table, not compared
-rtl (sign-off)                     not a full proof: 98 of 25,271 compare points at the top
-                                   and 358 of 9,159 in the lane rest on 20,000 random cycles
+rtl (sign-off)                     not a full proof: 99 of 25,271 compare points at the top
+                                   and 577 of 9,159 in the lane rest on 20,000 random cycles
 typical insertion delay            the own insertion check runs at slow and fast only
 ================================== ==========================================================

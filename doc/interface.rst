@@ -227,12 +227,12 @@ Registers
 
 All registers are 32 bits. Reset values apply on a configuration reset. A core
 reset leaves every register as it is, except those marked core. The table gives
-release 2.4. Releases 2.3, 2.2, 2.1, 2.0 and 1.1 differ as listed after it.
+release 2.5. Releases 2.4, 2.3, 2.2, 2.1, 2.0 and 1.1 differ as listed after it.
 
 ======= ============= ====== =========== =================================================
 Offset  Name          Access Reset       Fields
 ======= ============= ====== =========== =================================================
-0x000   ID            RO     0x4B570005  identification
+0x000   ID            RO     0x4B570006  identification
 0x004   CTRL          RW     0x00000001  0 SCRUB_EN; 1 RESUME (write 1); 2 PERF_CLEAR (write 1)
 0x008   STATUS        RO     core        0 HARD_FAULT; 1 BUSY; 2 INIT; 15:8 VL; 16 VILL
 0x00C   IRQ_STATUS    W1C    0           0 RF_UE; 1 MEM_ERR; 2 ILLEGAL; 3 HARD_FAULT; 4 CE_LIMIT; 5 SWEEP_DONE
@@ -255,6 +255,13 @@ Offset  Name          Access Reset       Fields
 0x050   CYCLE         RO     core        free-running count of clk cycles
 0x054   CE_LIMIT      RW     0           31:0 LIMIT: corrected-word count that sets IRQ_STATUS.CE_LIMIT
 ======= ============= ====== =========== =================================================
+
+Release 2.4 (ID 0x4B570005) has the same registers, but its scrubber falls
+behind a SCRUB_PACE below 10 under a store stream from a memory that answers
+at once, and below 19 under streams whose frames each wait a few cycles for
+their grant. At SCRUB_PACE 4 a sweep then takes 2,168 to 2,461 cycles where
+the pace gives 1,024, and its store streams run at the same rate at every
+pace.
 
 Release 2.3 (ID 0x4B570004) has the same registers, but its scrubber falls
 behind a SCRUB_PACE below 19 while a load or store frame waits more than 15
@@ -318,11 +325,13 @@ reset.
   other times.
 * SCRUB_PACE values below 4 act as 4. A sweep reads rows 0 to 255 of every
   bank of every lane. SCRUB_SWEEPS counts completed sweeps and SCRUB_LAST holds
-  the cycles from the start of the last completed sweep to its end. The pace
-  is kept under any load down to one row in 19 cycles. A faster pace can fall
-  behind during load and store streams whose frames each wait a few cycles for
-  the memory or for room in the store queues, and a sweep then takes longer
-  than 256 times the pace.
+  the cycles from the start of the last completed sweep to its end. Outside
+  replays the pace is kept at every value, under any instruction or memory
+  stream and through any wait for the memory, so sweeps take 256 times the
+  pace. One sweep can end a few rows early or late, as the scrubber may be up
+  to seven rows behind and a stolen frame reads three rows at once. Below
+  SCRUB_PACE 10 a store stream gives up frames to the scrubber and runs up to
+  about 5% slower (*Knotweed-VPU specification*, Load/store unit).
 * ERR_LOG0 and ERR_LOG1 hold the first error logged since ERR_LOG0.VALID was
   last cleared. Writing ERR_LOG0 with byte 3 enabled clears VALID and changes
   nothing else. Later errors are then logged. The kinds are 1 register-file

@@ -652,7 +652,11 @@ A store stream runs at the rate of these queues rather than the frame rate.
 Each queue holds two quads, and they must leave in W beats before the next
 frames are granted. With a memory that answers at once, sixteen
 back-to-back stores of 128 elements take 1,205 cycles from the first commit
-to the last, 1.70 results a cycle, at every scrub pace.
+to the last, 1.70 results a cycle, at SCRUB_PACE 10 and slower. At a faster
+pace the stream gives up frames to the scrubber (see Scrubber), and the same
+batches take 1,211 cycles at SCRUB_PACE 9, 1,228 at 8, 1,220 at 7, 1,218 at
+6, 1,263 at 5 and 1,267 at 4 (1.62 results a cycle), in the bench of run
+037.
 
 Ordering. A load's first address is not sent while any older store still
 owes a write response. A store after a load needs no wait. In each lane its
@@ -689,27 +693,38 @@ its own. Such a frame is not sent while a load or store frame waits for its
 grant, and that frame reads the row in its slot 2 instead. A stolen frame is
 held off for the first 15 cycles of the wait in which a frame is due, that
 is, cycles at least four after the last frame was sent and outside the
-initialization. The grant can come in any cycle of the wait, and a load frame
-sent late lets the stream's beats run further ahead of the read head than the
-FIFO holds, so the stream's next frames read the macros. From a memory that
-answers at once, a load frame waits at most 10 cycles for its grant and a
-store frame in a stream 11, so such streams never give up a frame to the
-scrubber.
+initialization, unless the scrubber is six rows behind. The grant can come in
+any cycle of the wait, and a load frame sent late lets the stream's beats run
+further ahead of the read head than the FIFO holds, so the stream's next
+frames read the macros. From a memory that answers at once, a load frame
+waits at most 10 cycles for its grant, and a stream of such loads reads a
+row in every frame, one frame in four cycles, so it puts the scrubber no
+further behind; in the bench it gives up no frame at any phase of
+SCRUB_PACE 4.
 
 The count of due cycles restarts only when no load or store frame is asked
 for or when an instruction frame (an issued frame, a rewind or a drain frame)
 is sent, and a stolen frame leaves it as it is. Once a wait has passed its
 first 15 due cycles, a stolen frame goes in every due cycle in which the
-scrubber is three rows behind, however long the wait lasts. Through a long
-wait the scrubber therefore keeps its pace at every SCRUB_PACE, 4 included.
+scrubber is three rows behind, however long the wait lasts.
 
-A frame that is granted within its first 15 due cycles gives the scrubber one
-row, in its slot 2, and lets no stolen frame go. Such frames come at least
-once in 19 cycles, so whatever the memory does, the scrubber keeps any pace
-of one row in 19 cycles or slower, the default among them. At a faster pace,
-a stream of such frames reads fewer rows than the pace asks for, and the
-sweep takes longer while it lasts. A store stream, whose frames wait for room
-in the store queues, is one.
+Frames that are each granted within their first 15 due cycles give the
+scrubber one row apiece. A store stream, whose frames wait for room in the
+store queues (about one frame in 9.5 cycles from a memory that answers at
+once), is such a stream, and so is a load stream from a memory that gives
+RVALID in only some cycles. At a pace faster than one row a frame the
+scrubber falls behind, and once it is six rows behind, the next due cycle of
+a wait sends a stolen frame, which reads three rows. Every due cycle in
+which the scrubber is six rows behind spends a row at least, in a stolen
+frame or in an issued frame's slot 2, unless a rewind takes it. The credit
+holds seven rows, so outside replays no pace interval is lost, and the
+scrubber keeps its pace at every SCRUB_PACE, 4 included, through long waits
+and streams alike. A sweep timed inside such a stream ends early or late
+only by the change in the rows that the scrubber is behind, at most seven,
+the credit's limit, and the stolen frames keep that change near three:
+1,020 to 1,032 cycles under the bench's store stream at SCRUB_PACE 4 and
+1,018 to 1,028 under its loads with RVALID in 40% of cycles, where the pace
+gives 1,024 (run 037).
 
 The workload run of the testbench measures 16,650 cycles for the first sweep
 under a ``vadd.vv`` stream. That sweep is timed from the release of the core
@@ -909,7 +924,7 @@ vpu, own flops     17     7,766            457 at most  ``scan_in[16:0]``
 unit               49     18,842                        ``scan_in[48:0]``
 ================== ====== ================ ============ ========================
 
-These are the counts of run 035, with the spare flops, which are stitched
+These are the counts of run 037, with the spare flops, which are stitched
 like the others (23 in a lane, 53 in the top). The order of every chain is in
 ``reports/scan_chains.txt`` of each level's build.
 
@@ -1360,7 +1375,7 @@ ID bits 7:0 come from ``u_csr.u_revision``, which holds a ``sg13g2_tiehi``
 i, both placed and held. The bit's net is on one of them, and the other's
 output is open. A metal-only change moves the net to the other cell, so any
 revision from 0x00 to 0xFF can be set without new base layers. The RTL sets
-0x05, so ID reads 0x4B570005. Synthesis keeps the cells and reads their
+0x06, so ID reads 0x4B570006. Synthesis keeps the cells and reads their
 outputs as unknown, so the read multiplexer has a real gate for every
 revision bit.
 
@@ -1580,11 +1595,18 @@ Run                  Covers
                      reservation, streamed loads printing
                      ``FIGURE load_results_per_cycle``, and two streamed
                      loads at each of the 64 phases of the scrub pace; then
-                     (``+then=streams``) batches of 16 streamed loads and of
-                     stores at SCRUB_PACE 4 after 0 to 8 idle cycles, printing
+                     (``+then=streams``) batches of 16 streamed loads at
+                     SCRUB_PACE 4 and of stores at SCRUB_PACE 64, 10 down to
+                     5, and 4, after 0 to 8 idle cycles, printing
                      ``FIGURE stream_load_cycles`` and
                      ``FIGURE stream_store_cycles``
-+test=chain          producer-consumer distances from one to six frames
++test=chain          producer-consumer distances from one to six frames; then
+                     (``+then=streamed_sweeps``) SCRUB_LAST of three sweeps
+                     timed wholly inside a ``vse32.v`` stream from a memory
+                     that answers at once and inside a ``vle32.v`` stream
+                     with RVALID in 40% of cycles, at SCRUB_PACE 4, printing
+                     ``FIGURE streamed_store_sweep_cycles`` and
+                     ``FIGURE streamed_load_sweep_cycles``
 +test=corners        all operations on corner operands, with no replay allowed;
                      then (``+then=stalled_sweeps``) SCRUB_SWEEPS over 12,288
                      cycles at SCRUB_PACE 4 while the memory holds RVALID low
@@ -1634,10 +1656,15 @@ All twelve runs pass on the RTL. The workload run measures 4.0 results a
 cycle and a first sweep of 16,650 cycles, counted from the release of the
 core reset, and the streamed loads of the memory run reach 4.0 results a
 cycle in steady state. At SCRUB_PACE 4 a batch of 16 streamed loads takes
-513 cycles for its 2,048 results at every phase, and a batch of 16 stores
-1,205 cycles. While the memory holds RVALID or WREADY low, SCRUB_SWEEPS rises
-by 12 in 12,288 cycles at SCRUB_PACE 4, the twelve sweeps that the pace
-gives.
+513 cycles for its 2,048 results at every phase. A batch of 16 stores takes
+1,205 cycles at SCRUB_PACE 64 and 10, and at most 1,211, 1,228, 1,220,
+1,218, 1,263 and 1,267 cycles at SCRUB_PACE 9 down to 4, where the bench
+allows 64 cycles more than at the default pace. While the memory holds
+RVALID or WREADY low, SCRUB_SWEEPS rises by 12 in 12,288 cycles at
+SCRUB_PACE 4, the twelve sweeps that the pace gives. Sweeps timed inside the
+store stream take 1,020 to 1,032 cycles, and inside the load stream with
+RVALID in 40% of cycles 1,018 to 1,028, where the pace gives 1,024 and the
+bench allows 1,012 to 1,036.
 
 The replay protocol and the lane's commit pipeline were model-checked in
 Murphi, as described in *Protocol models*. Each of the following rules closes
@@ -1679,35 +1706,35 @@ Targets
      - slow corner, 1.08 V, 125 C, 7% aging derate on late cell and clock
        delays, 0.23 ns uncertainty
      - sign-off timing
-     - +0.258 ns lane, +0.201 ns top, +0.253 ns flat (run 035)
+     - +0.258 ns lane, +0.021 ns top, +0.148 ns flat (run 037)
    * - hold
      - unaged at the fast and slow corners, 50 ps uncertainty
      - sign-off timing
-     - +0.008 ns lane, +0.100 ns top, +0.008 ns flat (run 035)
+     - +0.008 ns lane, +0.107 ns top, +0.008 ns flat (run 037)
    * - port budgets
      - as in the table under Timing budget
      - sign-off timing
-     - met in every mode and corner (run 035)
+     - met in every mode and corner (run 037)
    * - maximum transition
      - 1.2 ns on signal nets, 0.5 ns on clock nets
      - sign-off, clock slew script
-     - met; clock tree pins at most 0.314 ns lane and 0.309 ns unit (run 035)
+     - met; clock tree pins at most 0.314 ns lane and 0.401 ns unit (run 037)
    * - clock insertion
      - at most 5.1 ns from the ``clk`` pin
      - flat insertion script
-     - 2.557 ns over every register of the unit (run 035)
+     - 2.474 ns over every register of the unit (run 037)
    * - clock skew
      - at most 0.7 ns
      - flat insertion script
-     - 0.671 ns (run 035)
+     - 0.512 ns (run 037)
    * - clock trunks
      - Metal4 and Metal5 at twice the minimum width, 100% outside pin access
      - trunk report
-     - 100% lane and top (run 035)
+     - 100% lane and top (run 037)
    * - partition utilization
      - 52%
      - utilization report
-     - 51.7% lane and 51.5% spine over the placement rows (run 035)
+     - 51.7% lane and 51.5% spine over the placement rows (run 037)
    * - channels between partitions
      - at most 40 um
      - floorplan check
@@ -1715,11 +1742,11 @@ Targets
    * - static IR drop
      - 3% per rail, 1.5% in each level
      - sign-off
-     - 0.053% lane, 0.023% top (run 035)
+     - 0.053% lane, 0.032% top (run 037)
    * - TopMetal2 spacing
      - 5 um beside straps wider than 5 um over 50 um
      - spacing script
-     - no pair under the spacing, closest 10 um (run 035)
+     - no pair under the spacing, closest 10 um (run 037)
    * - throughput
      - 4 element results a cycle on chained ``vadd.vv`` at ``vl`` = 128
      - +test=workload
@@ -1736,14 +1763,14 @@ Targets
    * - scan
      - chains of at most 500 flops, 49 chains
      - scan shift simulation
-     - 49 chains, the longest 457 flops (run 035)
+     - 49 chains, the longest 457 flops (run 037)
    * - workload power
      - at most 35.0 mW a lane and 168.0 mW for the unit, typical corner
      - sign-off power check and goals
-     - 32.72 mW a lane, 156.92 mW for the unit (run 035)
+     - 32.72 mW a lane, 157.27 mW for the unit (run 037)
    * - spare cells
      - 1% to 2% of each level's cells, every row point within 250 um of a
        group (channel rows 1,000 um)
      - spare check
-     - 1.34% lane, 1.52% top; 231.5 um and 239.4 um, channels 573.9 um and
-       330.9 um (run 035)
+     - 1.34% lane, 1.53% top; 231.5 um and 240.1 um, channels 573.9 um and
+       333.7 um (run 037)
